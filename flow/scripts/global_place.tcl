@@ -14,4 +14,7 @@ global_placement \
   -pad_left 1 \
   -pad_right 1
 
+# Buffers of timing-driven placement join the supply nets
+global_connect
+
 write_db $::env(OUT)

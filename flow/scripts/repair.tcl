@@ -7,4 +7,7 @@ estimate_parasitics -placement
 repair_design -verbose
 repair_timing -setup -verbose
 
+# New cells join the supply nets
+global_connect
+
 write_db $::env(OUT)

@@ -88,4 +88,7 @@ foreach chain $chains {
 repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 
+# New cells join the supply nets
+global_connect
+
 write_db $::env(OUT)
