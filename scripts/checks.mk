@@ -1,0 +1,1 @@
+# Project checks that sign-off does not make
