@@ -12,10 +12,11 @@ CHECK_TOP_REPORT ?= build/signoff/llc_top/report.json
 CHECK_SLICE_REPORT ?= build/signoff/llc_slice/report.json
 CHECK_OPENROAD := openroad -threads 2 -no_init -no_splash -exit
 
-.PHONY: checks checks-bad check-ir-split check-ir-split-bad check-cells check-cells-bad
+.PHONY: checks checks-bad check-reset-x check-reset-x-bad check-ir-split check-ir-split-bad \
+  check-cells check-cells-bad
 
-checks: check-cells check-ir-split
-checks-bad: check-cells-bad check-ir-split-bad
+checks: check-reset-x check-cells check-ir-split
+checks-bad: check-reset-x-bad check-cells-bad check-ir-split-bad
 
 # Runs a check on a bad input. It passes only when the check fails with the
 # given message, so that a crash is not taken for a caught fault.
@@ -54,3 +55,25 @@ check-cells-bad:
 	$(call expect_failure,cells_slvt,\
 	  SLICE_DB=$(CHECKS)/cases/slice_slvt.odb TOP_DB=$(CHECK_TOP_DB) timeout 600 $(CHECK_OPENROAD) scripts/check_cells.tcl,\
 	  FAIL llc_slice SLVT)
+
+# Four-state reset simulation in Icarus, of the RTL under a given root
+RESET_X_FILES = rtl/common/llc_pkg.sv $(filter-out rtl/common/llc_pkg.sv,$(RTL_COMMON)) \
+  $(RTL_SLICE) $(RTL_TOP) $(wildcard sim/*.sv) scripts/sim/asap7_sequential.v scripts/sim/reset_x_tb.sv
+define reset_x
+mkdir -p $(2) && \
+{ iverilog -g2012 -s reset_x_tb -o $(2)/reset_x.vvp $(addprefix $(1)/,$(RESET_X_FILES)) > $(2)/compile.log 2>&1 || \
+  { cat $(2)/compile.log; exit 1; }; } && \
+timeout 600 vvp -n $(2)/reset_x.vvp > $(2)/reset_x.log 2>&1; \
+cat $(2)/reset_x.log; grep -q '^reset_x: passes' $(2)/reset_x.log
+endef
+
+check-reset-x:
+	@$(call reset_x,.,$(CHECKS)/reset_x)
+
+check-reset-x-bad:
+	@rm -rf $(CHECKS)/cases/reset_x_rtl; mkdir -p $(CHECKS)/cases/reset_x_rtl
+	@cp -r rtl sim scripts $(CHECKS)/cases/reset_x_rtl/
+	patch -d $(CHECKS)/cases/reset_x_rtl -p1 < tests/cases/reset_x_credit.patch
+	$(call expect_failure,reset_x_credit,\
+	  $(call reset_x,$(CHECKS)/cases/reset_x_rtl,$(CHECKS)/cases/reset_x_credit_run),\
+	  llc_top cl_req_crd is unknown)
