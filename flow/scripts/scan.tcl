@@ -54,8 +54,35 @@ puts "Clock gates on scan_en: $gates"
 
 # Scan outputs of this level's own chains
 # The RTL drives them with constants until the chains are stitched. Each
-# output gets a net of its own, and tie cells left without a load go. The
-# top's other scan outputs come straight from the slices.
+# output gets a net of its own. The constant's old net keeps the port's name,
+# so it goes, with every cell that only drives it (a tie and a buffer in
+# synthesis), or the netlist would drive the port twice.
+proc remove_dead_net {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  set inputs {}
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead_net $input
+  }
+}
+
 if {$::env(DESIGN) eq "llc_slice"} {
   set chains {0 1}
 } else {
@@ -65,20 +92,7 @@ foreach chain $chains {
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set net [$bterm getNet]
   $bterm disconnect
-  if {[llength [$net getBTerms]] == 0} {
-    set ties {}
-    foreach iterm [$net getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        lappend ties [$iterm getInst]
-      }
-    }
-    if {[llength $ties] == [llength [$net getITerms]]} {
-      foreach tie $ties {
-        odb::dbInst_destroy $tie
-      }
-      odb::dbNet_destroy $net
-    }
-  }
+  remove_dead_net $net
   set name "scan_out_$chain"
   $bterm connect [odb::dbNet_create $block $name]
 }
