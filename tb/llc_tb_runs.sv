@@ -51,6 +51,10 @@ package llc_tb_runs_pkg;
       bench::expect_true(cluster_edge > window_end, "the workload stream ended inside the measuring window");
       $display("FIGURE req_beats_per_kcycle %0d", bench::per_kcycle(window_request_beats, WINDOW));
       $display("FIGURE rsp_beats_per_kcycle %0d", bench::per_kcycle(window_response_beats, WINDOW));
+      bench::expect_true(bench::per_kcycle(window_request_beats, WINDOW) >= 1000,
+                         "cl_req carried less than a beat per cycle");
+      bench::expect_true(bench::per_kcycle(window_response_beats, WINDOW) >= 1000,
+                         "cl_rsp carried less than a beat per cycle");
 
       // Every request after the warm-up hit
       for (int core = 0; core < 4; core++) begin
@@ -106,6 +110,7 @@ package llc_tb_runs_pkg;
       bench::wait_idle();
       span = int'(answer_edge[tags[63]] - answer_edge[tags[1]]);
       $display("FIGURE slice_req_per_kcycle %0d", bench::per_kcycle(62, span));
+      bench::expect_true(bench::per_kcycle(62, span) >= 500, "the slice took fewer than 500 requests per 1000 cycles");
       check_stream_counters(5);
 
       // The other slices, one core each
@@ -145,6 +150,7 @@ package llc_tb_runs_pkg;
       line_t next;
       beat_t status;
       int src;
+      int filled;
       for (int slice = 0; slice < 8; slice++) begin
         src = slice % 4;
         target = bench::line_at(slice, 32'h4000, 10);
@@ -224,10 +230,14 @@ package llc_tb_runs_pkg;
         void'(bench::read_line((src + 1) % 4, next));
         bench::wait_idle();
 
-        // A request that waits for the fill buffer keeps its probe result until it issues
+        // A request that waits for the fill buffer keeps its probe result until it issues. The miss ahead of it
+        // fills the way that its probe found, in another set, so that the tag macro of that way is read again
+        // before the result is loaded.
         bench::wait_idle();
-        for (int index = 0; index < 2; index++) begin
+        filled = 1 + slice % 7;
+        for (int index = 0; index < filled; index++) begin
           void'(bench::read_line((src + 3) % 4, bench::line_at(slice, 32'h4500 + index, 42)));
+          void'(bench::read_line((src + 3) % 4, bench::line_at(slice, 32'h4600 + index, 40)));
         end
         void'(bench::read_line((src + 3) % 4, bench::line_at(slice, 32'h4400, 42)));
         bench::wait_idle();
@@ -236,18 +246,19 @@ package llc_tb_runs_pkg;
         void'(bench::read_line(src, bench::line_at(slice, 32'h4400, 42)));
         bench::wait_idle();
 
-        // The first hit is an MRU hit, and the second one either, as the probe may not have found a free slot
+        // The first hit is an MRU hit and the second a look-ahead hit
         bench::get_config(src, slice, status);
-        bench::expect_counter(status, COUNT_ACCESSES, 12, "predictor accesses");
-        bench::expect_counter(status, COUNT_MISSES, 10, "predictor misses");
+        bench::expect_counter(status, COUNT_ACCESSES, 10 + 2 * filled, "predictor accesses");
+        bench::expect_counter(status, COUNT_MISSES, 8 + 2 * filled, "predictor misses");
         bench::expect_counter(status, COUNT_HITS, 2, "predictor hits");
-        bench::expect_true(bench::counter_of(status, COUNT_MRU) >= 1, "predictor MRU hits");
-        bench::expect_true(bench::counter_of(status, COUNT_LOOKAHEAD) + bench::counter_of(status, COUNT_MRU) == 2,
-                           "predictor look-ahead and MRU hits");
+        bench::expect_counter(status, COUNT_MRU, 1, "predictor MRU hits");
+        bench::expect_counter(status, COUNT_LOOKAHEAD, 1, "predictor look-ahead hits");
         bench::expect_counter(status, COUNT_REPLAYS, 0, "predictor replays");
       end
       $display("FIGURE hit_latency_cycles %0d", largest[0]);
       $display("FIGURE replay_latency_cycles %0d", largest[1]);
+      bench::expect_true(largest[0] <= 9, "a predicted read hit took more than 9 cycles");
+      bench::expect_true(largest[1] <= 11, "a replayed read hit took more than 11 cycles");
     endtask
 
     // Miss run
@@ -378,9 +389,11 @@ package llc_tb_runs_pkg;
       return touched;
     endfunction
 
-    // Reads and writes of twelve lines in every set, after the sets were filled in way order, and half way each
-    // slice but slice 0 loses some ways. Every miss, refill and writeback must fall where the reference tree puts
-    // it. All ways are disabled at the end, which leaves every set empty again.
+    // Every set is filled in way order and then takes eight write misses, which the tree sends to each way once.
+    // Every tree bit of every set is then used at both values, and a wrong victim shows as a writeback of a line
+    // written in those eight. Then come random reads and writes of twelve lines in every set, after each slice but
+    // slice 0 loses some ways. Every miss, refill and writeback must fall where the reference tree puts it. All ways
+    // are disabled at the end, which leaves every set empty again.
     static task automatic check_replacement_order();
       logic [7:0] masks [8];
       logic [6:0] tree [8][64];
@@ -393,6 +406,7 @@ package llc_tb_runs_pkg;
       int way;
       int victim;
       bit write;
+      int absent [$];
       for (int way_step = 0; way_step < 8; way_step++) begin
         for (int slice = 0; slice < 8; slice++) begin
           void'(bench::config_write(0, slice, 8'((2 << way_step) - 1), 1'b1, 1'b0, 1'b0));
@@ -443,8 +457,22 @@ package llc_tb_runs_pkg;
 
         for (int set = 0; set < 64; set++) begin
           for (int slice = 0; slice < 8; slice++) begin
-            index = bench::random_below(12);
-            write = bench::random_percent(30);
+            if (step < 8) begin
+              absent.delete();
+              for (int candidate = 0; candidate < 12; candidate++) begin
+                absent.push_back(candidate);
+                for (int slot = 0; slot < 8; slot++) begin
+                  if (resident[slice][set][slot] == candidate) begin
+                    void'(absent.pop_back());
+                  end
+                end
+              end
+              index = absent[bench::random_below(absent.size())];
+              write = 1'b1;
+            end else begin
+              index = bench::random_below(12);
+              write = bench::random_percent(30);
+            end
             line = bench::line_at(slice, 32'h5400 + index, set);
             way = -1;
             for (int slot = 0; slot < 8; slot++) begin
