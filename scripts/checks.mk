@@ -12,11 +12,11 @@ CHECK_TOP_REPORT ?= build/signoff/llc_top/report.json
 CHECK_SLICE_REPORT ?= build/signoff/llc_slice/report.json
 CHECK_OPENROAD := openroad -threads 2 -no_init -no_splash -exit
 
-.PHONY: checks checks-bad check-reset-x check-reset-x-bad check-ir-split check-ir-split-bad \
+.PHONY: checks checks-bad check-scan check-scan-bad check-reset-x check-reset-x-bad check-ir-split check-ir-split-bad \
   check-cells check-cells-bad
 
-checks: check-reset-x check-cells check-ir-split
-checks-bad: check-reset-x-bad check-cells-bad check-ir-split-bad
+checks: check-scan check-reset-x check-cells check-ir-split
+checks-bad: check-scan-bad check-reset-x-bad check-cells-bad check-ir-split-bad
 
 # Runs a check on a bad input. It passes only when the check fails with the
 # given message, so that a crash is not taken for a caught fault.
@@ -77,3 +77,54 @@ check-reset-x-bad:
 	$(call expect_failure,reset_x_credit,\
 	  $(call reset_x,$(CHECKS)/cases/reset_x_rtl,$(CHECKS)/cases/reset_x_credit_run),\
 	  llc_top cl_req_crd is unknown)
+
+# Scan shift through every chain of both levels' netlists in Verilator
+# The kit's combinational models are copied for each Vt at run time, without
+# their UDP tables, beside the project's own models of the sequential cells.
+SCAN := $(CHECKS)/scan
+CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+  asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v) \
+  scripts/sim/asap7_sequential.v
+SCAN_VERILATOR := verilator --binary --timing -j 2 --x-initial unique --x-assign unique \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-PINMISSING --top-module scan_tb
+
+# Arguments: work folder, extra flags, netlists, number of scan flops
+define scan_shift
+mkdir -p $(1) && \
+{ $(SCAN_VERILATOR) $(2) -Mdir $(1)/obj $(SCAN)/cells.v $(wildcard sim/*.sv) $(3) scripts/sim/scan_tb.sv \
+  > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }; } && \
+timeout 900 $(1)/obj/Vscan_tb +flops=$(4) +verilator+rand+reset+2 +verilator+seed+7 > $(1)/scan.log 2>&1; \
+cat $(1)/scan.log; \
+if grep -q MULTIDRIVEN $(1)/build.log; then \
+  grep -A1 '^%Warning-MULTIDRIVEN' $(1)/build.log | grep -v scan_tb.sv | head -n 8; \
+  echo "scan: FAIL the netlist drives a net from two places"; exit 1; \
+fi; \
+grep -q '^scan: passes' $(1)/scan.log
+endef
+
+flops_in = $$(grep -cE '^ *SDFH[A-Za-z0-9_]+ ' $(1))
+
+$(SCAN)/cells.v: $(CELL_MODELS)
+	@mkdir -p $(SCAN)
+	for vt in R L SL; do for file in $(CELL_MODELS); do \
+	  awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' $$file | \
+	  sed -E "s/(_ASAP7_75t_)R\b/\1$$vt/g"; \
+	done; done > $@
+
+check-scan: $(SCAN)/cells.v
+	IN=$(CHECK_SLICE_DB) OUT=$(SCAN)/slice.v timeout 600 $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(SCAN)/netlist.log 2>&1
+	IN=$(CHECK_TOP_DB) OUT=$(SCAN)/top.v timeout 600 $(CHECK_OPENROAD) scripts/write_netlist.tcl >> $(SCAN)/netlist.log 2>&1
+	@status=0; \
+	( $(call scan_shift,$(SCAN)/slice,,$(SCAN)/slice.v,$(call flops_in,$(SCAN)/slice.v)) ) || status=1; \
+	if [ "$$(grep -c '^ *llc_slice ' $(SCAN)/top.v)" != 8 ]; then echo "scan: FAIL the top netlist has no eight slices"; exit 1; fi; \
+	flops=$$(( $(call flops_in,$(SCAN)/top.v) + 8 * $(call flops_in,$(SCAN)/slice.v) )); \
+	( $(call scan_shift,$(SCAN)/top,+define+LEVEL_TOP,$(SCAN)/slice.v $(SCAN)/top.v,$$flops) ) || status=1; \
+	exit $$status
+
+check-scan-bad: $(SCAN)/cells.v
+	@mkdir -p $(CHECKS)/cases
+	IN=$(CHECK_SLICE_DB) OUT=$(CHECKS)/cases/scan_skip.v timeout 600 $(CHECK_OPENROAD) tests/cases/scan_skip.tcl
+	$(call expect_failure,scan_skip,\
+	  $(call scan_shift,$(CHECKS)/cases/scan_skip_run,,$(CHECKS)/cases/scan_skip.v,$(call flops_in,$(CHECKS)/cases/scan_skip.v)),\
+	  scan: FAIL chains hold 6067 flops)
