@@ -123,18 +123,19 @@ for {set way 0} {$way < 8} {incr way} {
 }
 
 # Pins
-# Every pin is on M5 at the north edge, two tracks apart. The data buses are
-# split by the half of a beat that they carry: bits 127:0 serve the channels
-# of lanes 0 and 2 and stand west of the middle, bits 255:128 serve lanes 1
-# and 3 and stand east of it, the four buses interleaved bit by bit. Control
-# pins take the middle, above the tag SRAMs. The grants and the reset fan out
-# to whole output registers and to every reset flop, so they stand at the
-# centre, and the data halves are packed against the control pins to keep
-# each grant within about 55 um of the registers that it loads.
+# Every pin is on M5 at the north edge. The data buses are split by the half
+# of a beat that they carry: bits 127:0 serve the channels of lanes 0 and 2 and
+# stand west of the middle, bits 255:128 serve lanes 1 and 3 and stand east of
+# it, the four buses interleaved bit by bit. Data pins are four tracks apart,
+# so each half spans the two channels that it serves and the top has room to
+# buffer every pin from the spine. Control pins take the middle, above the tag
+# SRAMs, two tracks apart. The grants and the reset fan out to whole output
+# registers and to every reset flop, so they stand at the centre.
 set track_pitch 0.048
 set track_offset 0.012
 set pin_length 0.192
-set pin_pitch [expr {2 * $track_pitch}]
+set data_pitch [expr {4 * $track_pitch}]
+set control_pitch [expr {2 * $track_pitch}]
 set data_buses {cl_req_data fb_rsp_data cl_rsp_data fb_req_data}
 set central_pins {rst_n cl_rsp_gnt clk fb_req_gnt}
 
@@ -158,14 +159,24 @@ set half [expr {[llength $control_pins] / 2}]
 set control_pins [concat [lrange $control_pins 0 [expr {$half - 1}]] $central_pins \
   [lrange $control_pins $half end]]
 
+set row_pitches {}
+foreach name $west_pins {
+  lappend row_pitches $data_pitch
+}
+foreach name $control_pins {
+  lappend row_pitches $control_pitch
+}
+foreach name $east_pins {
+  lappend row_pitches $data_pitch
+}
 set row_pins [concat $west_pins $control_pins $east_pins]
-set row_span [expr {([llength $row_pins] - 1) * $pin_pitch}]
+set row_span [expr {[tcl::mathop::+ {*}[lrange $row_pitches 1 end]]}]
 set x [expr {round(($die_width - $row_span) / 2 / $track_pitch) * $track_pitch + $track_offset}]
 set pin_y [expr {$die_height - $pin_length / 2}]
-foreach name $row_pins {
+foreach name $row_pins pitch $row_pitches {
   place_pin -pin_name $name -layer M5 -location [list $x $pin_y] \
     -pin_size [list 0.024 $pin_length] -force_to_die_boundary
-  set x [expr {$x + $pin_pitch}]
+  set x [expr {$x + $pitch}]
 }
 puts [format "Pins %d over %.1f um" [llength $row_pins] $row_span]
 
