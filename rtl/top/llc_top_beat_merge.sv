@@ -9,22 +9,26 @@ module llc_top_beat_merge
   output logic [WIDTH-1:0] merged
 );
 
-  logic [WIDTH-1:0] west;
-  logic [WIDTH-1:0] east;
+  localparam int COLUMNS = SLICES / 2;
 
-  // Slices 0, 1, 4 and 5 sit west of the middle register, 2, 3, 6 and 7 east of it
+  // Slice k and slice k + 4 face each other across the spine, so each column
+  // of two is merged first, beside its pins, and then each half. Only one wire
+  // a bit then runs along the spine from every column and every half. The
+  // keeps stop synthesis from merging the slices in another order.
+  (* keep *) logic [COLUMNS-1:0][WIDTH-1:0] column;
+  (* keep *) logic [WIDTH-1:0] west;
+  (* keep *) logic [WIDTH-1:0] east;
+
+  // Columns
   always_comb begin
-    west = '0;
-    east = '0;
-    for (int k = 0; k < SLICES; k++) begin
-      if (k % 4 < 2) begin
-        west = west | (beat[k] & {WIDTH{select[k]}});
-      end else begin
-        east = east | (beat[k] & {WIDTH{select[k]}});
-      end
+    for (int c = 0; c < COLUMNS; c++) begin
+      column[c] = (beat[c] & {WIDTH{select[c]}}) | (beat[c + COLUMNS] & {WIDTH{select[c + COLUMNS]}});
     end
   end
 
+  // Halves of the spine, west and east of the middle register
+  assign west = column[0] | column[1];
+  assign east = column[2] | column[3];
   assign merged = west | east;
 
 endmodule
