@@ -20,6 +20,13 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Slew limit
+# The slice's view gives a fixed setup time at each input, whatever the slew,
+# so a slow edge at a slice pin would cost time inside the slice that the top
+# doesn't see. The limit holds every pin near the slew of a buffer beside it.
+# It is set on the design because the timer takes no limit on a macro's pin.
+set_max_transition 150 [current_design]
+
 # Port delays from the mean clock arrival at the top's registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
