@@ -12,11 +12,13 @@ CHECK_TOP_REPORT ?= build/signoff/llc_top/report.json
 CHECK_SLICE_REPORT ?= build/signoff/llc_slice/report.json
 CHECK_OPENROAD := openroad -threads 2 -no_init -no_splash -exit
 
-.PHONY: checks checks-bad check-scan check-scan-bad check-reset-x check-reset-x-bad check-ir-split check-ir-split-bad \
+.PHONY: checks checks-bad check-scan check-scan-bad check-flat-timing check-flat-timing-bad \
+  check-flat-estimate check-clock-skew check-clock-skew-bad budget-table check-reset-x check-reset-x-bad check-ir-split check-ir-split-bad \
   check-cells check-cells-bad
 
-checks: check-scan check-reset-x check-cells check-ir-split
-checks-bad: check-scan-bad check-reset-x-bad check-cells-bad check-ir-split-bad
+checks: check-scan check-reset-x check-flat-timing check-clock-skew check-cells check-ir-split
+checks-bad: check-scan-bad check-reset-x-bad check-flat-timing-bad check-clock-skew-bad check-cells-bad \
+  check-ir-split-bad
 
 # Runs a check on a bad input. It passes only when the check fails with the
 # given message, so that a crash is not taken for a caught fault.
@@ -128,3 +130,65 @@ check-scan-bad: $(SCAN)/cells.v
 	$(call expect_failure,scan_skip,\
 	  $(call scan_shift,$(CHECKS)/cases/scan_skip_run,,$(CHECKS)/cases/scan_skip.v,$(call flops_in,$(CHECKS)/cases/scan_skip.v)),\
 	  scan: FAIL chains hold 6067 flops)
+
+# Flat timing of the top with eight slices, one sta session for each mode and
+# corner, on sign-off's netlists and extracted parasitics unless given others
+FLAT := $(CHECKS)/flat
+FLAT_OUT ?= $(FLAT)/run
+FLAT_TOP_NETLIST ?= build/signoff/llc_top/layout/final.v
+FLAT_SLICE_NETLIST ?= build/signoff/llc_slice/layout/final.v
+FLAT_TOP_SPEF_slow ?= build/signoff/llc_top/parasitics/slow.spef
+FLAT_TOP_SPEF_fast ?= build/signoff/llc_top/parasitics/fast.spef
+FLAT_SLICE_SPEF_slow ?= build/signoff/llc_slice/parasitics/slow.spef
+FLAT_SLICE_SPEF_fast ?= build/signoff/llc_slice/parasitics/fast.spef
+FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+
+$(FLAT_OUT)/%.summary: scripts/flat_timing.tcl constraints/llc_top_func.sdc constraints/llc_top_shift.sdc \
+    $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_TOP_SPEF_slow) $(FLAT_TOP_SPEF_fast) \
+    $(FLAT_SLICE_SPEF_slow) $(FLAT_SLICE_SPEF_fast)
+	@mkdir -p $(FLAT_OUT)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$(FLAT_OUT) \
+	TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	TOP_SPEF=$(FLAT_TOP_SPEF_$(word 2,$(subst _, ,$*))) SLICE_SPEF=$(FLAT_SLICE_SPEF_$(word 2,$(subst _, ,$*))) \
+	timeout 3600 sta -threads 2 -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$*.log 2>&1 || \
+	  { grep -v '^Warning' $(FLAT_OUT)/$*.log | tail -n 20; rm -f $@; exit 1; }
+
+check-flat-timing: $(addprefix $(FLAT_OUT)/,$(addsuffix .summary,$(FLAT_SESSIONS)))
+	tclsh scripts/check_flat_timing.tcl $(FLAT_OUT)
+
+check-flat-timing-bad:
+	$(call expect_failure,flat_timing_port,tclsh scripts/check_flat_timing.tcl tests/cases/flat_timing,\
+	  FAIL slice port cl_req_valid: setup slack -3.2 ps at u_slice_6)
+
+# Flat timing on netlists and parasitics estimated from the placed databases,
+# with ideal clocks, before routed views exist
+check-flat-estimate:
+	@mkdir -p $(FLAT)/estimate
+	IN=$(CHECK_SLICE_DB) OUT=$(FLAT)/estimate/slice.v timeout 600 $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(FLAT)/estimate/netlist.log 2>&1
+	IN=$(CHECK_TOP_DB) OUT=$(FLAT)/estimate/top.v timeout 600 $(CHECK_OPENROAD) scripts/write_netlist.tcl >> $(FLAT)/estimate/netlist.log 2>&1
+	DESIGN=llc_slice SDC=constraints/llc_slice_func.sdc IN=$(CHECK_SLICE_DB) OUT=$(FLAT)/estimate/slice.spef \
+	  NUM_CORES=2 TIMING_CORNER=slow timeout 1200 $(CHECK_OPENROAD) scripts/estimate_spef.tcl > $(FLAT)/estimate/spef.log 2>&1
+	DESIGN=llc_top SDC=constraints/llc_top_func.sdc SLICE_VIEWS=$(SLICE) IN=$(CHECK_TOP_DB) OUT=$(FLAT)/estimate/top.spef \
+	  NUM_CORES=2 TIMING_CORNER=slow timeout 1200 $(CHECK_OPENROAD) scripts/estimate_spef.tcl >> $(FLAT)/estimate/spef.log 2>&1
+	IDEAL_CLOCKS=1 $(MAKE) --no-print-directory check-flat-timing FLAT_OUT=$(FLAT)/estimate/run \
+	  FLAT_TOP_NETLIST=$(FLAT)/estimate/top.v FLAT_SLICE_NETLIST=$(FLAT)/estimate/slice.v \
+	  FLAT_TOP_SPEF_slow=$(FLAT)/estimate/top.spef FLAT_TOP_SPEF_fast=$(FLAT)/estimate/top.spef \
+	  FLAT_SLICE_SPEF_slow=$(FLAT)/estimate/slice.spef FLAT_SLICE_SPEF_fast=$(FLAT)/estimate/slice.spef
+
+# Clock skew and insertion delay across both levels, from the same sessions
+check-clock-skew: $(FLAT_OUT)/func_slow.summary $(FLAT_OUT)/func_fast.summary
+	tclsh scripts/check_clock_skew.tcl $(FLAT_OUT)
+
+check-clock-skew-bad:
+	$(call expect_failure,clock_skew_pair,tclsh scripts/check_clock_skew.tcl tests/cases/clock_skew,\
+	  worst pair across the boundary u_request_queue.head_slice)
+
+# Budget table of the slice ports from the flat timing. BUDGET_BEFORE names
+# the commit whose slice constraints held the budgets before the rebudget.
+BUDGET_BEFORE ?= HEAD
+BUDGET_TABLES ?= $(FLAT)/budget_table.rst
+
+budget-table: $(FLAT_OUT)/func_slow.summary $(FLAT_OUT)/func_fast.summary
+	git show $(BUDGET_BEFORE):constraints/llc_slice_func.sdc > $(FLAT)/llc_slice_func_before.sdc
+	tclsh scripts/budget_table.tcl $(FLAT)/llc_slice_func_before.sdc constraints/llc_slice_func.sdc \
+	  $(FLAT_OUT) $(BUDGET_TABLES)
