@@ -91,3 +91,13 @@ run before routing. Each run has a record of its own beside this table.
      - 87,818
      - not run
      - 35,052, 81.6%
+   * - r08
+     - slice
+     - 8476cf1
+     - detailed placement
+     - +3.7
+     - 0.0
+     - -9.7
+     - 5,053
+     - not run
+     - 24,275, 55.0%
