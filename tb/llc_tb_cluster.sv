@@ -33,6 +33,8 @@ module llc_tb_cluster
   logic [7:0] busy_way_enable [128];
   bit busy_predict [128];
   bit busy_inject_unknown [128];
+  bit busy_pass [128];
+  int busy_acknowledged [128];
   int next_id [4];
 
   longint edge_now = 0;
@@ -189,6 +191,12 @@ module llc_tb_cluster
     if (cl_rsp_last !== 1'b1) begin
       bench::fail($sformatf("one-beat answer of src %0d id %0d has no last flag", cl_rsp_src, cl_rsp_id));
     end
+    // A pass-through write is acknowledged once the fabric has acknowledged its writeback
+    if (wanted == RSP_WRITE_ACK && busy_pass[key]
+        && bench::acknowledged_writebacks_of(busy_addr[key]) == busy_acknowledged[key]) begin
+      bench::fail($sformatf("pass-through write of line %h (src %0d id %0d) acknowledged before its writeback",
+                            busy_addr[key], cl_rsp_src, cl_rsp_id));
+    end
     if (wanted == RSP_CONFIG_DATA) begin
       check_config_data(key, cl_rsp_data);
     end else if (cl_rsp_data !== '0) begin
@@ -231,6 +239,8 @@ module llc_tb_cluster
         if (!packet.expect_error) begin
           bench::record_write(packet.addr, packet.data);
         end
+        busy_pass[key] = (expected_way_enable[bench::slice_of(packet.addr)] == 8'h00);
+        busy_acknowledged[key] = bench::acknowledged_writebacks_of(packet.addr);
       end
       REQ_CONFIG_WRITE: begin
         expected_way_enable[slice] = packet.data[7:0];

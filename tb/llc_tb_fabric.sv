@@ -204,6 +204,7 @@ module llc_tb_fabric
       refill_open.delete(answer.addr);
     end else begin
       writeback_open.delete(answer.addr);
+      writeback_acknowledged[answer.addr] = bench::acknowledged_writebacks_of(answer.addr) + 1;
     end
     fabric_pending--;
   endfunction

@@ -85,6 +85,7 @@ package llc_tb_pkg;
   line_data_t fabric_memory [line_t];
   int refill_count [line_t];
   int writeback_count [line_t];
+  int writeback_acknowledged [line_t];
   int writeback_total [8] = '{default: 0};
   int fabric_pending = 0;
   int fabric_request_beats = 0;
@@ -253,6 +254,10 @@ package llc_tb_pkg;
 
     static function automatic int writebacks_of(input line_t line);
       return writeback_count.exists(line) ? writeback_count[line] : 0;
+    endfunction
+
+    static function automatic int acknowledged_writebacks_of(input line_t line);
+      return writeback_acknowledged.exists(line) ? writeback_acknowledged[line] : 0;
     endfunction
 
     // Requests

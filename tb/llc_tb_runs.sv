@@ -195,18 +195,20 @@ package llc_tb_runs_pkg;
         bench::expect_counter(status, COUNT_MRU, 1, "latency MRU hits");
         bench::expect_counter(status, COUNT_REPLAYS, 2, "latency replays");
 
-        // A look-ahead entry for every core
+        // A look-ahead entry for every core, each loaded while the other cores load theirs
         bench::set_config(src, slice, 8'hFF, 1'b1, 1'b0, 1'b1);
         for (int core = 0; core < 4; core++) begin
-          line = bench::line_at(slice, 32'h4100, 20 + 2 * core);
-          next = bench::line_at(slice, 32'h4100, 21 + 2 * core);
-          void'(bench::read_line(core, line));
-          void'(bench::read_line(core, next));
-          bench::wait_idle();
-          void'(bench::read_line(core, line));
-          void'(bench::read_line(core, next));
-          bench::wait_idle();
+          void'(bench::read_line(core, bench::line_at(slice, 32'h4100, 20 + 2 * core)));
+          void'(bench::read_line(core, bench::line_at(slice, 32'h4100, 21 + 2 * core)));
         end
+        bench::wait_idle();
+        for (int core = 0; core < 4; core++) begin
+          void'(bench::read_line(core, bench::line_at(slice, 32'h4100, 20 + 2 * core)));
+        end
+        for (int core = 0; core < 4; core++) begin
+          void'(bench::read_line(core, bench::line_at(slice, 32'h4100, 21 + 2 * core)));
+        end
+        bench::wait_idle();
         bench::get_config(src, slice, status);
         bench::expect_counter(status, COUNT_ACCESSES, 16, "look-ahead accesses");
         bench::expect_counter(status, COUNT_MISSES, 8, "look-ahead misses");
