@@ -35,7 +35,7 @@ top-scan: top-pdn
 
 top-global-place: top-scan
 	$(call stage,$(TOP)/3_2_global_place.odb,$(TOP)/3_1_scan.odb $(OPEN) $(SCRIPTS)/global_place.tcl \
-	  $(SCRIPTS)/routing_layers.tcl constraints/llc_top_func.sdc,\
+	  $(SCRIPTS)/routing_layers.tcl flow/llc_top/merge_placement.tcl constraints/llc_top_func.sdc,\
 	  IN=$(TOP)/3_1_scan.odb OUT=$(TOP)/3_2_global_place.odb $(TOP_RUN) $(SCRIPTS)/global_place.tcl)
 
 top-scan-stitch: top-global-place

@@ -9,8 +9,12 @@ detailed_placement
 # spine edge, and the reset and grant trees lost up to 60 ps. They are
 # repaired again on the legal placement, and the new cells legalised.
 estimate_parasitics -placement
+set timing_options {}
+if {$::env(DESIGN) eq "llc_top"} {
+  lappend timing_options -skip_buffer_removal
+}
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$timing_options
 detailed_placement
 
 optimize_mirroring

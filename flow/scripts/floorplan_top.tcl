@@ -25,18 +25,19 @@ set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 # Die
 # Plain channels between slices are at most 8 um, the specification's limit,
 # and the slice pitch is a whole number of M5 tracks so that the slices' pins
-# stay on track. The spine started at 35 um. In the first placement 2,650
-# nets crossed its middle, against about 1,690 tracks of M2, M4 and M6 that
-# 35 um offers with the 25% reserve of global routing (64 tracks per um), and
-# the placer inflated the spine's cells by 450% for routability. A spine of
-# 55 um carries them; M6 over the slices stays in reserve. This makes a die
-# of about 991 um by 301 um.
+# stay on track. The spine is sized by the nets that run along it. With the
+# merges taken column by column, at most 1,512 nets cross any point of the
+# placed spine, against about 42 tracks of M2, M4 and M6 per um of height
+# once the rails, the straps and the router's 25% reserve are taken out. A
+# 45 um spine left 76 overflows at global route and a 55 um one none, so the
+# spine is 50 um, with M6 over the slices in reserve. This makes a die of
+# about 992 um by 297 um.
 set row_height 0.27
 set site_width 0.054
 set track_pitch 0.048
 set slice_pitch [expr {floor(($slice_width + 8.0) / $track_pitch) * $track_pitch}]
 set core_width [expr {ceil((3 * $slice_pitch + $slice_width) / $site_width) * $site_width}]
-set core_height [expr {ceil((2 * $slice_height + 55.0) / $row_height) * $row_height}]
+set core_height [expr {ceil((2 * $slice_height + 50.0) / $row_height) * $row_height}]
 set spine_height [expr {$core_height - 2 * $slice_height}]
 
 # A margin of a row at the south and north edges, and of 0.432 um (8 sites,
@@ -73,8 +74,10 @@ foreach slice $slices index {0 1 2 3 4 5 6 7} {
 # Cluster pins on the west edge, fabric pins on the east edge, centred on the
 # spine. Pins take M4 and M6 in turn, two tracks apart on each, whichever
 # layer's next track is lower, so both layers fill the same height. Clock,
-# reset and scan pins join the cluster side. Each data bus bit is placed
-# next to its partner of the other direction.
+# reset and the top's own scan pins join the cluster side. A slice's scan
+# pins go to the edge nearer the slice, because the functional mode times
+# its scan output to the pin at the cluster port's budget. Each data bus bit
+# is placed next to its partner of the other direction.
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 set layer_tracks {M4 {0.012 0.048 0.024} M6 {0.016 0.064 0.032}}
 
@@ -120,7 +123,11 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
   if {[regexp {^(.*)\[\d+\]$} $name -> bus] && $bus in $data_buses} continue
-  if {[string match fb_* $name]} {
+  set east_scan 0
+  if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain] && $chain < 16} {
+    set east_scan [expr {($chain / 2) % 4 >= 2}]
+  }
+  if {[string match fb_* $name] || $east_scan} {
     lappend east_control $name
   } else {
     lappend west_control $name

@@ -30,6 +30,11 @@ global_placement \
   -pad_right 1 \
   {*}$options
 
+# Merge selects of the top
+if {$::env(DESIGN) eq "llc_top"} {
+  source [file dirname [info script]]/../llc_top/merge_placement.tcl
+}
+
 # Buffers of timing-driven placement join the supply nets
 global_connect
 

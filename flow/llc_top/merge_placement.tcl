@@ -1,0 +1,114 @@
+# Merge selects beside their slices
+
+# Each select register gates one slice's beat into the merge, through an
+# inverter or buffer from synthesis, so its loads stand along that slice's
+# pins. Moving a driver within the span of its loads costs the placer no wire
+# length, so it leaves the register by the scheduler that feeds it, and the
+# slice's beat then crosses the spine twice in one cycle, out on the select
+# and back on the data. Each register and its inverters are moved to the
+# middle of the loads, and its one input takes the long wire instead.
+set block [ord::get_db_block]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_(response|fabric)_scheduler\.select\\?\[\d+\\?\]} [$inst getName]]} continue
+  set chain [list $inst]
+  set loads {}
+  set nets [list [[$inst findITerm QN] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match INV* $master] || [string match BUF* $master]} {
+        lappend chain $load
+        lappend nets [[$load findITerm Y] getNet]
+      } else {
+        lappend loads $load
+      }
+    }
+  }
+  if {[llength $loads] == 0} {
+    error "select register [$inst getName] drives nothing"
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [$load getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {round($sum_x / [llength $loads])}]
+  set y [expr {round($sum_y / [llength $loads])}]
+  foreach cell $chain {
+    $cell setLocation $x $y
+  }
+  incr moved
+}
+if {$moved != 16} {
+  error "expected 16 merge select registers, found $moved"
+}
+puts "Merge selects moved to their loads: $moved"
+
+# Merge registers at the middle
+# The middle registers of the two merges lie on the straight line from their
+# merge gates to their outputs, where every place has the same wire length,
+# and the placer put the response register anywhere from x = 280 to 890 um.
+# At the east end its path to cl_rsp on the west edge missed by 85 ps. Each
+# register of the two is drawn to the middle of the spine, keeping its height
+# and its distance from the middle up to 20 um, together with the gate that
+# drives its D and the inverter on its QN (the scan flops have QN only),
+# which would otherwise hold the path at their old place.
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0} {
+    return [lindex $loads 0]
+  }
+  return ""
+}
+
+set core [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set spread [expr {20 * [$block getDbUnitsPerMicron]}]
+set banks [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(response_merge\.cl_rsp|fabric_request\.middle)_} [$inst getName] -> bank]} {
+    dict lappend banks $bank $inst
+  }
+}
+if {[dict size $banks] != 2} {
+  error "expected the registers of two merges, found [dict keys $banks]"
+}
+dict for {bank registers} $banks {
+  set sum_x 0.0
+  foreach inst $registers {
+    set sum_x [expr {$sum_x + [lindex [$inst getLocation] 0]}]
+  }
+  set mean_x [expr {$sum_x / [llength $registers]}]
+  foreach inst $registers {
+    lassign [$inst getLocation] x y
+    set x [expr {round($middle + max(-$spread, min($spread, $x - $mean_x)))}]
+    set cells [list $inst]
+    set driver [[[$inst findITerm D] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [single_load [$driver getNet]] eq $inst} {
+      lappend cells [$driver getInst]
+    }
+    set output [[$inst findITerm QN] getNet]
+    if {$output ne "NULL"} {
+      set load [single_load $output]
+      if {$load ne "" && [string match INV* [[$load getMaster] getName]]} {
+        lappend cells $load
+      }
+    }
+    foreach cell $cells {
+      $cell setLocation $x $y
+    }
+  }
+  puts "Merge registers of $bank moved to the middle: [llength $registers]"
+}
