@@ -190,5 +190,7 @@ BUDGET_TABLES ?= $(FLAT)/budget_table.rst
 
 budget-table: $(FLAT_OUT)/func_slow.summary $(FLAT_OUT)/func_fast.summary
 	git show $(BUDGET_BEFORE):constraints/llc_slice_func.sdc > $(FLAT)/llc_slice_func_before.sdc
+	BEFORE_NAME="constraints/llc_slice_func.sdc at $$(git rev-parse --short $(BUDGET_BEFORE))" \
+	AFTER_NAME="constraints/llc_slice_func.sdc at $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- constraints/llc_slice_func.sdc || echo ' with changes')" \
 	tclsh scripts/budget_table.tcl $(FLAT)/llc_slice_func_before.sdc constraints/llc_slice_func.sdc \
 	  $(FLAT_OUT) $(BUDGET_TABLES)

@@ -56,6 +56,14 @@ read_sdc constraints/llc_top_$mode.sdc
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
+# OpenSTA passes no clock edge through an ASAP7 clock gate whose SE is held
+# at 1, which would leave every gated register of the shift mode unclocked.
+# The gates' SE pins are held at 0 there instead. The gate's delay is the same
+# and only a gating check on its enable is added.
+if {$mode eq "shift"} {
+  set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] \
+    -filter "lib_pin_name == SE"]
+}
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
 
@@ -175,8 +183,10 @@ close $arrivals
 
 # Register pairs across the boundary
 # The worst setup and hold path to each endpoint through the pins of each
-# slice gives a launching and a capturing register. Paths from or to a port
-# of the top have no pair. The clock is the same in both modes, so only the
+# slice gives a launching and a capturing register, each found by its clock
+# pin's instance. Paths from or to a port of the top have no pair. The
+# endpoint pin is read rather than the endpoint's clock pin, because reading
+# that property crashed sta. The clock is the same in both modes, so only the
 # functional session looks.
 if {$mode eq "func"} {
   set pairs [open $out.pairs.tsv w]
@@ -186,9 +196,7 @@ if {$mode eq "func"} {
       foreach path_end [find_timing_paths -through [get_pins $slice/*] -path_delay $side \
           -group_path_count 1000000 -endpoint_path_count 1] {
         set launch [file dirname [get_full_name [get_property $path_end startpoint]]]
-        set capture_pin [get_property $path_end endpoint_clock_pin]
-        if {$capture_pin eq "" || $capture_pin eq "NULL"} continue
-        set capture [file dirname [get_full_name $capture_pin]]
+        set capture [file dirname [get_full_name [get_property $path_end endpoint]]]
         if {![dict exists $mean_arrival $launch] || ![dict exists $mean_arrival $capture]} continue
         set skew [expr {[dict get $mean_arrival $capture] - [dict get $mean_arrival $launch]}]
         puts $pairs [join [list $check $launch $capture [format %.1f $skew] \
