@@ -252,6 +252,12 @@ foreach bterm [$block getBTerms] {
           dict lappend pin_faults "pins not on M4 or M6 within the spine" $name
         } elseif {[string match fb_* $name] && !$east} {
           dict lappend pin_faults "fabric pins not on the east edge" $name
+        } elseif {[regexp {^scan_(?:in|out)\[(\d+)\]$} $name -> chain] && $chain < 16} {
+          # A slice's chains leave on the edge of its half of the die
+          set east_half [expr {($chain / 2) % 4 >= 2}]
+          if {($east_half && !$east) || (!$east_half && !$west)} {
+            dict lappend pin_faults "slice scan pins not on the edge of their slice's half" $name
+          }
         } elseif {![string match fb_* $name] && !$west} {
           dict lappend pin_faults "cluster and other pins not on the west edge" $name
         }
