@@ -137,10 +137,10 @@ FLAT := $(CHECKS)/flat
 FLAT_OUT ?= $(FLAT)/run
 FLAT_TOP_NETLIST ?= build/signoff/llc_top/layout/final.v
 FLAT_SLICE_NETLIST ?= build/signoff/llc_slice/layout/final.v
-FLAT_TOP_SPEF_slow ?= build/signoff/llc_top/parasitics/slow.spef
-FLAT_TOP_SPEF_fast ?= build/signoff/llc_top/parasitics/fast.spef
-FLAT_SLICE_SPEF_slow ?= build/signoff/llc_slice/parasitics/slow.spef
-FLAT_SLICE_SPEF_fast ?= build/signoff/llc_slice/parasitics/fast.spef
+FLAT_TOP_SPEF_slow ?= build/signoff/llc_top/parasitics/SS.spef
+FLAT_TOP_SPEF_fast ?= build/signoff/llc_top/parasitics/FF.spef
+FLAT_SLICE_SPEF_slow ?= build/signoff/llc_slice/parasitics/SS.spef
+FLAT_SLICE_SPEF_fast ?= build/signoff/llc_slice/parasitics/FF.spef
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 
 $(FLAT_OUT)/%.summary: scripts/flat_timing.tcl constraints/llc_top_func.sdc constraints/llc_top_shift.sdc \
