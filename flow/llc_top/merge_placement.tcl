@@ -56,10 +56,12 @@ puts "Merge selects moved to their loads: $moved"
 # merge gates to their outputs, where every place has the same wire length,
 # and the placer put the response register anywhere from x = 280 to 890 um.
 # At the east end its path to cl_rsp on the west edge missed by 85 ps. Each
-# register of the two is drawn to the middle of the spine, keeping its height
-# and its distance from the middle up to 20 um, together with the gate that
-# drives its D and the inverter on its QN (the scan flops have QN only),
-# which would otherwise hold the path at their old place.
+# register of the two is drawn to the middle of the spine, together with the
+# gate that drives its D and the inverter on its QN (the scan flops have QN
+# only), which would otherwise hold the path at their old place. A register
+# keeps its height and its distance from the middle up to 60 um. Within
+# 20 um, the 567 registers and their wires overflowed the spine 1,700 times
+# at global route.
 proc single_load {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -75,7 +77,7 @@ proc single_load {net} {
 
 set core [$block getCoreArea]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-set spread [expr {20 * [$block getDbUnitsPerMicron]}]
+set spread [expr {60 * [$block getDbUnitsPerMicron]}]
 set banks [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^u_(response_merge\.cl_rsp|fabric_request\.middle)_} [$inst getName] -> bank]} {
