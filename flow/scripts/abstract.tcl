@@ -1,10 +1,26 @@
-# Abstract views of the placed slice
+# Abstract views of the slice, from the placed or the routed database
 
 # LEF
 if {$::env(VIEW) eq "lef"} {
   set_thread_count $::env(NUM_CORES)
   read_db $::env(IN)
   write_abstract_lef -bloat_occupied_layers $::env(OUT)
+  exit
+}
+
+# Netlist, without fillers and taps
+if {$::env(VIEW) eq "verilog"} {
+  set_thread_count $::env(NUM_CORES)
+  read_db $::env(IN)
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $::env(OUT)
   exit
 }
 
@@ -16,7 +32,18 @@ if {$::env(VIEW) eq "lef"} {
 set abstract_view 1
 set ::env(TIMING_CORNER) $::env(VIEW)
 source [file dirname [info script]]/open.tcl
-estimate_parasitics -placement
+
+# A routed slice is extracted, its parasitics kept for the top's flat
+# timing, and timed with its tree propagated
+if {[info exists ::env(SPEF)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $::env(SPEF)
+  read_spef $::env(SPEF)
+  source [file dirname [info script]]/tree_constraints.tcl
+} else {
+  estimate_parasitics -placement
+}
 
 # The views model the sign-off functional mode, which holds scan_en low, so
 # the scan inputs have no arcs at the top in that mode

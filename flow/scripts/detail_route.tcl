@@ -1,0 +1,25 @@
+# Detailed route on M2-M5, M1 only inside the cells
+
+source [file dirname [info script]]/open.tcl
+set report $::env(REPORT)
+
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M5 \
+  -output_drc $report.drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+# The kit's technology LEF has no antenna rules and the kit no diode cell,
+# so the check finds nothing and nothing is repaired
+check_antennas -report_file $report.antenna.rpt
+
+# Violations left by the router are recorded, and sign-off's routing check
+# judges them
+set violations [drt::detailed_route_num_drvs]
+set summary [open $report.summary.txt w]
+puts $summary "router_violations $violations"
+close $summary
+puts "Router violations: $violations"
+
+write_db $::env(OUT)

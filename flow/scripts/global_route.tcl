@@ -1,0 +1,66 @@
+# Global route, with repair on its parasitics
+
+source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/routing_layers.tcl
+set report $::env(REPORT)
+
+# Reserve
+# In a slice every horizontal wire between the lanes runs in the strip above
+# the data SRAMs, since M2 and M4 are blocked over them. With the platform's
+# 25% of each layer in reserve the router left 5,053 overflows at placement,
+# most on nets that it took straight across the SRAMs; with 10%, 2,936.
+if {$::env(DESIGN) eq "llc_slice"} {
+  set_global_routing_layer_adjustment M2-M5 0.10
+}
+
+# The router's total overflow, from its final congestion table
+proc overflow {log} {
+  set total ""
+  foreach line [split [read [open $log]] "\n"] {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> count]} {
+      set total $count
+    }
+  }
+  if {$total eq ""} {
+    error "no congestion table in $log"
+  }
+  return $total
+}
+
+tee -file $report.congestion.rpt -quiet \
+  "global_route -congestion_iterations 30 -allow_congestion -verbose"
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+source [file dirname [info script]]/tree_constraints.tcl
+
+# Repair
+# Cells that repair adds or moves are legalised and their nets routed again
+global_route -start_incremental
+repair_design
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+tee -file $report.congestion_repair.rpt -quiet "global_route -end_incremental -verbose"
+global_connect
+check_placement -verbose
+
+# Reports
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $report.setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
+  -format full_clock_expanded -digits 1 > $report.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt
+
+set summary [open $report.summary.txt w]
+foreach corner {slow fast} {
+  puts $summary [format "setup_wns_%s_ps %.1f" $corner [sta::worst_slack -max -scene $corner]]
+  puts $summary [format "setup_tns_%s_ps %.1f" $corner [sta::total_negative_slack -max -scene $corner]]
+  puts $summary [format "hold_wns_%s_ps %.1f" $corner [sta::worst_slack -min -scene $corner]]
+}
+puts $summary "cells [llength [get_cells *]]"
+puts $summary "overflow_first [overflow $report.congestion.rpt]"
+close $summary
+puts [read [open $report.summary.txt]]
+
+write_db $::env(OUT)
