@@ -86,6 +86,8 @@ module llc_tb_cluster
     release_due.delete();
     response_open = 1'b0;
     cache_request_credits = 0;
+    held_request_credits = 0;
+    idle_request_credits = -1;
     for (int slice = 0; slice < 8; slice++) begin
       expected_way_enable[slice] = 8'hFF;
       expected_predict[slice] = 1'b1;
@@ -398,6 +400,7 @@ module llc_tb_cluster
       end
       return_response_credit();
       drive_request();
+      held_request_credits = request_credits;
     end
   end
 

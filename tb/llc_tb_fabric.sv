@@ -79,6 +79,8 @@ module llc_tb_fabric
     response_credits = 0;
     second_beat_pending = 1'b0;
     cache_response_credits = 0;
+    held_response_credits = 0;
+    idle_response_credits = -1;
   endfunction
 
   function automatic int open_count(input int table_kind, input line_t line);
@@ -324,6 +326,7 @@ module llc_tb_fabric
       end
       return_request_credit();
       drive_answer();
+      held_response_credits = response_credits;
     end
   end
 

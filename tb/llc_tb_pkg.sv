@@ -103,6 +103,10 @@ package llc_tb_pkg;
   int window_response_beats = 0;
   int cache_request_credits = 0;
   int cache_response_credits = 0;
+  int held_request_credits = 0;
+  int held_response_credits = 0;
+  int idle_request_credits = -1;
+  int idle_response_credits = -1;
   longint first_request_credit_edge = -1;
   int largest [2] = '{0, 0};
 
@@ -173,9 +177,10 @@ package llc_tb_pkg;
       return line[8:6] ^ tag_fold(line[33:9]);
     endfunction
 
+    // The tag is multiplied by an odd constant, so that small tag numbers still set every bit of the tag
     static function automatic line_t line_at(input int slice, input int unsigned tag, input int set);
       logic [24:0] tag_bits;
-      tag_bits = tag[24:0];
+      tag_bits = 25'(tag * 32'h019E_3779);
       return {tag_bits, 3'(slice) ^ tag_fold(tag_bits), 6'(set)};
     endfunction
 
@@ -352,6 +357,20 @@ package llc_tb_pkg;
           fail($sformatf("no progress: %0d requests queued, %0d outstanding, %0d at the fabric",
                          request_queue.size(), outstanding, fabric_pending));
         end
+      end
+
+      // When idle, the partners hold every credit of the cache, as many as at the first idle point after reset
+      if (idle_request_credits < 0) begin
+        idle_request_credits = held_request_credits;
+        idle_response_credits = held_response_credits;
+      end
+      if (held_request_credits != idle_request_credits) begin
+        fail($sformatf("the cluster holds %0d request credits when idle, and held %0d before", held_request_credits,
+                       idle_request_credits));
+      end
+      if (held_response_credits != idle_response_credits) begin
+        fail($sformatf("the fabric holds %0d response credits when idle, and held %0d before", held_response_credits,
+                       idle_response_credits));
       end
     endtask
 

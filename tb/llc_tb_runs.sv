@@ -218,6 +218,32 @@ package llc_tb_runs_pkg;
         bench::expect_counter(status, COUNT_REPLAYS, 0, "look-ahead replays");
         bench::set_config(src, slice, 8'hFF, 1'b1, 1'b0, 1'b1);
 
+        // Two cores load their entries back to back, one with a probe that found its next line and one with a
+        // probe that found nothing, for cores 0 and 1 and then 2 and 3. Another core then fills the second core's
+        // next line in way 1, so an entry left valid with the empty probe's way 0 would replay.
+        for (int pair = 0; pair < 2; pair++) begin
+          void'(bench::read_line(0, bench::line_at(slice, 32'h4700, 50 + 6 * pair)));
+          void'(bench::read_line(0, bench::line_at(slice, 32'h4700, 51 + 6 * pair)));
+          void'(bench::read_line(0, bench::line_at(slice, 32'h4700, 52 + 6 * pair)));
+          void'(bench::read_line(0, bench::line_at(slice, 32'h4701, 53 + 6 * pair)));
+        end
+        bench::wait_idle();
+        for (int pair = 0; pair < 2; pair++) begin
+          void'(bench::read_line(2 * pair + 1, bench::line_at(slice, 32'h4700, 52 + 6 * pair)));
+          void'(bench::read_line(2 * pair, bench::line_at(slice, 32'h4700, 50 + 6 * pair)));
+          void'(bench::read_line(2 - 2 * pair, bench::line_at(slice, 32'h4700, 53 + 6 * pair)));
+          void'(bench::read_line(2 * pair + 1, bench::line_at(slice, 32'h4700, 53 + 6 * pair)));
+          void'(bench::read_line(2 * pair, bench::line_at(slice, 32'h4700, 51 + 6 * pair)));
+          bench::wait_idle();
+        end
+        bench::get_config(src, slice, status);
+        bench::expect_counter(status, COUNT_ACCESSES, 18, "paired look-ahead accesses");
+        bench::expect_counter(status, COUNT_MISSES, 10, "paired look-ahead misses");
+        bench::expect_counter(status, COUNT_LOOKAHEAD, 2, "paired look-ahead hits");
+        bench::expect_counter(status, COUNT_MRU, 6, "paired MRU hits");
+        bench::expect_counter(status, COUNT_REPLAYS, 0, "paired replays");
+        bench::set_config(src, slice, 8'hFF, 1'b1, 1'b0, 1'b1);
+
         // A probe that finds nothing leaves the entry empty, so a later fill by another core is predicted by MRU
         line = bench::line_at(slice, 32'h4200, 30);
         next = bench::line_at(slice, 32'h4200, 31);
@@ -794,6 +820,32 @@ package llc_tb_runs_pkg;
       end
       bench::wait_idle();
 
+      // Reads right behind a way disable wait for the walk, so the lines of the disabled ways miss. The sets are
+      // the last that the walk visits.
+      bench::set_config(0, slice, 8'hFF, 1'b1, 1'b0, 1'b0);
+      for (int set = 60; set < 64; set++) begin
+        for (int index = 0; index < 8; index++) begin
+          void'(bench::write_fresh(index % 4, bench::line_at(slice, 32'h8180 + index, set)));
+        end
+      end
+      bench::wait_idle();
+      writeback_strict = 1'b1;
+      void'(bench::config_write(0, slice, 8'h0F, 1'b1, 1'b0, 1'b0));
+      for (int set = 60; set < 64; set++) begin
+        for (int index = 4; index < 8; index++) begin
+          void'(bench::read_line(index % 4, bench::line_at(slice, 32'h8180 + index, set)));
+        end
+      end
+      bench::wait_idle();
+      writeback_strict = 1'b0;
+      for (int set = 60; set < 64; set++) begin
+        for (int index = 4; index < 8; index++) begin
+          line = bench::line_at(slice, 32'h8180 + index, set);
+          bench::expect_true(bench::refills_of(line) == 1, $sformatf("line %h of a disabled way hit after the walk",
+                                                                      line));
+        end
+      end
+
       // A second mask change while the walk runs
       void'(bench::config_write(0, slice, 8'h03, 1'b1, 1'b0, 1'b0));
       void'(bench::config_write(1, slice, 8'h01, 1'b1, 1'b0, 1'b0));
@@ -875,6 +927,22 @@ package llc_tb_runs_pkg;
       foreach (tags[index]) begin
         bench::expect_true(answered.exists(tags[index]), "a configuration packet was not answered");
       end
+
+      // Configuration reads behind a read miss, so that some of their answers meet the miss's answer, at each
+      // phase of the refill
+      for (int slice = 0; slice < 8; slice++) begin
+        for (int delay = 2; delay < 6; delay++) begin
+          fabric_delay_min = delay;
+          fabric_delay_max = delay;
+          void'(bench::read_line(0, bench::line_at(slice, 32'h8400 + delay, 30)));
+          for (int index = 0; index < 12; index++) begin
+            void'(bench::config_read(1 + index % 3, slice));
+          end
+          bench::wait_idle();
+        end
+      end
+      fabric_delay_min = 3;
+      fabric_delay_max = 3;
 
       for (int slice = 0; slice < 8; slice++) begin
         walk_in_slice(slice);
