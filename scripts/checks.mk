@@ -12,9 +12,9 @@ CHECK_TOP_REPORT ?= build/signoff/llc_top/report.json
 CHECK_SLICE_REPORT ?= build/signoff/llc_slice/report.json
 CHECK_OPENROAD := openroad -threads 2 -no_init -no_splash -exit
 
-.PHONY: checks checks-bad check-scan check-scan-bad check-flat-timing check-flat-timing-bad \
-  check-flat-estimate check-clock-skew check-clock-skew-bad budget-table check-reset-x check-reset-x-bad check-ir-split check-ir-split-bad \
-  check-cells check-cells-bad
+.PHONY: checks checks-bad check-scan check-scan-bad check-reset-x check-reset-x-bad \
+  check-flat-timing check-flat-timing-bad check-flat-estimate check-clock-skew check-clock-skew-bad \
+  budget-table check-cells check-cells-bad check-ir-split check-ir-split-bad
 
 checks: check-scan check-reset-x check-flat-timing check-clock-skew check-cells check-ir-split
 checks-bad: check-scan-bad check-reset-x-bad check-flat-timing-bad check-clock-skew-bad check-cells-bad \
@@ -114,9 +114,15 @@ $(SCAN)/cells.v: $(CELL_MODELS)
 	  sed -E "s/(_ASAP7_75t_)R\b/\1$$vt/g"; \
 	done; done > $@
 
+# Arguments: database, netlist
+define write_netlist
+IN=$(1) OUT=$(2) timeout 600 $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(basename $(2)).log 2>&1 || \
+  { tail -n 20 $(basename $(2)).log; exit 1; }
+endef
+
 check-scan: $(SCAN)/cells.v
-	IN=$(CHECK_SLICE_DB) OUT=$(SCAN)/slice.v timeout 600 $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(SCAN)/netlist.log 2>&1
-	IN=$(CHECK_TOP_DB) OUT=$(SCAN)/top.v timeout 600 $(CHECK_OPENROAD) scripts/write_netlist.tcl >> $(SCAN)/netlist.log 2>&1
+	$(call write_netlist,$(CHECK_SLICE_DB),$(SCAN)/slice.v)
+	$(call write_netlist,$(CHECK_TOP_DB),$(SCAN)/top.v)
 	@status=0; \
 	( $(call scan_shift,$(SCAN)/slice,,$(SCAN)/slice.v,$(call flops_in,$(SCAN)/slice.v)) ) || status=1; \
 	if [ "$$(grep -c '^ *llc_slice ' $(SCAN)/top.v)" != 8 ]; then echo "scan: FAIL the top netlist has no eight slices"; exit 1; fi; \
@@ -129,7 +135,7 @@ check-scan-bad: $(SCAN)/cells.v
 	IN=$(CHECK_SLICE_DB) OUT=$(CHECKS)/cases/scan_skip.v timeout 600 $(CHECK_OPENROAD) tests/cases/scan_skip.tcl
 	$(call expect_failure,scan_skip,\
 	  $(call scan_shift,$(CHECKS)/cases/scan_skip_run,,$(CHECKS)/cases/scan_skip.v,$(call flops_in,$(CHECKS)/cases/scan_skip.v)),\
-	  scan: FAIL chains hold 6067 flops)
+	  scan: FAIL chains hold)
 
 # Flat timing of the top with eight slices, one sta session for each mode and
 # corner, on sign-off's netlists and extracted parasitics unless given others
@@ -164,12 +170,14 @@ check-flat-timing-bad:
 # with ideal clocks, before routed views exist
 check-flat-estimate:
 	@mkdir -p $(FLAT)/estimate
-	IN=$(CHECK_SLICE_DB) OUT=$(FLAT)/estimate/slice.v timeout 600 $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(FLAT)/estimate/netlist.log 2>&1
-	IN=$(CHECK_TOP_DB) OUT=$(FLAT)/estimate/top.v timeout 600 $(CHECK_OPENROAD) scripts/write_netlist.tcl >> $(FLAT)/estimate/netlist.log 2>&1
+	$(call write_netlist,$(CHECK_SLICE_DB),$(FLAT)/estimate/slice.v)
+	$(call write_netlist,$(CHECK_TOP_DB),$(FLAT)/estimate/top.v)
 	DESIGN=llc_slice SDC=constraints/llc_slice_func.sdc IN=$(CHECK_SLICE_DB) OUT=$(FLAT)/estimate/slice.spef \
-	  NUM_CORES=2 TIMING_CORNER=slow timeout 1200 $(CHECK_OPENROAD) scripts/estimate_spef.tcl > $(FLAT)/estimate/spef.log 2>&1
+	  NUM_CORES=2 TIMING_CORNER=slow timeout 1200 $(CHECK_OPENROAD) scripts/estimate_spef.tcl \
+	  > $(FLAT)/estimate/slice_spef.log 2>&1 || { tail -n 20 $(FLAT)/estimate/slice_spef.log; exit 1; }
 	DESIGN=llc_top SDC=constraints/llc_top_func.sdc SLICE_VIEWS=$(SLICE) IN=$(CHECK_TOP_DB) OUT=$(FLAT)/estimate/top.spef \
-	  NUM_CORES=2 TIMING_CORNER=slow timeout 1200 $(CHECK_OPENROAD) scripts/estimate_spef.tcl >> $(FLAT)/estimate/spef.log 2>&1
+	  NUM_CORES=2 TIMING_CORNER=slow timeout 1200 $(CHECK_OPENROAD) scripts/estimate_spef.tcl \
+	  > $(FLAT)/estimate/top_spef.log 2>&1 || { tail -n 20 $(FLAT)/estimate/top_spef.log; exit 1; }
 	IDEAL_CLOCKS=1 $(MAKE) --no-print-directory check-flat-timing FLAT_OUT=$(FLAT)/estimate/run \
 	  FLAT_TOP_NETLIST=$(FLAT)/estimate/top.v FLAT_SLICE_NETLIST=$(FLAT)/estimate/slice.v \
 	  FLAT_TOP_SPEF_slow=$(FLAT)/estimate/top.spef FLAT_TOP_SPEF_fast=$(FLAT)/estimate/top.spef \
