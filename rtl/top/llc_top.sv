@@ -199,13 +199,24 @@ module llc_top
   // The top's own chains are stitched after synthesis
   assign scan_out[17:16] = 2'b00;
 
+  // Slice chains
+  // Both ends of every slice chain are gated with scan_en, so that the
+  // functional mode, which holds scan_en low, sees constants on the wires of
+  // up to 1 mm between the slices and the scan ports instead of timing them
+  // at the period.
+  logic [15:0] slice_scan_in;
+  logic [15:0] slice_scan_out;
+
+  assign slice_scan_in = scan_in[15:0] & {16{scan_en}};
+  assign scan_out[15:0] = slice_scan_out & {16{scan_en}};
+
   // Slice 0
   llc_slice u_slice_0 (
     .clk(clk),
     .rst_n(logic_rst_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[1:0]),
-    .scan_out(scan_out[1:0]),
+    .scan_in(slice_scan_in[1:0]),
+    .scan_out(slice_scan_out[1:0]),
     .slice_id(SLICE_W'(0)),
     .cl_req_valid(slice_cl_req_valid[0]),
     .cl_req_opcode(bus_cl_req_opcode),
@@ -245,8 +256,8 @@ module llc_top
     .clk(clk),
     .rst_n(logic_rst_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[3:2]),
-    .scan_out(scan_out[3:2]),
+    .scan_in(slice_scan_in[3:2]),
+    .scan_out(slice_scan_out[3:2]),
     .slice_id(SLICE_W'(1)),
     .cl_req_valid(slice_cl_req_valid[1]),
     .cl_req_opcode(bus_cl_req_opcode),
@@ -286,8 +297,8 @@ module llc_top
     .clk(clk),
     .rst_n(logic_rst_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[5:4]),
-    .scan_out(scan_out[5:4]),
+    .scan_in(slice_scan_in[5:4]),
+    .scan_out(slice_scan_out[5:4]),
     .slice_id(SLICE_W'(2)),
     .cl_req_valid(slice_cl_req_valid[2]),
     .cl_req_opcode(bus_cl_req_opcode),
@@ -327,8 +338,8 @@ module llc_top
     .clk(clk),
     .rst_n(logic_rst_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[7:6]),
-    .scan_out(scan_out[7:6]),
+    .scan_in(slice_scan_in[7:6]),
+    .scan_out(slice_scan_out[7:6]),
     .slice_id(SLICE_W'(3)),
     .cl_req_valid(slice_cl_req_valid[3]),
     .cl_req_opcode(bus_cl_req_opcode),
@@ -368,8 +379,8 @@ module llc_top
     .clk(clk),
     .rst_n(logic_rst_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[9:8]),
-    .scan_out(scan_out[9:8]),
+    .scan_in(slice_scan_in[9:8]),
+    .scan_out(slice_scan_out[9:8]),
     .slice_id(SLICE_W'(4)),
     .cl_req_valid(slice_cl_req_valid[4]),
     .cl_req_opcode(bus_cl_req_opcode),
@@ -409,8 +420,8 @@ module llc_top
     .clk(clk),
     .rst_n(logic_rst_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[11:10]),
-    .scan_out(scan_out[11:10]),
+    .scan_in(slice_scan_in[11:10]),
+    .scan_out(slice_scan_out[11:10]),
     .slice_id(SLICE_W'(5)),
     .cl_req_valid(slice_cl_req_valid[5]),
     .cl_req_opcode(bus_cl_req_opcode),
@@ -450,8 +461,8 @@ module llc_top
     .clk(clk),
     .rst_n(logic_rst_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[13:12]),
-    .scan_out(scan_out[13:12]),
+    .scan_in(slice_scan_in[13:12]),
+    .scan_out(slice_scan_out[13:12]),
     .slice_id(SLICE_W'(6)),
     .cl_req_valid(slice_cl_req_valid[6]),
     .cl_req_opcode(bus_cl_req_opcode),
@@ -491,8 +502,8 @@ module llc_top
     .clk(clk),
     .rst_n(logic_rst_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[15:14]),
-    .scan_out(scan_out[15:14]),
+    .scan_in(slice_scan_in[15:14]),
+    .scan_out(slice_scan_out[15:14]),
     .slice_id(SLICE_W'(7)),
     .cl_req_valid(slice_cl_req_valid[7]),
     .cl_req_opcode(bus_cl_req_opcode),
