@@ -59,9 +59,10 @@ puts "Merge selects moved to their loads: $moved"
 # register of the two is drawn to the middle of the spine, together with the
 # gate that drives its D and the inverter on its QN (the scan flops have QN
 # only), which would otherwise hold the path at their old place. A register
-# keeps its height and its distance from the middle up to 60 um. Within
-# 20 um, the 567 registers and their wires overflowed the spine 1,700 times
-# at global route.
+# keeps its height and its order along the spine, and each bank is spread
+# evenly over 60 um either side of the middle. Clamped to 20 um, the 567
+# registers and their wires overflowed the spine 1,700 times at global
+# route, and clamped to 60 um, 1,300 times at the two edges of the window.
 proc single_load {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -88,14 +89,16 @@ if {[dict size $banks] != 2} {
   error "expected the registers of two merges, found [dict keys $banks]"
 }
 dict for {bank registers} $banks {
-  set sum_x 0.0
+  set order {}
   foreach inst $registers {
-    set sum_x [expr {$sum_x + [lindex [$inst getLocation] 0]}]
+    lappend order [list $inst [lindex [$inst getLocation] 0]]
   }
-  set mean_x [expr {$sum_x / [llength $registers]}]
-  foreach inst $registers {
-    lassign [$inst getLocation] x y
-    set x [expr {round($middle + max(-$spread, min($spread, $x - $mean_x)))}]
+  set order [lsort -real -index 1 $order]
+  set step [expr {2.0 * $spread / [llength $order]}]
+  foreach entry $order rank [lsearch -all $order *] {
+    set inst [lindex $entry 0]
+    set y [lindex [$inst getLocation] 1]
+    set x [expr {round($middle - $spread + ($rank + 0.5) * $step)}]
     set cells [list $inst]
     set driver [[[$inst findITerm D] getNet] getFirstOutput]
     if {$driver ne "NULL" && [single_load [$driver getNet]] eq $inst} {
