@@ -13,7 +13,7 @@ CHECK_SLICE_REPORT ?= build/signoff/llc_slice/report.json
 CHECK_OPENROAD := openroad -threads 2 -no_init -no_splash -exit
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-reset-x check-reset-x-bad \
-  check-flat-timing check-flat-timing-bad check-flat-estimate check-clock-skew check-clock-skew-bad \
+  check-flat-timing check-flat-timing-bad check-flat-db check-clock-skew check-clock-skew-bad \
   budget-table check-cells check-cells-bad check-ir-split check-ir-split-bad
 
 checks: check-scan check-reset-x check-flat-timing check-clock-skew check-cells check-ir-split
@@ -166,22 +166,36 @@ check-flat-timing-bad:
 	$(call expect_failure,flat_timing_port,tclsh scripts/check_flat_timing.tcl tests/cases/flat_timing,\
 	  FAIL slice port cl_req_valid: setup slack -3.2 ps at u_slice_6)
 
-# Flat timing on netlists and parasitics estimated from the placed databases,
-# with ideal clocks, before routed views exist
-check-flat-estimate:
-	@mkdir -p $(FLAT)/estimate
-	$(call write_netlist,$(CHECK_SLICE_DB),$(FLAT)/estimate/slice.v)
-	$(call write_netlist,$(CHECK_TOP_DB),$(FLAT)/estimate/top.v)
-	DESIGN=llc_slice SDC=constraints/llc_slice_func.sdc IN=$(CHECK_SLICE_DB) OUT=$(FLAT)/estimate/slice.spef \
-	  NUM_CORES=2 TIMING_CORNER=slow timeout 1200 $(CHECK_OPENROAD) scripts/estimate_spef.tcl \
-	  > $(FLAT)/estimate/slice_spef.log 2>&1 || { tail -n 20 $(FLAT)/estimate/slice_spef.log; exit 1; }
-	DESIGN=llc_top SDC=constraints/llc_top_func.sdc SLICE_VIEWS=$(SLICE) IN=$(CHECK_TOP_DB) OUT=$(FLAT)/estimate/top.spef \
-	  NUM_CORES=2 TIMING_CORNER=slow timeout 1200 $(CHECK_OPENROAD) scripts/estimate_spef.tcl \
-	  > $(FLAT)/estimate/top_spef.log 2>&1 || { tail -n 20 $(FLAT)/estimate/top_spef.log; exit 1; }
-	IDEAL_CLOCKS=1 $(MAKE) --no-print-directory check-flat-timing FLAT_OUT=$(FLAT)/estimate/run \
-	  FLAT_TOP_NETLIST=$(FLAT)/estimate/top.v FLAT_SLICE_NETLIST=$(FLAT)/estimate/slice.v \
-	  FLAT_TOP_SPEF_slow=$(FLAT)/estimate/top.spef FLAT_TOP_SPEF_fast=$(FLAT)/estimate/top.spef \
-	  FLAT_SLICE_SPEF_slow=$(FLAT)/estimate/slice.spef FLAT_SLICE_SPEF_fast=$(FLAT)/estimate/slice.spef
+# Flat timing on the databases themselves, before sign-off has written its
+# views: netlists written from them, and parasitics estimated from placement
+# (FLAT_RC = estimate, with ideal clocks unless FLAT_IDEAL = 0 for a database
+# with its tree) or extracted from the routing (FLAT_RC = extract).
+FLAT_RC ?= estimate
+FLAT_IDEAL ?= $(if $(filter estimate,$(FLAT_RC)),1,0)
+FLAT_DB := $(FLAT)/$(FLAT_RC)
+
+check-flat-db:
+	@mkdir -p $(FLAT_DB)
+	$(call write_netlist,$(CHECK_SLICE_DB),$(FLAT_DB)/slice.v)
+	$(call write_netlist,$(CHECK_TOP_DB),$(FLAT_DB)/top.v)
+	$(call parasitics_$(FLAT_RC),llc_slice,$(CHECK_SLICE_DB),$(FLAT_DB)/slice.spef)
+	$(call parasitics_$(FLAT_RC),llc_top,$(CHECK_TOP_DB),$(FLAT_DB)/top.spef)
+	IDEAL_CLOCKS=$(FLAT_IDEAL) $(MAKE) -k --no-print-directory check-flat-timing check-clock-skew \
+	  FLAT_OUT=$(FLAT_DB)/run FLAT_TOP_NETLIST=$(FLAT_DB)/top.v FLAT_SLICE_NETLIST=$(FLAT_DB)/slice.v \
+	  FLAT_TOP_SPEF_slow=$(FLAT_DB)/top.spef FLAT_TOP_SPEF_fast=$(FLAT_DB)/top.spef \
+	  FLAT_SLICE_SPEF_slow=$(FLAT_DB)/slice.spef FLAT_SLICE_SPEF_fast=$(FLAT_DB)/slice.spef
+
+# Arguments: design, database, SPEF
+define parasitics_estimate
+DESIGN=$(1) SDC=constraints/$(1)_func.sdc SLICE_VIEWS=$(SLICE) IN=$(2) OUT=$(3) NUM_CORES=2 TIMING_CORNER=slow \
+  timeout 1200 $(CHECK_OPENROAD) scripts/estimate_spef.tcl > $(basename $(3))_spef.log 2>&1 || \
+  { tail -n 20 $(basename $(3))_spef.log; exit 1; }
+endef
+
+define parasitics_extract
+IN=$(2) OUT=$(3) timeout 3600 $(CHECK_OPENROAD) scripts/extract_spef.tcl > $(basename $(3))_spef.log 2>&1 || \
+  { tail -n 20 $(basename $(3))_spef.log; exit 1; }
+endef
 
 # Clock skew and insertion delay across both levels, from the same sessions
 check-clock-skew: $(FLAT_OUT)/func_slow.summary $(FLAT_OUT)/func_fast.summary
