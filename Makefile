@@ -62,6 +62,25 @@ check-floorplan:
 	DESIGN=llc_slice IN=$(SLICE)/3_5_detail_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 	DESIGN=llc_top IN=$(TOP)/3_5_detail_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+# Release: every level from its sources to GDS, then sign-off at each level
+# and the project's own checks. It takes hours, so it runs outside CI. The
+# slice comes first, since the top is built on its routed views. Each step
+# runs even when an earlier sign-off fails, so that every miss is listed;
+# the target fails at the end if any step failed.
+SIGNOFF_OUT := build/signoff
+.PHONY: signoff
+
+signoff:
+	$(MAKE) --no-print-directory slice-views slice-gds
+	$(MAKE) --no-print-directory top-gds
+	@mkdir -p $(SIGNOFF_OUT); status=0; \
+	signoff run signoff/llc_slice.toml --out $(SIGNOFF_OUT)/llc_slice > $(SIGNOFF_OUT)/llc_slice.log 2>&1 || status=1; \
+	tail -n 3 $(SIGNOFF_OUT)/llc_slice.log; \
+	signoff run signoff/llc_top.toml --out $(SIGNOFF_OUT)/llc_top > $(SIGNOFF_OUT)/llc_top.log 2>&1 || status=1; \
+	tail -n 3 $(SIGNOFF_OUT)/llc_top.log; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
+
 # The test command of the README, which CI runs: the functional checks and
 # the slice flow side by side, each with its own log
 CI := build/ci
