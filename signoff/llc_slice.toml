@@ -29,6 +29,17 @@ stage = "layout"
 reason = "the scan chains are stitched by location after placement, with the project's own odb script"
 
 
+# Ports that the slice does not use
+[[allow]]
+what = "unread_input"
+names = ["cl_req_addr[6]", "cl_req_addr[7]", "cl_req_addr[8]"]
+reason = "line address bits 8:6 follow from the slice index and the tag, since the top's hash of the page number selects the slice, so the tag leaves them out"
+
+[[allow]]
+what = "constant_output"
+names = ["fb_req_id[0]", "fb_req_id[1]"]
+reason = "with FB_LINES = 1 the fill and eviction buffers have one entry each, so the entry bits of a fabric request's id are always zero"
+
 # Slice port budgets, the same for all eight placements and both orientations.
 # The top takes 75% of the period before a slice input and 70% after an output.
 [[timing.port]]
