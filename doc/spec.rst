@@ -577,7 +577,7 @@ Size
 
    * - item
      - figure
-   * - slice cells (``FB_LINES`` = 2)
+   * - slice cells (planned, ``FB_LINES`` = 2)
      - about 23,000
    * - slice macros
      - 8 x 1,404.5 um2 + 8 x 87.8 um2 = 11,938 um2
@@ -602,11 +602,13 @@ size. The top's 14,000 cells take about 2,900 um2 at the slice's average of
 its wiring.
 
 ``FB_LINES`` is the number of fill buffer and eviction buffer lines in a slice.
-It is 2, may range from 1 to 3, and is set from the cell count of the first
-synthesis. Each extra line in both buffers adds about 1,100 scan flip-flops
-(512 data bits and about 40 bits of address and state each), about 400 um2 at
-0.36 um2 each, or 1.3% of the slice core's utilisation. These figures are
-estimates until the first synthesis.
+It was planned at 2 and may range from 1 to 3. Each extra line in both
+buffers adds about 1,100 scan flip-flops (512 data bits and about 40 bits of
+address and state each), about 400 um2 at 0.36 um2 each, or 1.3% of the slice
+core's utilisation. The first synthesis counted 24,389 cells at 1, 31,418 at 2
+and 38,312 at 3 (ORFS synthesis at the WC corner, runs r01), so ``FB_LINES``
+is 1, the nearest to the planned 23,000 cells. A slice therefore has one fill
+buffer entry and one eviction buffer entry.
 
 Verification
 ------------
