@@ -95,7 +95,7 @@ ci-function:
 	@mkdir -p $(CI)
 	signoff run signoff/llc_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/llc_top > $(CI)/llc_top.log 2>&1 || { tail -40 $(CI)/llc_top.log; exit 1; }
 	@tail -3 $(CI)/llc_top.log
-	signoff run signoff/llc_slice.toml --only lock,design,bench --out $(CI)/llc_slice > $(CI)/llc_slice.log 2>&1 || { tail -40 $(CI)/llc_slice.log; exit 1; }
+	signoff run signoff/llc_slice.toml --only lock,design,bench,coverage --out $(CI)/llc_slice > $(CI)/llc_slice.log 2>&1 || { tail -40 $(CI)/llc_slice.log; exit 1; }
 	@tail -3 $(CI)/llc_slice.log
 	python3 -m pytest -q tests
 
