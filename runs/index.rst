@@ -101,3 +101,13 @@ run before routing. Each run has a record of its own beside this table.
      - 5,053
      - not run
      - 24,275, 55.0%
+   * - r09
+     - top
+     - 3a52abe, placed slice view with its tree paths set to 0
+     - detailed placement
+     - -456.6
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
