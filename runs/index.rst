@@ -103,7 +103,7 @@ run before routing. Each run has a record of its own beside this table.
      - 24,275, 55.0%
    * - r09
      - top
-     - 3a52abe, placed slice view with its tree paths set to 0
+     - 71cebf7, placed slice view with its tree paths set to 0
      - detailed placement
      - -456.6
      - not read
