@@ -4,7 +4,8 @@ TOP_RUN = DESIGN=llc_top SDC=constraints/llc_top_func.sdc SLICE_VIEWS=$(SLICE) $
 SLICE_VIEWS := $(SLICE)/llc_slice.lef $(SLICE)/llc_slice_slow.lib $(SLICE)/llc_slice_fast.lib
 
 .PHONY: top-synth top-floorplan top-tapcell top-pdn top-scan top-global-place \
-  top-scan-stitch top-repair top-detail-place top-place
+  top-scan-stitch top-repair top-detail-place top-place top-cts top-clock-balance \
+  top-cts-repair top-global-route top-detail-route top-final top-gds top-bumps
 
 top-synth: slice-abstract
 	$(call stage,$(TOP)/1_synth.odb,rtl/common/llc_pkg.sv $(RTL_TOP) $(SLICE_VIEWS) \
@@ -12,6 +13,8 @@ top-synth: slice-abstract
 	  $(call ORFS_SYNTH,llc_top,$(TOP)) && \
 	  cp $(TOP)/orfs/results/asap7/llc_top/base/1_synth.odb $(TOP)/1_synth.odb && \
 	  cp $(TOP)/orfs/reports/asap7/llc_top/base/synth_stat.txt $(TOP)/1_synth_stat.txt)
+	$(call stage,$(TOP)/synth.v,$(TOP)/orfs/results/asap7/llc_top/base/1_2_yosys.v,\
+	  cp $(TOP)/orfs/results/asap7/llc_top/base/1_2_yosys.v $(TOP)/synth.v)
 
 top-floorplan: top-synth
 	$(call stage,$(TOP)/2_1_floorplan.odb,$(TOP)/1_synth.odb $(SLICE_VIEWS) $(OPEN) \
@@ -35,7 +38,7 @@ top-scan: top-pdn
 
 top-global-place: top-scan
 	$(call stage,$(TOP)/3_2_global_place.odb,$(TOP)/3_1_scan.odb $(OPEN) $(SCRIPTS)/global_place.tcl \
-	  $(SCRIPTS)/routing_layers.tcl flow/llc_top/merge_placement.tcl constraints/llc_top_func.sdc,\
+	  $(SCRIPTS)/routing_layers.tcl flow/llc_top/scheduler_anchors.tcl flow/llc_top/placement.tcl constraints/llc_top_func.sdc,\
 	  IN=$(TOP)/3_1_scan.odb OUT=$(TOP)/3_2_global_place.odb $(TOP_RUN) $(SCRIPTS)/global_place.tcl)
 
 top-scan-stitch: top-global-place
@@ -62,3 +65,62 @@ top-place: top-detail-place
 	  $(SLICE)/llc_slice.lef)
 	@cat $(TOP)/3_place.summary.txt
 
+
+# Clock tree and routing
+# The stage scripts are the slice's. The tree takes each slice's clock pin as
+# a sink with the insertion delay of its view.
+
+top-cts: top-detail-place
+	$(call stage,$(TOP)/4_1_cts.odb,$(TOP)/3_5_detail_place.odb $(SLICE_VIEWS) $(OPEN) \
+	  $(SCRIPTS)/clock_tree.tcl $(SCRIPTS)/routing_layers.tcl constraints/llc_top_func.sdc,\
+	  IN=$(TOP)/3_5_detail_place.odb OUT=$(TOP)/4_1_cts.odb $(TOP_RUN) $(SCRIPTS)/clock_tree.tcl)
+
+top-clock-balance: top-cts
+	$(call stage,$(TOP)/4_2_clock_balance.odb,$(TOP)/4_1_cts.odb $(OPEN) $(SCRIPTS)/clock_balance.tcl \
+	  $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl constraints/llc_top_func.sdc,\
+	  IN=$(TOP)/4_1_cts.odb OUT=$(TOP)/4_2_clock_balance.odb $(TOP_RUN) $(SCRIPTS)/clock_balance.tcl)
+
+top-cts-repair: top-clock-balance
+	$(call stage,$(TOP)/4_3_cts_repair.odb,$(TOP)/4_2_clock_balance.odb $(OPEN) $(SCRIPTS)/tree_repair.tcl \
+	  $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl constraints/llc_top_func.sdc,\
+	  IN=$(TOP)/4_2_clock_balance.odb OUT=$(TOP)/4_3_cts_repair.odb REPORT=$(TOP)/4_cts \
+	  $(TOP_RUN) $(SCRIPTS)/tree_repair.tcl)
+	@cat $(TOP)/4_cts.summary.txt
+
+top-global-route: top-cts-repair
+	$(call stage,$(TOP)/5_1_global_route.odb,$(TOP)/4_3_cts_repair.odb $(OPEN) \
+	  $(SCRIPTS)/global_route.tcl $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl \
+	  constraints/llc_top_func.sdc,\
+	  IN=$(TOP)/4_3_cts_repair.odb OUT=$(TOP)/5_1_global_route.odb REPORT=$(TOP)/5_1_global_route \
+	  $(TOP_RUN) $(SCRIPTS)/global_route.tcl)
+	@cat $(TOP)/5_1_global_route.summary.txt
+
+top-detail-route: top-global-route
+	$(call stage,$(TOP)/5_2_detail_route.odb,$(TOP)/5_1_global_route.odb $(OPEN) \
+	  $(SCRIPTS)/detail_route.tcl constraints/llc_top_func.sdc,\
+	  IN=$(TOP)/5_1_global_route.odb OUT=$(TOP)/5_2_detail_route.odb REPORT=$(TOP)/5_2_detail_route \
+	  $(TOP_RUN) $(SCRIPTS)/detail_route.tcl)
+
+top-final: top-detail-route
+	$(call stage,$(TOP)/final.odb,$(TOP)/5_2_detail_route.odb $(OPEN) $(SCRIPTS)/fill.tcl \
+	  constraints/llc_top_func.sdc,\
+	  IN=$(TOP)/5_2_detail_route.odb OUT=$(TOP)/final.odb $(TOP_RUN) $(SCRIPTS)/fill.tcl)
+
+# Supply bumps as sign-off's feed points, from the final grid
+top-bumps: top-final
+	$(call stage,signoff/llc_top.bumps.toml,$(TOP)/final.odb flow/llc_top/bumps.tcl,\
+	  IN=$(TOP)/final.odb OUT=signoff/llc_top.bumps.toml $(OPENROAD) flow/llc_top/bumps.tcl)
+
+# GDS with the eight slices merged from the slice's own GDS
+TOP_KLAYOUT_LEFS := $(CELL_LEFS) $(SLICE)/llc_slice.lef
+
+top-gds: top-final slice-gds
+	$(call stage,$(TOP)/final.gds,$(TOP)/final.odb $(TOP)/final.def $(CELL_GDS) $(SLICE)/final.gds \
+	  $(TOP_KLAYOUT_LEFS),\
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TOP)/klayout.lyt \
+	    --lef-files $(TOP_KLAYOUT_LEFS) --reference-dir $(TOP) && \
+	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=llc_top \
+	    -rd in_def=$(TOP)/final.def -rd in_files="$(CELL_GDS) $(SLICE)/final.gds" -rd seal_file="" \
+	    -rd out_file=$(TOP)/final.gds -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py)

@@ -22,6 +22,11 @@ if {$::env(DESIGN) eq "llc_top"} {
   # 0.25 and detailed placement legalises the rest.
   lappend options -overflow 0.25
 }
+
+# Scheduler registers of the top held at the middle
+if {$::env(DESIGN) eq "llc_top"} {
+  source [file dirname [info script]]/../llc_top/scheduler_anchors.tcl
+}
 global_placement \
   -density 0.60 \
   -timing_driven \
@@ -30,9 +35,9 @@ global_placement \
   -pad_right 1 \
   {*}$options
 
-# Merge selects of the top
+# Top placement steps
 if {$::env(DESIGN) eq "llc_top"} {
-  source [file dirname [info script]]/../llc_top/merge_placement.tcl
+  source [file dirname [info script]]/../llc_top/placement.tcl
 }
 
 # Buffers of timing-driven placement join the supply nets

@@ -1,5 +1,15 @@
-# Merge selects beside their slices
+# Top placement steps after global placement
 
+set block [ord::get_db_block]
+
+# Scheduler anchors released, so that repair can size them
+foreach inst [$block getInsts] {
+  if {[string match "u_*_scheduler.*" [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Merge selects beside their slices
 # Each select register gates one slice's beat into the merge, through an
 # inverter or buffer from synthesis, so its loads stand along that slice's
 # pins. Moving a driver within the span of its loads costs the placer no wire
@@ -7,7 +17,6 @@
 # slice's beat then crosses the spine twice in one cycle, out on the select
 # and back on the data. Each register and its inverters are moved to the
 # middle of the loads, and its one input takes the long wire instead.
-set block [ord::get_db_block]
 set moved 0
 foreach inst [$block getInsts] {
   if {![regexp {^u_(response|fabric)_scheduler\.select\\?\[\d+\\?\]} [$inst getName]]} continue
@@ -117,3 +126,34 @@ dict for {bank registers} $banks {
   }
   puts "Merge registers of $bank moved to the middle: [llength $registers]"
 }
+
+# Slice output buffers
+# A slice output is driven through the slice's own wiring, about as weak as
+# a single small gate, and repair_design spaced its repeaters by what that
+# driver can carry: every 18.5 um along 350 um from u_slice_3/fb_req_len to
+# the fabric scheduler, 1.2 ps/um where the spine's other wires take 0.6.
+# Each slice output therefore drives one buffer beside its pin, and the
+# buffer takes the long wire.
+set buffer_master BUFx4f_ASAP7_75t_L
+set pin_gap [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set buffered 0
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] ne "llc_slice"} continue
+  set slice_box [$slice getBBox]
+  foreach iterm [$slice getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$y > ([$slice_box yMin] + [$slice_box yMax]) / 2} {
+      set y [expr {[$slice_box yMax] + $pin_gap}]
+    } else {
+      set y [expr {[$slice_box yMin] - $pin_gap}]
+    }
+    insert_buffer -buffer_cell $buffer_master -net [$net getName] \
+      -buffer_name "slice_output_$buffered" -net_name "slice_output_net_$buffered" \
+      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    incr buffered
+  }
+}
+puts "Slice outputs buffered beside their pins: $buffered"
