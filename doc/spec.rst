@@ -431,18 +431,31 @@ and control logic.
 The channels are ordered lanes 0, 2, 1, 3. Lanes 0 and 2 both feed bits 0 to
 127 of the 256-bit beat (beat 0 and beat 1), so their beat mux sits between two
 neighbouring channels, and the 512-bit line converges on the beat mux over
-short wires. The data pins are grouped by the half of the beat that they
-carry, bits 0 to 127 beside channels 0 and 2 and bits 128 to 255 beside
-channels 1 and 3. The slice has 1,144 pins, all on M5 along the 244 um
-spine edge. At the 48 nm M5 pitch that edge offers about 5,080 tracks, so the
-pins use about 22% of them. Slices route on M1 to M5.
+short wires. Each lane's line and eviction registers are fenced at the spine
+end of its own channel, because M2 and M4, the only horizontal layers in a
+slice, are blocked over the SRAMs, and a register placed across a macro from
+its lane costs a detour on every read.
 
-The top is 4 x 244 + 3 x 8 = 1,000 um wide, with plain channels of 8 um between
-slices, and 2 x 122 + 35 = 279 um high with a 35 um spine. The spine height is
-set from the first top placement. The cluster port pins (571) are on the west
-edge and the fabric port pins (566) on the east edge, both within the spine's
-height on M4 and M6, so no port wire runs to a die corner. The 35 um edge has
-about 730 M4 and 550 M6 tracks, so either port uses under half of them. The top
+The slice has 1,144 pins, all on M5 along the spine edge. The data pins are
+grouped by the half of the beat that they carry and stand four tracks apart,
+bits 0 to 127 above channels 0 and 2 and bits 128 to 255 above channels 1
+and 3, with the control pins two tracks apart in the middle. The row spans
+208 um of the 242 um edge. Spreading the pins this way, instead of packing
+them two tracks apart in the middle 110 um, lowered the slice's global-route
+overflow and gives the top room to buffer each pin from the spine (runs r08).
+Slices route on M1 to M5.
+
+The die is 992 um wide, with plain channels of 7.98 um between slices, and
+297 um high with a 50 um spine. The spine height is set by the nets that run
+along it. In the first placements about 2,700 nets crossed the spine's middle.
+Merging the answers of each column of two facing slices beside
+their pins, and then each half, brought that down to about 1,200, and a 45 um
+spine then left 76 global-route overflows and a 55 um one none, so the spine is
+50 um. The cluster port pins are on the west edge and the fabric port pins on
+the east edge, both within the spine's height on M4 and M6, so no port wire
+runs to a die corner. The scan pins of slices 0, 1, 4 and 5 and of the top's
+own two chains are on the west edge, and those of slices 2, 3, 6 and 7 on the
+east edge, so each slice chain stays within its half of the die. The top
 routes on M6 and M7 over the slices and on M1 to M7 in the spine. M8 and M9
 carry power.
 
@@ -532,13 +545,27 @@ back into the same pins.
 Clock structure
 ---------------
 
-Each slice builds its own clock tree. The top tree runs along the spine to the
-eight slice clock pins and the top's registers, balanced against the slices'
-insertion delay as given in their Liberty view. In each slice the four SRAM
-clocks of a data group, and the tag SRAM clocks, are gated by their access
-enables (``ICGx1`` with its test enable on ``scan_en``). These gates join the
-register tree of their slice, so the SRAM clocks are balanced with the
-registers that drive the macro pins.
+Each slice builds its own clock tree from ``BUFx4``, ``BUFx8`` and ``BUFx12``
+buffers. The SRAM clocks are gated by their access enables (``ICG`` cells with
+the test enable on ``scan_en``). Each SRAM gate is sized up to ``ICGx4`` and
+placed beside its SRAM's clock pin, since the ``ICGx1`` of synthesis took
+190 ps into the 25 fF pin. The tree builder would put the SRAMs' clock pins
+on a macro tree of their own, clocked well ahead of the registers, so the SRAM
+pins are taken off their gates while the tree is built and put back after. The
+tree builder also balances the register clock gates coarsely, so a chain of
+buffers ahead of each late-arriving gate brings its registers to the median
+arrival of the ungated registers. The SRAM gates are left early, because the
+SRAM read paths are the longer ones and the SRAM inputs need 50 ps of hold.
+
+The top tree runs along the spine to the eight slice clock pins and the top's
+registers, balanced against the slices' insertion delay as given in their
+Liberty views.
+
+In the functional mode ``scan_en`` is held low. The top gates both ends of
+every slice chain with ``scan_en``, so the timer sees constants on the up to
+1 mm of wire between a slice and its scan pins instead of timing it at the
+functional period. The slices' timing views cannot carry the case on
+``scan_en`` themselves.
 
 Power
 -----
@@ -588,7 +615,7 @@ Size
    * - top cells
      - about 14,000
    * - die
-     - about 1,000 um x 280 um
+     - about 1,000 um x 280 um planned, 992 um x 297 um as placed
    * - whole cache
      - 8 x 23,000 + 14,000 = about 198,000 cells, 8 x 16 = 128 macros
 
@@ -598,7 +625,7 @@ and 244 um x 122 um = 29,768 um2 gives 55.9%. The cells include the hold
 buffers at the roughly 1,400 SRAM inputs. Without them a 240 um x 120 um slice
 would have reached 56.4%, and with them about 57.8%, which set the present
 size. The top's 14,000 cells take about 2,900 um2 at the slice's average of
-0.2 um2 a cell, under a tenth of a 35 um spine, so the spine's height is set by
+0.2 um2 a cell, under a tenth of the spine, so the spine's height is set by
 its wiring.
 
 ``FB_LINES`` is the number of fill buffer and eviction buffer lines in a slice.
