@@ -112,3 +112,40 @@ The size count set ``FB_LINES`` to 1, so a slice never has two misses
 outstanding. The set hold that answers R2-1 and R2-2 is then masked by the
 hold on a full buffer in every bench run, and only the ``llc_slice_pipe``
 model, which has two entries of each buffer, exercises it.
+
+Changes made during implementation
+----------------------------------
+
+The layout runs found the following cases, each of which changed the floorplan
+or the top's structure. Each was worked through against the plan in the same
+way before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R3-1
+     - serious
+     - The response and fabric request merges ORed the eight slices' answers in the order that synthesis chose, so every slice's 270 to 300 answer bits ran along the spine to gates near its middle. About 2,700 nets crossed the middle of a 55 um spine, the global route overflowed 87,818 times on M2, M4 and M6, and the merge select path missed by 67 ps.
+     - Each column of two facing slices is merged beside its pins, then each half of the spine, with the order held through synthesis. About 1,200 nets cross the middle, and a 50 um spine carries them.
+     - bench (all runs), top placement runs after r07
+   * - R3-2
+     - serious
+     - The slices' timing views keep the setup arcs of ``scan_in`` and the clock-to-output arcs of ``scan_out``, because they cannot see ``scan_en``. The functional mode therefore timed every slice chain between its scan pin and its slice, up to 1 mm, at the functional period and the scan ports' 380 ps budgets.
+     - The top gates both ends of every slice chain with ``scan_en``, and the scan pins of slices 2, 3, 6 and 7 stand on the east edge.
+     - bench, scan shift check (``make check-scan``), top sign-off in both modes
+   * - R3-3
+     - serious
+     - 1,146 slice pins packed in the middle 110 um of the spine edge. The slice's global route overflowed in the strip below them, and the top had to bring the end slices' buses into that window.
+     - The data pins stand four tracks apart above the SRAM lanes that they serve, the control pins two tracks apart in the middle.
+     - runs r08
+   * - R3-4
+     - serious
+     - The placed slice's timing views carried the unbuffered clock net as a clock tree path of 1.52 ns, which the timer subtracts from every clock-to-output arc at an ideal top clock. The top's placed slack on slice outputs was about 1.3 ns too good, and its real worst paths, the slice requests and credits into one-cycle logic at the middle, were never repaired.
+     - The top is judged on views of the slice with its clock tree, with its own clock propagated. The paths found are being worked on (buffering of the long spine nets, registers held at the middle).
+     - runs r09, flat timing (``make check-flat-timing``)
