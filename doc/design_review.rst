@@ -117,8 +117,8 @@ Changes made during implementation
 ----------------------------------
 
 The layout runs found the following cases, each of which changed the floorplan
-or the top's structure. Each was worked through against the plan in the same
-way before the change was made.
+or the top's structure. Each row gives the case as a run showed it. These
+changes have not had a review by readers outside the work.
 
 .. list-table::
    :header-rows: 1
