@@ -34,12 +34,18 @@ set ::env(TIMING_CORNER) $::env(VIEW)
 source [file dirname [info script]]/open.tcl
 
 # A routed slice is extracted, its parasitics kept for the top's flat
-# timing, and timed with its tree propagated
+# timing, and timed with its tree propagated. A slice with a tree but no
+# routes gets estimated parasitics on the propagated tree. A placed slice
+# is timed with an ideal clock.
 if {[info exists ::env(SPEF)]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $::env(SPEF)
   read_spef $::env(SPEF)
+  source [file dirname [info script]]/tree_constraints.tcl
+} elseif {[llength [get_cells -quiet clkbuf_*]] > 0} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
   source [file dirname [info script]]/tree_constraints.tcl
 } else {
   estimate_parasitics -placement

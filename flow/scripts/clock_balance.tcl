@@ -11,13 +11,12 @@ set dbu [$block getDbUnitsPerMicron]
 # Latency balancing
 # The tree builder puts the clock gates on a tree of their own and balances
 # it in steps of a whole buffer, so the registers behind different gates
-# arrived from 222 to 290 ps at the slow corner, and those without a gate at
-# 278 ps. A chain of buffers ahead of each gate's clock pin brings its
+# arrived from 295 to 378 ps at the slow corner, and those without a gate at
+# 350 ps (median). A chain of buffers ahead of each gate's clock pin brings its
 # registers to the median of the ungated registers. A gate whose registers
 # already arrive later is left alone, and so are the SRAMs' gates: an early
 # SRAM clock helps the read paths, which are the longer ones, and the 50 ps
-# of hold at the SRAM inputs. This runs in a session of its own, because
-# right after the tree the timer read every arrival some 70 ps late.
+# of hold at the SRAM inputs.
 proc clock_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {

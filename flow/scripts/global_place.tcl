@@ -27,6 +27,52 @@ if {$::env(DESIGN) eq "llc_top"} {
 if {$::env(DESIGN) eq "llc_top"} {
   source [file dirname [info script]]/../llc_top/scheduler_anchors.tcl
 }
+# Line registers of the slice
+# The lanes' channels are walled apart by the data SRAMs, over which M2 and
+# M4, a slice's only horizontal layers, are blocked. Left free, the placer
+# put each line and eviction register near the response logic that it
+# feeds, so the SRAM read path crossed into other channels, and global
+# route found it up to 495 ps too long. Each lane's line and eviction
+# registers are kept in the top 45 rows of its own channel, and the
+# crossing is left to the cycle after them.
+if {$::env(DESIGN) eq "llc_slice"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [expr {round(0.27 * $dbu)}]
+  set keep_out [expr {round(1.08 * $dbu)}]
+  set core_bottom [[$block getCoreArea] yMin]
+  set lane_groups {}
+  foreach lane {0 1 2 3} {
+    set boxes {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "fakeram_256x128" && [string match "*u_data_g?_l${lane}*" [$inst getName]]} {
+        lappend boxes [$inst getBBox]
+      }
+    }
+    if {[llength $boxes] != 2} {
+      error "expected two data SRAMs of lane $lane, found [llength $boxes]"
+    }
+    lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes] left right
+    set top [expr {$core_bottom + ([$left yMax] - $core_bottom) / $row_height * $row_height}]
+    set region [odb::dbRegion_create $block lane_$lane]
+    odb::dbBox_create $region [expr {[$left xMax] + $keep_out}] [expr {$top - 45 * $row_height}] \
+      [expr {[$right xMin] - $keep_out}] $top
+    dict set lane_groups $lane [odb::dbGroup_create $region lane_$lane]
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_data_pipe\.line_register\\?\[(\d+)\\?\]} $name -> index]} {
+      set bit [expr {$index % 512}]
+    } elseif {![regexp {^u_eviction_buffer\.data\\?\[(\d+)\\?\]} $name -> bit]} {
+      continue
+    }
+    [dict get $lane_groups [expr {$bit / 128}]] addInst $inst
+  }
+  dict for {lane group} $lane_groups {
+    puts "Lane $lane registers in its channel: [llength [$group getInsts]]"
+  }
+}
+
 global_placement \
   -density 0.60 \
   -timing_driven \

@@ -27,18 +27,36 @@ proc overflow {log} {
   return $total
 }
 
+# Clock wires
+# The tree builder gives the clock nets near its roots a rule of double
+# spacing. Where overflow remains, the router drops the rule on one net and
+# starts its rounds again, which took 7 minutes a net for the slice's 206, so
+# the rules are dropped beforehand.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 tee -file $report.congestion.rpt -quiet \
-  "global_route -congestion_iterations 30 -allow_congestion -verbose"
+  "global_route -congestion_iterations 15 -allow_congestion -verbose"
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 source [file dirname [info script]]/tree_constraints.tcl
 
 # Repair
-# Cells that repair adds or moves are legalised and their nets routed again
-global_route -start_incremental
+# Wires that the router takes round the SRAMs come out far longer than the
+# placement's estimate (an AO21x1 drove 37 fF at a slew of 596 ps), so the
+# design is repaired first. Cells that repair adds or moves are then
+# legalised, and the nets that change are routed again.
 repair_design
-repair_timing -setup -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 20 -verbose
 repair_timing -hold -hold_margin 10 -verbose
+global_route -start_incremental
 detailed_placement
 tee -file $report.congestion_repair.rpt -quiet "global_route -end_incremental -verbose"
 global_connect

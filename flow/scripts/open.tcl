@@ -54,10 +54,11 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
 # A slice's timing view can't see scan_en, so it keeps setup arcs on its scan
-# inputs, and the top's flow would time the slices' chains at the functional
+# pins, and the top's flow would time the slices' chains at the functional
 # period. Their setup belongs to the shift mode; hold is still repaired.
 if {$::env(DESIGN) eq "llc_top"} {
   set_false_path -setup -to [get_pins -of_objects [get_cells u_slice_*] -filter "direction == input && name =~ scan_in*"]
+  set_false_path -setup -from [get_pins -of_objects [get_cells u_slice_*] -filter "direction == output && name =~ scan_out*"]
 }
 
 # Cells that the resizer may not use

@@ -4,14 +4,14 @@ source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/routing_layers.tcl
 estimate_parasitics -placement
 
-# Top ports and long wires
-# Sign-off wants a buffer at every port that switches, and without one the
-# slices' scan outputs drove the 1 mm to the west edge unrepaired. Removing
-# repeaters from the spine's long wires gained estimated slack but left 382
-# pins over the slew limit, so the top keeps them.
+# Ports and long wires
+# Sign-off wants a buffer at every port that switches. In the top, without
+# one the slices' scan outputs drove the 1 mm to the west edge unrepaired.
+# Removing repeaters from the spine's long wires gained estimated slack but
+# left 382 pins over the slew limit, so the top keeps them.
+buffer_ports -inputs -outputs
 set timing_options {}
 if {$::env(DESIGN) eq "llc_top"} {
-  buffer_ports -inputs -outputs
   lappend timing_options -skip_buffer_removal
 }
 

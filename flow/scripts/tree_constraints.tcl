@@ -13,4 +13,5 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 if {$::env(DESIGN) eq "llc_top"} {
   set_false_path -setup -to [get_pins -of_objects [get_cells u_slice_*] -filter "direction == input && name =~ scan_in*"]
+  set_false_path -setup -from [get_pins -of_objects [get_cells u_slice_*] -filter "direction == output && name =~ scan_out*"]
 }
