@@ -12,7 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set keep_out [expr {round(1.5 * $dbu)}]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
   set pin [$inst findITerm clk]
   set gate [[[$pin getNet] getFirstOutput] getInst]
   $gate swapMaster $gate_master
@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 # gates, and are put back after.
 set sram_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
   set pin [$inst findITerm clk]
   lappend sram_clocks $pin [$pin getNet]
   $pin disconnect
