@@ -1,4 +1,4 @@
-include = "signoff/llc_top.limits.toml"
+include = ["signoff/llc_top.limits.toml", "signoff/llc_top.bumps.toml"]
 design = "designs/llc_top.json"
 
 [files]
