@@ -34,3 +34,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after placement, with the project's own odb script"
+
+# Constant slice outputs
+# The slice's view has no arc for its constant outputs, so the top takes them
+# for asynchronous inputs
+[[crossing]]
+scheme = "static"
+from = ["u_slice_*.fb_req_id"]
+to = ["u_fabric_request.middle_fields"]
+reason = "the entry bits of a slice's fabric request id are constant zero with FB_LINES = 1 (listed as constant outputs in the slice's own structure check); the other id bit is timed through the slice's view"
