@@ -111,3 +111,13 @@ run before routing. Each run has a record of its own beside this table.
      - not read
      - not run
      - not read
+   * - r10
+     - both
+     - post-tree databases, slice of 00:29, top at 9533984
+     - logic checks (size, structure, crossings, equiv, rtl; gatesim at the slice)
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - 39,890 slice cells after the tree
