@@ -87,12 +87,31 @@ puts $summary "setup_wns_ps [ps [sta::worst_slack_cmd max]]"
 puts $summary "setup_tns_ps [ps [sta::total_negative_slack_cmd max]]"
 puts $summary "hold_wns_ps [ps [sta::worst_slack_cmd min]]"
 puts $summary "hold_tns_ps [ps [sta::total_negative_slack_cmd min]]"
-report_parasitic_annotation > $out.annotation.rpt
-set annotation [read [set channel [open $out.annotation.rpt]]]
+# Drivers without parasitics, leaving out those that drive nothing (the tree's
+# dummy loads, unread inputs), which extraction has no wire for
+report_parasitic_annotation -report_unannotated > $out.annotation.rpt
+set channel [open $out.annotation.rpt]
+set lines [split [read -nonewline $channel] "\n"]
 close $channel
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {^Found \d+ unannotated drivers} [lindex $lines 0]]} {
   puts "flat_timing: FAIL cannot read $out.annotation.rpt"
   exit 1
+}
+set unannotated 0
+foreach line [lrange $lines 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  if {[set pin [get_pins -quiet $name]] ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    puts "flat_timing: FAIL $out.annotation.rpt names $name, which is no pin or port"
+    exit 1
+  }
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+    incr unannotated
+  }
 }
 puts $summary "unannotated_drivers $unannotated"
 
