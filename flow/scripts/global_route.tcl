@@ -47,20 +47,16 @@ source [file dirname [info script]]/tree_constraints.tcl
 # Repair
 # Wires that the router takes round the SRAMs come out far longer than the
 # placement's estimate (an AO21x1 drove 37 fF at a slew of 596 ps), so the
-# design is repaired first. Cells that repair adds or moves are then
-# legalised, and the nets that change are routed again.
+# design is repaired on the router's parasitics. The repaired design is then
+# routed again whole: rerouting only the changed nets took over 15 minutes.
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 20 -verbose
+repair_timing -setup -repair_tns 20 -max_iterations 300 -verbose
 repair_timing -hold -hold_margin 10 -verbose
-global_route -start_incremental
 detailed_placement
-tee -file $report.congestion_repair.rpt -quiet "global_route -end_incremental -verbose"
 global_connect
 check_placement -verbose
+tee -file $report.congestion_repair.rpt -quiet \
+  "global_route -congestion_iterations 15 -allow_congestion -verbose"
 
 # Reports
 estimate_parasitics -global_routing
@@ -78,6 +74,7 @@ foreach corner {slow fast} {
 }
 puts $summary "cells [llength [get_cells *]]"
 puts $summary "overflow_first [overflow $report.congestion.rpt]"
+puts $summary "overflow [overflow $report.congestion_repair.rpt]"
 close $summary
 puts [read [open $report.summary.txt]]
 
