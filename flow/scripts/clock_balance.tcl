@@ -58,6 +58,55 @@ foreach iterm [clock_sinks [[$block findBTerm clk] getNet]] {
     lappend ungated $iterm
   }
 }
+# SRAM clock gates
+# The tree builder's own balancing hung some SRAM gates behind chains of up
+# to 12 buffers, so the SRAM clocks arrived from 217 to 633 ps at the slow
+# corner against 330 to 404 ps at the registers. Each SRAM gate is hung on
+# the register tree instead, on the input net of the ungated leaf buffer
+# nearest to it, and buffers left driving nothing are removed.
+set leaves {}
+foreach iterm $ungated {
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  if {[string match BUF* [[$driver getMaster] getName]] && $driver ni $leaves} {
+    lappend leaves $driver
+  }
+}
+set idle_nets {}
+foreach iterm [clock_sinks [[$block findBTerm clk] getNet]] {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated [clock_sinks [[$gate findITerm GCLK] getNet]]
+  if {![string match fakeram* [[[[lindex $gated 0] getInst] getMaster] getName]]} continue
+  lassign [$gate getLocation] x y
+  set nearest ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  set clock_pin [$gate findITerm CLK]
+  lappend idle_nets [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect [[$nearest findITerm A] getNet]
+}
+set removed 0
+while {[llength $idle_nets]} {
+  set net [lindex $idle_nets 0]
+  set idle_nets [lrange $idle_nets 1 end]
+  if {[llength [$net getITerms]] != 1} continue
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  set input_net [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  lappend idle_nets $input_net
+  incr removed
+}
+puts "SRAM clock gates on the register tree, $removed buffers removed"
+
 set balance_buffer BUFx4_ASAP7_75t_L
 set buffer_step 24.0
 set inserted 0
