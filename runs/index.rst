@@ -121,3 +121,33 @@ run before routing. Each run has a record of its own beside this table.
      - not read
      - not run
      - 39,890 slice cells after the tree
+   * - r11
+     - slice
+     - a20efc7 (lane fences)
+     - clock tree, global route
+     - -9.7 (tree), -153.6 (global route)
+     - -0.1 (tree)
+     - -12.1 FF
+     - 3,708
+     - not run
+     - 39,890, 58.5%
+   * - r11
+     - top
+     - 9533984, placed slice view with tree paths at 0, then post-tree slice views
+     - clock tree
+     - +0.1 (placed), -201.1 (tree)
+     - 0.0, -179.2
+     - +7.4 FF
+     - 1,518 (placed)
+     - not run
+     - 56,385, 83.4%
+   * - r12
+     - both, flat
+     - post-tree databases of r11
+     - flat timing, estimated parasitics
+     - -278.0
+     - -455.6
+     - -2.5 FF
+     - not read
+     - not run
+     - not read
