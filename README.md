@@ -16,13 +16,15 @@ two stacks of tag macros by the spine edge, where all its pins are.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the models and both
-levels through placement are done. Clock tree, routing, GDS, the whole
-`signoff run`, flat timing and the budget freeze are open. Figures below come
-from these commits: the bench figures from `make ci` run in a fresh clone at
-45b9cda (the same as at 4186ba1), the slice placement from RTL ee4d067 with the
-scripts of ca84074, and the top placement from 4186ba1 with the scripts of
-ca84074.
+The design is **not signed off**, and no level is routed yet. The RTL, the
+testbench, the models, both levels through placement and through their clock
+trees, the first flat timing across both levels and the project's own checks
+are done. Detailed routing, GDS with routed slices, the whole `signoff run` at
+each level, the slice budget rebudget and freeze, and RTL freeze are open.
+Each figure below names the run that made it. Bench, coverage and mutant
+figures come from commit 7c456d2 of the bench with the RTL of e91c6f3 (runs
+under `build/verif_top4` and `build/verif_slice4`). Layout figures come from
+the run records in `runs/`.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -30,19 +32,24 @@ ca84074.
 | slice request rate | 500 per kcycle | 500 | bench `stream` |
 | predicted hit latency | 9 cycles at most | 8 | bench `latency` |
 | replayed hit latency | 11 cycles at most | 10 | bench `latency` |
-| slice setup at 943 ps (placed, SS, 5% OCV, ideal clock, estimated parasitics) | WNS 0 at sign-off | +11.9 ps, TNS 0 | runs/r04 |
-| top setup at 943 ps (placed, same conditions, placed slice's view) | WNS 0 at sign-off | -86.4 ps, TNS -9.4 ns (not within 5%) | runs/r07 |
-| slice cells | about 23,000 | 24,982 placed, 24,389 synthesised (`FB_LINES` = 1) | runs/r04, r01 |
-| top cells | about 14,000 | 11,863 synthesised; 35,052 placed, of which 23,924 buffers | runs/r07 |
-| slice utilisation | 56% | 55.1% placed | runs/r04 |
-| SLVT share | 32% of cells at most | 6.2% slice, 13.7% top (placed) | runs/r04, r07 |
-| hold (SS and FF), static IR drop (2.5%, split 2.0% top and 0.5% slice), DRC, LVS | met | not yet run | |
-| sign-off | SIGNOFF PASS at both levels | PARTIAL: lock, design, bench, coverage and mutants pass at `llc_top`; lock, design and bench at `llc_slice` | CI |
+| coverage | 90% of lines and branches | top 99.79% lines, 98.42% branches; slice 100%, 98.35% | `--only coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `--only mutants` |
+| slice setup at 943 ps, placed (SS, 5% OCV, ideal clock, estimated parasitics) | within 5% (-47 ps) at milestone 1 | +3.7 ps, TNS 0 | runs/r08 |
+| top setup at 943 ps, placed (same, slice view with its tree paths set to 0) | within 5% | +0.1 ps, TNS 0 | runs/r11 |
+| flat setup across both levels with both clock trees (func, SS, estimated parasitics) | WNS 0 at sign-off | -278.0 ps, TNS -455.6 ns | runs/r12 |
+| flat hold across both levels (func, SS and FF, estimated parasitics) | 0 | +11.4 ps SS, -2.5 ps FF | runs/r12 |
+| clock skew between the levels (SS, estimated) | own bound 30 ps | slice registers 35 to 45 ps early against the top's | runs/r12 |
+| slice cells | about 23,000 | 24,275 placed; 39,890 after the tree and its repair | runs/r08, r11 |
+| top cells | about 14,000 | 11,863 synthesised (r07); 43,484 placed, of which 31,177 buffers | runs/r11 |
+| slice utilisation | 56% | 55.0% placed, 58.5% after the tree | runs/r08, r11 |
+| SLVT share | 32% of cells at most | slice 4.9%, top 12.4%, both levels 5.8% (after the tree) | `make check-cells` |
+| static IR drop (2.5%, split 2.0% top and 0.5% slice), DRC, LVS, antennas | met | not yet run (no routed level) | |
+| sign-off | SIGNOFF PASS at both levels | PARTIAL: see runs/r10 for the logic checks on the post-tree databases | CI, runs/r10 |
 
-The bench figures are those of `signoff run signoff/llc_top.toml --only
-lock,design,bench`. The placed figures are from the flow's own reports
-(`build/<level>/3_place.summary.txt`), which are estimates before the clock
-tree and extraction. Excerpts are in `runs/`.
+The placed and post-tree figures are the flow's own estimates, before
+extraction. The top's placed figure of r07 (-86.4 ps) and every top figure
+before r09 rested on a slice view whose clock tree path hid about 1.3 ns on
+slice outputs (runs/r09), so they are not comparable with later ones.
 
 ## What is here
 
@@ -53,55 +60,87 @@ tree and extraction. Excerpts are in `runs/`.
 | `tb/` | the self-checking top-level testbench (eleven runs) |
 | `model/` | the Python reference model and two Murphi models (`make model`) |
 | `constraints/` | SDC for each level in the `func` and `shift` modes |
-| `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
-| `scripts/` | the floorplan and scan check |
-| `signoff/` | sign-off configurations and the specification's locked limits |
+| `flow/` | ORFS synthesis settings and the project's own OpenROAD stages, from floorplan to GDS and the slice's views |
+| `scripts/` | the project's own checks (`scripts/checks.mk`) |
+| `signoff/` | sign-off configurations, the specification's locked limits and the top's supply bumps |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | specification, interface, design review, models |
 | `runs/` | the table of runs and a record of each run that decided something |
+| `tests/` | tests of the reference model, and the bad inputs of the project's checks (`tests/cases/`) |
 
 ## Use
 
 The tools are those installed on the machine: OpenROAD, OpenROAD-flow-scripts
-(`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Python 3 with pytest,
-rumur for `make model`, and `signoff`, the project's sign-off command, which
-judges every level. Only `SIGNOFF PASS` counts as signed off.
+(`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, OpenSTA,
+KLayout, Python 3 with pytest, rumur for `make model`, and `signoff`, the
+project's sign-off command, which judges every level. Only `SIGNOFF PASS`
+counts as signed off.
 
     make ci            # the test command: what CI runs
     make place         # both levels through placement
+    make signoff       # both levels to GDS, sign-off at each, and the checks below (hours)
+    make checks        # the project's own checks on the routed databases
+    make checks-bad    # each of those checks on a bad input, which must fail
     make model         # the two Murphi models (outside CI, about 5 minutes)
 
-`make ci` runs `signoff run --only lock,design,bench` at both levels with
-coverage and mutants at `llc_top`, the reference model's tests, the slice
-flow through placement with its abstract, the top's synthesis, `signoff run
---early` on the placed slice and the synthesised top, and the floorplan and
-scan check on the placed slice. It took about 25 minutes in a fresh clone on
-this 15-core machine. Every stage is redone when the content of its inputs
-changes. `build/` may be a link to a folder elsewhere. `make model` needs the
-Debian package `rumur`.
+`make ci` runs `signoff run --only lock,design,bench,coverage` at both levels
+with mutants at `llc_top`, the reference model's tests, the slice flow through
+placement with its abstract, the top's synthesis, `signoff run --early` on the
+placed slice and the synthesised top, and the floorplan and scan check on the
+placed slice. It took 24 minutes in a fresh clone at 71cebf7 on this 15-core
+machine. Every stage is redone when the content of its inputs changes.
+`build/` may be a link to a folder elsewhere. `make model` needs the Debian
+package `rumur`.
+
+The project's own checks cover what sign-off does not measure:
+
+| check | target | state |
+|---|---|---|
+| scan shift through every chain (Verilator, both levels' netlists) | `make check-scan` | passes on the post-tree slice and the placed top (51,503 scan flops in 18 chains) |
+| no control output unknown after reset (Icarus, four-state, RTL) | `make check-reset-x` | passes |
+| flat timing of both levels, both modes, SS and FF | `make check-flat-timing` | fails: -278 ps at SS on estimated parasitics (runs/r12) |
+| clock skew and insertion across the levels | `make check-clock-skew` | fails: slices 35 to 45 ps early (runs/r12) |
+| slice utilisation and SLVT share | `make check-cells` | passes: 58.5%, SLVT 5.8% over both levels (post-tree) |
+| IR drop split, 2.0% top and 0.5% slice | `make check-ir-split` | not run: needs both levels' sign-off IR figures |
+
+Each one was seen to fail on its bad input in `tests/cases/` (`make
+checks-bad`).
 
 ## Open items
 
-- Clock trees, routing, GDS and the hand-off views of both levels.
-- A whole `signoff run` at each level, flat timing across the levels, the
-  slice budget rebudget and freeze, and the budget table.
-- The project's own scripts for scan shift simulation, four-state reset
-  simulation, flat timing, Vt mix, the IR split, clock skew and insertion
-  delay.
-- The top misses 943 ps at placement by 86 ps on the end slices' inputs, and
-  its global route overflows on M2, M4 and M6 (runs/r07). The slice's global
-  route also overflows (6,572) in the strip along its spine edge (runs/r04).
-- The slices' timing views keep setup arcs on `scan_in`, which the sign-off
-  functional mode will time at 943 ps from the west edge (runs/r07).
+- Neither level is routed. The slice misses by 153.6 ps at global route, after
+  repair, with 3,708 overflows, mostly because its SRAM clocks arrive up to
+  280 ps late behind the tree builder's delay chains. The fix (the SRAM clock
+  gates hung on the register tree after the tree) is committed (2d1bdf4) but
+  not yet run (runs/r11).
+- The top misses by 201 ps after its tree, because it is balanced to the
+  slices' largest insertion while the slices' input registers are clocked
+  early. The slice's port registers must reach the clock near its mean
+  arrival (runs/r11, r12).
+- The top's long spine nets are buffered by many small buffers (25 `BUFx3` in
+  a row on a 375 um net), about three times slower than a chain of strong
+  repeaters (runs/r09).
+- GDS of routed levels, the whole `signoff run` at each level with every miss
+  in `signoff/pending`, and the IR split check. The sign-off logic checks
+  (size, structure, crossings, equivalence, RTL comparison, the slice's gate
+  simulation) pass on the post-tree databases (runs/r10).
+- The rebudget of the slice ports and the freeze of the slice SDC wait for
+  flat timing on extracted parasitics. The first budget table, on estimates,
+  is in runs/r12.
+- RTL freeze is not declared. Coverage is in CI at both levels.
+- The slice's utilisation is 58.5% after its tree against the specification's
+  56%, and its cell count 39,890 against about 23,000, mostly clock and hold
+  buffers.
 - With `FB_LINES` = 1 no second miss can be outstanding in a slice, so the
   set hold of the issue stage is masked by the full-buffer hold in every bench
   run. The Murphi pipeline model, which has two buffer entries, covers that
   rule.
-- Mutant survivors at the top, four of thirty (the most the bar allows) and
-  two of twenty in control logic: an operation enable of the data pipe, one
-  bit of the replacement tree, a credit comparison in the response scheduler,
-  a clock gate's test pin, the scheduler's round-robin pointer and the
-  predictor's pending way while a request waits. They need better tests.
+- Mutant survivors at the top, three of thirty: an operation enable of the
+  data pipe and a clock gate's test pin, which change only SRAM power, and a
+  credit comparison in the response scheduler whose arm is never used. One of
+  twenty in control logic: the round-robin pointer updated in cycles without a
+  grant, which changes only the order of answers across slices, and the
+  specification leaves that order free.
 - The static IR limit of each locked limits file is 2.5% at each level. The
-  split of 2.0% for the top and 0.5% for a slice is therefore not held by
-  sign-off, and needs the project's own script, which is not written yet.
+  split of 2.0% for the top and 0.5% for a slice is therefore held by the
+  project's own script (`make check-ir-split`), not by sign-off.
