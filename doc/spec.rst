@@ -395,9 +395,10 @@ Scan
 ~~~~
 
 Every flip-flop is a scan flip-flop (``SDFH``). It has an inverted output only,
-so the chains invert. Each slice's two chains go straight to the top ports
-``scan_in[2k+1:2k]`` and ``scan_out[2k+1:2k]`` for slice k, and the top's own
-logic forms chains 16 and 17. The chains are stitched by location with the
+so the chains invert. Each slice's two chains join the top ports
+``scan_in[2k+1:2k]`` and ``scan_out[2k+1:2k]`` for slice k through an AND with
+``scan_en`` at each end (see Clock structure), and the top's own logic forms
+chains 16 and 17. The chains are stitched by location with the
 project's own odb script.
 
 Floorplan
@@ -478,6 +479,8 @@ Clocks and constraints
      - 5% on cells and nets, 10% on the SRAMs, which have a typical view only
    * - corners
      - SS (0.63 V, 100 C) for setup and hold, FF for hold
+   * - top slew limit
+     - 150 ps on every net of the top, because the slice's view gives a fixed setup time at each input whatever the slew
 
 .. list-table::
    :header-rows: 1
@@ -554,12 +557,18 @@ on a macro tree of their own, clocked well ahead of the registers, so the SRAM
 pins are taken off their gates while the tree is built and put back after. The
 tree builder also balances the register clock gates coarsely, so a chain of
 buffers ahead of each late-arriving gate brings its registers to the median
-arrival of the ungated registers. The SRAM gates are left early, because the
-SRAM read paths are the longer ones and the SRAM inputs need 50 ps of hold.
+arrival of the ungated registers. The tree builder also balanced the SRAM
+gates with chains of up to twelve buffers, which made the SRAM clocks up to
+280 ps later than the registers, so after the tree each SRAM gate takes the
+input net of the nearest ungated leaf buffer instead. On estimated parasitics
+that brings the SRAM clocks to 371 to 396 ps at SS, against 339 to 404 ps at
+the registers.
 
 The top tree runs along the spine to the eight slice clock pins and the top's
-registers, balanced against the slices' insertion delay as given in their
-Liberty views.
+registers. The tree builder balances the top's registers to the largest
+insertion delay that the slices' Liberty views give (338 ps at SS). A slice's
+port registers must therefore reach the clock near the slice's mean arrival,
+or every crossing loses the difference (runs r11).
 
 In the functional mode ``scan_en`` is held low. The top gates both ends of
 every slice chain with ``scan_en``, so the timer sees constants on the up to
@@ -573,9 +582,10 @@ Power
 A slice has M1 and M2 rails and M5 straps over the rails and over the macros'
 M4 pins, with its supply pins on M5. The top has M6 and M7 straps over the
 slices and the spine, which step down to the slices' M5 straps, and an M8 and
-M9 mesh above. Power enters through bumps on a 50 um grid for each rail, about
-20 x 5 = 100 per rail over the die, and each bump feeds the M9 straps under its
-16 um pad.
+M9 mesh above. Power enters through bumps on a 50 um grid for each rail, the
+VSS grid offset from the VDD grid by 25 um each way, and each bump feeds the
+M9 straps under its 16 um pad. The die holds 120 VDD bumps and 95 VSS bumps,
+which sign-off takes as the grid's feed points.
 
 The static IR limit of 2.5% per rail is divided as 2.0% for the top grid and
 0.5% inside a slice, and a script adds the two drops. The top grid carries the
