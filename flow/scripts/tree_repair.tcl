@@ -7,10 +7,13 @@ estimate_parasitics -placement
 source [file dirname [info script]]/tree_constraints.tcl
 
 # Hold is repaired at both corners with 10 ps to spare, because hold inside
-# a block reads a few ps worse in flat timing. Every SRAM input needs 50 ps.
+# a block reads a few ps worse in flat timing. Every SRAM input needs 50 ps,
+# and the scan chains most of the rest: with the SRAM gates on the register
+# tree the slice took 6,144 hold buffers and stopped at the resizer's
+# default limit (RSZ-0060), so the limit is raised.
 repair_design
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
 
 detailed_placement
 check_placement -verbose
