@@ -1,11 +1,13 @@
-# Detailed route on M2-M5, M1 only inside the cells
+# Detailed route, M1 only inside the cells
 
 source [file dirname [info script]]/open.tcl
 set report $::env(REPORT)
 
+# The router takes its layers from set_routing_layers: M2-M5 in a slice,
+# M2-M7 at the top. Its own layer options stop it with DRT-0509.
+source [file dirname [info script]]/routing_layers.tcl
+
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M5 \
   -output_drc $report.drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1
