@@ -42,7 +42,7 @@ the run records in `runs/`.
 | slice cells | about 23,000 | 24,275 placed; 39,890 after the tree and its repair | runs/r08, r11 |
 | top cells | about 14,000 | 11,863 synthesised (r07); 43,484 placed, of which 31,177 buffers | runs/r11 |
 | slice utilisation | 56% | 55.0% placed, 58.5% after the tree | runs/r08, r11 |
-| SLVT share | 32% of cells at most | slice 4.9%, top 12.4%, both levels 5.8% (after the tree) | `make check-cells` |
+| SLVT share | 32% of cells at most | slice 4.9%, top 14.3%, 6.3% of the cache's 342,313 cells (after both trees) | `make check-cells` |
 | static IR drop (2.5%, split 2.0% top and 0.5% slice), DRC, LVS, antennas | met | not yet run (no routed level) | |
 | sign-off | SIGNOFF PASS at both levels | PARTIAL: see runs/r10 for the logic checks on the post-tree databases | CI, runs/r10 |
 
@@ -100,7 +100,7 @@ The project's own checks cover what sign-off does not measure:
 | no control output unknown after reset (Icarus, four-state, RTL) | `make check-reset-x` | passes |
 | flat timing of both levels, both modes, SS and FF | `make check-flat-timing` | fails: -278 ps at SS on estimated parasitics (runs/r12) |
 | clock skew and insertion across the levels | `make check-clock-skew` | fails: slices 35 to 45 ps early (runs/r12) |
-| slice utilisation and SLVT share | `make check-cells` | passes: 58.5%, SLVT 5.8% over both levels (post-tree) |
+| slice utilisation and SLVT share | `make check-cells` | passes: 58.5%, SLVT 6.3% over both levels (post-tree) |
 | IR drop split, 2.0% top and 0.5% slice | `make check-ir-split` | not run: needs both levels' sign-off IR figures |
 
 Each one was seen to fail on its bad input in `tests/cases/` (`make
