@@ -87,7 +87,7 @@ counts as signed off.
 with mutants at `llc_top`, the reference model's tests, the slice flow through
 placement with its abstract, the top's synthesis, `signoff run --early` on the
 placed slice and the synthesised top, and the floorplan and scan check on the
-placed slice. It took 24 minutes in a fresh clone at 71cebf7 on this 15-core
+placed slice. It took 18 minutes in a fresh clone at 03823ed on this 15-core
 machine. Every stage is redone when the content of its inputs changes.
 `build/` may be a link to a folder elsewhere. `make model` needs the Debian
 package `rumur`.
