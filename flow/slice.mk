@@ -4,7 +4,7 @@ SLICE_RUN = DESIGN=llc_slice SDC=constraints/llc_slice_func.sdc $(OPENROAD)
 
 .PHONY: slice-synth slice-floorplan slice-tapcell slice-pdn slice-scan \
   slice-global-place slice-scan-stitch slice-repair slice-detail-place slice-place \
-  slice-abstract slice-cts slice-clock-balance slice-cts-repair slice-global-route slice-detail-route \
+  slice-abstract slice-cts slice-clock-balance slice-scan-restitch slice-cts-repair slice-global-route slice-detail-route \
   slice-final slice-gds slice-views
 
 slice-synth:
@@ -76,18 +76,23 @@ slice-clock-balance: slice-cts
 	  $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl constraints/llc_slice_func.sdc,\
 	  IN=$(SLICE)/4_1_cts.odb OUT=$(SLICE)/4_2_clock_balance.odb $(SLICE_RUN) $(SCRIPTS)/clock_balance.tcl)
 
-slice-cts-repair: slice-clock-balance
-	$(call stage,$(SLICE)/4_3_cts_repair.odb,$(SLICE)/4_2_clock_balance.odb $(OPEN) $(SCRIPTS)/tree_repair.tcl \
+slice-scan-restitch: slice-clock-balance
+	$(call stage,$(SLICE)/4_3_scan_restitch.odb,$(SLICE)/4_2_clock_balance.odb $(OPEN) \
+	  $(SCRIPTS)/scan_restitch.tcl constraints/llc_slice_func.sdc,\
+	  IN=$(SLICE)/4_2_clock_balance.odb OUT=$(SLICE)/4_3_scan_restitch.odb $(SLICE_RUN) $(SCRIPTS)/scan_restitch.tcl)
+
+slice-cts-repair: slice-scan-restitch
+	$(call stage,$(SLICE)/4_4_cts_repair.odb,$(SLICE)/4_3_scan_restitch.odb $(OPEN) $(SCRIPTS)/tree_repair.tcl \
 	  $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl constraints/llc_slice_func.sdc,\
-	  IN=$(SLICE)/4_2_clock_balance.odb OUT=$(SLICE)/4_3_cts_repair.odb REPORT=$(SLICE)/4_cts \
+	  IN=$(SLICE)/4_3_scan_restitch.odb OUT=$(SLICE)/4_4_cts_repair.odb REPORT=$(SLICE)/4_cts \
 	  $(SLICE_RUN) $(SCRIPTS)/tree_repair.tcl)
 	@cat $(SLICE)/4_cts.summary.txt
 
 slice-global-route: slice-cts-repair
-	$(call stage,$(SLICE)/5_1_global_route.odb,$(SLICE)/4_3_cts_repair.odb $(OPEN) \
+	$(call stage,$(SLICE)/5_1_global_route.odb,$(SLICE)/4_4_cts_repair.odb $(OPEN) \
 	  $(SCRIPTS)/global_route.tcl $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl \
 	  constraints/llc_slice_func.sdc,\
-	  IN=$(SLICE)/4_3_cts_repair.odb OUT=$(SLICE)/5_1_global_route.odb REPORT=$(SLICE)/5_1_global_route \
+	  IN=$(SLICE)/4_4_cts_repair.odb OUT=$(SLICE)/5_1_global_route.odb REPORT=$(SLICE)/5_1_global_route \
 	  $(SLICE_RUN) $(SCRIPTS)/global_route.tcl)
 	@cat $(SLICE)/5_1_global_route.summary.txt
 

@@ -5,7 +5,7 @@ SLICE_VIEWS := $(SLICE)/llc_slice.lef $(SLICE)/llc_slice_slow.lib $(SLICE)/llc_s
 
 .PHONY: top-synth top-floorplan top-tapcell top-pdn top-scan top-global-place \
   top-scan-stitch top-repair top-detail-place top-place top-cts top-clock-balance \
-  top-cts-repair top-global-route top-detail-route top-final top-gds top-bumps
+  top-scan-restitch top-cts-repair top-global-route top-detail-route top-final top-gds top-bumps
 
 top-synth: slice-abstract
 	$(call stage,$(TOP)/1_synth.odb,rtl/common/llc_pkg.sv $(RTL_TOP) $(SLICE_VIEWS) \
@@ -80,18 +80,23 @@ top-clock-balance: top-cts
 	  $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl constraints/llc_top_func.sdc,\
 	  IN=$(TOP)/4_1_cts.odb OUT=$(TOP)/4_2_clock_balance.odb $(TOP_RUN) $(SCRIPTS)/clock_balance.tcl)
 
-top-cts-repair: top-clock-balance
-	$(call stage,$(TOP)/4_3_cts_repair.odb,$(TOP)/4_2_clock_balance.odb $(OPEN) $(SCRIPTS)/tree_repair.tcl \
+top-scan-restitch: top-clock-balance
+	$(call stage,$(TOP)/4_3_scan_restitch.odb,$(TOP)/4_2_clock_balance.odb $(OPEN) \
+	  $(SCRIPTS)/scan_restitch.tcl constraints/llc_top_func.sdc,\
+	  IN=$(TOP)/4_2_clock_balance.odb OUT=$(TOP)/4_3_scan_restitch.odb $(TOP_RUN) $(SCRIPTS)/scan_restitch.tcl)
+
+top-cts-repair: top-scan-restitch
+	$(call stage,$(TOP)/4_4_cts_repair.odb,$(TOP)/4_3_scan_restitch.odb $(OPEN) $(SCRIPTS)/tree_repair.tcl \
 	  $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl constraints/llc_top_func.sdc,\
-	  IN=$(TOP)/4_2_clock_balance.odb OUT=$(TOP)/4_3_cts_repair.odb REPORT=$(TOP)/4_cts \
+	  IN=$(TOP)/4_3_scan_restitch.odb OUT=$(TOP)/4_4_cts_repair.odb REPORT=$(TOP)/4_cts \
 	  $(TOP_RUN) $(SCRIPTS)/tree_repair.tcl)
 	@cat $(TOP)/4_cts.summary.txt
 
 top-global-route: top-cts-repair
-	$(call stage,$(TOP)/5_1_global_route.odb,$(TOP)/4_3_cts_repair.odb $(OPEN) \
+	$(call stage,$(TOP)/5_1_global_route.odb,$(TOP)/4_4_cts_repair.odb $(OPEN) \
 	  $(SCRIPTS)/global_route.tcl $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl \
 	  constraints/llc_top_func.sdc,\
-	  IN=$(TOP)/4_3_cts_repair.odb OUT=$(TOP)/5_1_global_route.odb REPORT=$(TOP)/5_1_global_route \
+	  IN=$(TOP)/4_4_cts_repair.odb OUT=$(TOP)/5_1_global_route.odb REPORT=$(TOP)/5_1_global_route \
 	  $(TOP_RUN) $(SCRIPTS)/global_route.tcl)
 	@cat $(TOP)/5_1_global_route.summary.txt
 
