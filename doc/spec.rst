@@ -399,7 +399,11 @@ so the chains invert. Each slice's two chains join the top ports
 ``scan_in[2k+1:2k]`` and ``scan_out[2k+1:2k]`` for slice k through an AND with
 ``scan_en`` at each end (see Clock structure), and the top's own logic forms
 chains 16 and 17. The chains are stitched by location with the
-project's own odb script.
+project's own odb script after global placement, and stitched again once the
+clock tree is built. The second pass keeps each chain's flops, its first and
+its last, and walks the flops of one clock leaf net in a row. A hop between
+flops of one leaf has almost no skew and needs no hold buffer, while on the
+slice's tree most hops between leaves missed hold at FF.
 
 Floorplan
 ---------
