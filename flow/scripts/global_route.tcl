@@ -38,8 +38,16 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Rounds against overflow
+# At the top each round took about six minutes, and its first route had not
+# ended after 55 minutes with 15 rounds, so the top gets five.
+if {$::env(DESIGN) eq "llc_slice"} {
+  set rounds 15
+} else {
+  set rounds 5
+}
 tee -file $report.congestion.rpt -quiet \
-  "global_route -congestion_iterations 15 -allow_congestion -verbose"
+  "global_route -congestion_iterations $rounds -allow_congestion -verbose"
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 source [file dirname [info script]]/tree_constraints.tcl
@@ -47,16 +55,25 @@ source [file dirname [info script]]/tree_constraints.tcl
 # Repair
 # Wires that the router takes round the SRAMs come out far longer than the
 # placement's estimate (an AO21x1 drove 37 fF at a slew of 596 ps), so the
-# design is repaired on the router's parasitics. The repaired design is then
-# routed again whole: rerouting only the changed nets took over 15 minutes.
+# design is repaired on the router's parasitics. The slice is then routed
+# again whole, since rerouting only its changed nets took over 15 minutes.
+# At the top a whole route takes far longer, so only the changed nets are
+# routed again.
+if {$::env(DESIGN) eq "llc_top"} {
+  global_route -start_incremental
+}
 repair_design
 repair_timing -setup -repair_tns 20 -max_iterations 300 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 global_connect
 check_placement -verbose
-tee -file $report.congestion_repair.rpt -quiet \
-  "global_route -congestion_iterations 15 -allow_congestion -verbose"
+if {$::env(DESIGN) eq "llc_top"} {
+  tee -file $report.congestion_repair.rpt -quiet "global_route -end_incremental -verbose"
+} else {
+  tee -file $report.congestion_repair.rpt -quiet \
+    "global_route -congestion_iterations $rounds -allow_congestion -verbose"
+}
 
 # Reports
 estimate_parasitics -global_routing
@@ -74,7 +91,12 @@ foreach corner {slow fast} {
 }
 puts $summary "cells [llength [get_cells *]]"
 puts $summary "overflow_first [overflow $report.congestion.rpt]"
-puts $summary "overflow [overflow $report.congestion_repair.rpt]"
+# An incremental route prints no congestion table
+if {$::env(DESIGN) eq "llc_top"} {
+  puts $summary "overflow not reported by the incremental route"
+} else {
+  puts $summary "overflow [overflow $report.congestion_repair.rpt]"
+}
 close $summary
 puts [read [open $report.summary.txt]]
 
