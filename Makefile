@@ -9,6 +9,10 @@ SLICE := build/llc_slice
 TOP := build/llc_top
 SCRIPTS := flow/scripts
 OPENROAD := openroad -threads $(NUM_CORES) -no_init -no_splash -exit
+# Detailed routing has a thread count of its own, also fixed, since it is
+# most of a level's run time
+ROUTE_CORES := 10
+ROUTE_OPENROAD := NUM_CORES=$(ROUTE_CORES) openroad -threads $(ROUTE_CORES) -no_init -no_splash -exit
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 # The platform's DONT_USE_CELLS is assigned with '=', so only the command line

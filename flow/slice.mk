@@ -1,6 +1,7 @@
 # Slice stages
 
 SLICE_RUN = DESIGN=llc_slice SDC=constraints/llc_slice_func.sdc $(OPENROAD)
+SLICE_ROUTE_RUN = DESIGN=llc_slice SDC=constraints/llc_slice_func.sdc $(ROUTE_OPENROAD)
 
 .PHONY: slice-synth slice-floorplan slice-tapcell slice-pdn slice-scan \
   slice-global-place slice-scan-stitch slice-repair slice-detail-place slice-place \
@@ -100,7 +101,7 @@ slice-detail-route: slice-global-route
 	$(call stage,$(SLICE)/5_2_detail_route.odb,$(SLICE)/5_1_global_route.odb $(OPEN) \
 	  $(SCRIPTS)/detail_route.tcl constraints/llc_slice_func.sdc,\
 	  IN=$(SLICE)/5_1_global_route.odb OUT=$(SLICE)/5_2_detail_route.odb REPORT=$(SLICE)/5_2_detail_route \
-	  $(SLICE_RUN) $(SCRIPTS)/detail_route.tcl)
+	  $(SLICE_ROUTE_RUN) $(SCRIPTS)/detail_route.tcl)
 
 slice-final: slice-detail-route
 	$(call stage,$(SLICE)/final.odb,$(SLICE)/5_2_detail_route.odb $(OPEN) $(SCRIPTS)/fill.tcl \

@@ -1,6 +1,7 @@
 # Top stages
 
 TOP_RUN = DESIGN=llc_top SDC=constraints/llc_top_func.sdc SLICE_VIEWS=$(SLICE) $(OPENROAD)
+TOP_ROUTE_RUN = DESIGN=llc_top SDC=constraints/llc_top_func.sdc SLICE_VIEWS=$(SLICE) $(ROUTE_OPENROAD)
 SLICE_VIEWS := $(SLICE)/llc_slice.lef $(SLICE)/llc_slice_slow.lib $(SLICE)/llc_slice_fast.lib
 
 .PHONY: top-synth top-floorplan top-tapcell top-pdn top-scan top-global-place \
@@ -104,7 +105,7 @@ top-detail-route: top-global-route
 	$(call stage,$(TOP)/5_2_detail_route.odb,$(TOP)/5_1_global_route.odb $(OPEN) \
 	  $(SCRIPTS)/detail_route.tcl constraints/llc_top_func.sdc,\
 	  IN=$(TOP)/5_1_global_route.odb OUT=$(TOP)/5_2_detail_route.odb REPORT=$(TOP)/5_2_detail_route \
-	  $(TOP_RUN) $(SCRIPTS)/detail_route.tcl)
+	  $(TOP_ROUTE_RUN) $(SCRIPTS)/detail_route.tcl)
 
 top-final: top-detail-route
 	$(call stage,$(TOP)/final.odb,$(TOP)/5_2_detail_route.odb $(OPEN) $(SCRIPTS)/fill.tcl \
