@@ -14,7 +14,7 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.sv"]
 
-# The hardened slice, by the views written from its placed database
+# The hardened slice, by the views written from its routed database
 [[macro]]
 name = "llc_slice"
 lef = "build/llc_slice/llc_slice.lef"
