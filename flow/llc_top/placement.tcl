@@ -60,14 +60,7 @@ if {$moved != 16} {
 }
 puts "Merge selects moved to their loads: $moved"
 
-# Registers at the middle
-# The request queue's and the refill's slice registers are the one register
-# stage between a port and the slices, and they must stand at the middle of
-# the spine so that each half of the way fits in a cycle. The placer put them
-# beside their own ports, 900 um from the far end slices (a 816 ps path from
-# u_request_queue.slice_data to u_slice_3 after the tree). They get the same
-# treatment as the merges' middle registers below.
-#
+# Merge registers at the middle
 # The middle registers of the two merges lie on the straight line from their
 # merge gates to their outputs, where every place has the same wire length,
 # and the placer put the response register anywhere from x = 280 to 890 um.
@@ -97,12 +90,12 @@ set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set spread [expr {60 * [$block getDbUnitsPerMicron]}]
 set banks [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^u_(response_merge\.cl_rsp|fabric_request\.middle|request_queue\.slice|refill\.slice)_} [$inst getName] -> bank]} {
+  if {[regexp {^u_(response_merge\.cl_rsp|fabric_request\.middle)_} [$inst getName] -> bank]} {
     dict lappend banks $bank $inst
   }
 }
-if {[dict size $banks] != 4} {
-  error "expected four banks of middle registers, found [dict keys $banks]"
+if {[dict size $banks] != 2} {
+  error "expected the registers of two merges, found [dict keys $banks]"
 }
 dict for {bank registers} $banks {
   set order {}
