@@ -7,11 +7,12 @@ set report $::env(REPORT)
 # M2-M7 at the top. Its own layer options stop it with DRT-0509.
 source [file dirname [info script]]/routing_layers.tcl
 
-# Three rounds
+# Four rounds
 # On the slice the rounds took 25 minutes each and the count of violations
 # went from 26,403 to 8,839 and 8,259, most of them where global route had
-# overflowed. Later rounds would not end within a working day, so the
-# router stops after three and sign-off's routing check judges what is left.
+# overflowed. The default of 64 rounds would not end within a day, so the
+# router stops after round 3 and sign-off's routing check judges what is
+# left.
 detailed_route \
   -output_drc $report.drc.rpt \
   -droute_end_iter 3 \
