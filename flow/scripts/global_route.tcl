@@ -59,8 +59,10 @@ source [file dirname [info script]]/tree_constraints.tcl
 # again whole, since rerouting only its changed nets took over 15 minutes.
 # At the top a whole route takes far longer, so only the changed nets are
 # routed again.
+# Both ends of the incremental route need -allow_congestion, or the start
+# stops on the first route's overflow (GRT-0232)
 if {$::env(DESIGN) eq "llc_top"} {
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
 }
 repair_design
 repair_timing -setup -repair_tns 20 -max_iterations 300 -verbose
@@ -69,7 +71,7 @@ detailed_placement
 global_connect
 check_placement -verbose
 if {$::env(DESIGN) eq "llc_top"} {
-  tee -file $report.congestion_repair.rpt -quiet "global_route -end_incremental -verbose"
+  tee -file $report.congestion_repair.rpt -quiet "global_route -end_incremental -allow_congestion -verbose"
 } else {
   tee -file $report.congestion_repair.rpt -quiet \
     "global_route -congestion_iterations $rounds -allow_congestion -verbose"
