@@ -6,7 +6,7 @@ SLICE_ROUTE_RUN = DESIGN=llc_slice SDC=constraints/llc_slice_func.sdc $(ROUTE_OP
 .PHONY: slice-synth slice-floorplan slice-tapcell slice-pdn slice-scan \
   slice-global-place slice-scan-stitch slice-repair slice-detail-place slice-place \
   slice-abstract slice-cts slice-clock-balance slice-scan-restitch slice-cts-repair slice-global-route slice-detail-route \
-  slice-final slice-gds slice-views
+  slice-final slice-gds slice-views slice-picture
 
 slice-synth:
 	$(call stage,$(SLICE)/1_synth.odb,$(RTL_COMMON) $(RTL_SLICE) flow/llc_slice/config.mk \
@@ -156,3 +156,8 @@ slice-abstract: slice-place
 
 slice-views: slice-final
 	$(call slice_views,$(SLICE)/final.odb)
+
+# Picture of the routed slice, M2 to M5
+slice-picture: slice-gds
+	$(call stage,$(SLICE)/final.png,$(SLICE)/final.gds $(SCRIPTS)/route_picture.py,\
+	  $(PYTHON_EXE) $(SCRIPTS)/route_picture.py $(SLICE)/final.gds $(SLICE)/final.png 5)

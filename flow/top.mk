@@ -6,7 +6,7 @@ SLICE_VIEWS := $(SLICE)/llc_slice.lef $(SLICE)/llc_slice_slow.lib $(SLICE)/llc_s
 
 .PHONY: top-synth top-floorplan top-tapcell top-pdn top-scan top-global-place \
   top-scan-stitch top-repair top-detail-place top-place top-cts top-clock-balance \
-  top-scan-restitch top-cts-repair top-global-route top-detail-route top-final top-gds top-bumps
+  top-scan-restitch top-cts-repair top-global-route top-detail-route top-final top-gds top-bumps top-picture
 
 top-synth: slice-abstract
 	$(call stage,$(TOP)/1_synth.odb,rtl/common/llc_pkg.sv $(RTL_TOP) $(SLICE_VIEWS) \
@@ -130,3 +130,8 @@ top-gds: top-final slice-gds
 	    -rd in_def=$(TOP)/final.def -rd in_files="$(CELL_GDS) $(SLICE)/final.gds" -rd seal_file="" \
 	    -rd out_file=$(TOP)/final.gds -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py)
+
+# Picture of the routed top with its slices, M2 to M7
+top-picture: top-gds
+	$(call stage,$(TOP)/final.png,$(TOP)/final.gds $(SCRIPTS)/route_picture.py,\
+	  $(PYTHON_EXE) $(SCRIPTS)/route_picture.py $(TOP)/final.gds $(TOP)/final.png 7)
