@@ -64,8 +64,16 @@ source [file dirname [info script]]/tree_constraints.tcl
 if {$::env(DESIGN) eq "llc_top"} {
   global_route -start_incremental -allow_congestion
 }
+# At the top, repair keeps the spine's repeaters, as at placement. On the
+# first routed top it removed 109 buffers after the slew repair, and a
+# BUFx6f was left driving 138 fF along the refill bus to u_slice_4 at a slew
+# of 2.1 ns (-722 ps).
+set timing_options {}
+if {$::env(DESIGN) eq "llc_top"} {
+  lappend timing_options -skip_buffer_removal
+}
 repair_design
-repair_timing -setup -repair_tns 20 -max_iterations 300 -verbose
+repair_timing -setup -repair_tns 20 -max_iterations 300 -verbose {*}$timing_options
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 global_connect
