@@ -16,15 +16,16 @@ two stacks of tag macros by the spine edge, where all its pins are.
 
 ## Status
 
-The design is **not signed off**, and no level is routed yet. The RTL, the
-testbench, the models, both levels through placement and through their clock
-trees, the first flat timing across both levels and the project's own checks
-are done. Detailed routing, GDS with routed slices, the whole `signoff run` at
-each level, the slice budget rebudget and freeze, and RTL freeze are open.
-Each figure below names the run that made it. Bench, coverage and mutant
-figures come from commit 7c456d2 of the bench with the RTL of e91c6f3 (runs
-under `build/verif_top4` and `build/verif_slice4`). Layout figures come from
-the run records in `runs/`.
+The design is **not signed off**. The RTL, the testbench, the models and
+both levels through their clock trees are done, and the slice has had its
+first detailed route, GDS, hand-off views and whole `signoff run`
+(`SIGNOFF FAIL`, runs/r13 and r16). The top's first routed pass, flat timing
+on extracted parasitics, the slice rebudget and freeze, and RTL freeze are
+open. Each figure below names the run that made it. Bench, coverage and
+mutant figures come from commit 7c456d2 of the bench with the RTL of e91c6f3
+(runs under `build/verif_top4` and `build/verif_slice4`) and were confirmed by
+the slice's whole sign-off run of r16. Layout figures come from the run
+records in `runs/`.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -32,19 +33,21 @@ the run records in `runs/`.
 | slice request rate | 500 per kcycle | 500 | bench `stream` |
 | predicted hit latency | 9 cycles at most | 8 | bench `latency` |
 | replayed hit latency | 11 cycles at most | 10 | bench `latency` |
-| coverage | 90% of lines and branches | top 99.79% lines, 98.42% branches; slice 100%, 98.35% | `--only coverage` |
+| coverage | 90% of lines and branches | top 99.79% lines, 98.42% branches; slice 100%, 98.35% | `--only coverage`, runs/r16 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `--only mutants` |
 | slice setup at 943 ps, placed (SS, 5% OCV, ideal clock, estimated parasitics) | within 5% (-47 ps) at milestone 1 | +3.7 ps, TNS 0 | runs/r08 |
 | top setup at 943 ps, placed (same, slice view with its tree paths set to 0) | within 5% | +0.1 ps, TNS 0 | runs/r11 |
+| slice setup, routed (sign-off, SS, extracted) | 0 | -251.7 ps, 1,838 endpoints, TNS -131.5 ns | runs/r16 |
+| slice hold, routed (sign-off, FF) | 0 | -18.8 ps, 37 endpoints | runs/r16 |
+| slice routing | no violation | 4,830 router violations, 361 DRC markers, 128 LVS shorts | runs/r13, r16 |
 | flat setup across both levels with both clock trees (func, SS, estimated parasitics) | WNS 0 at sign-off | -278.0 ps, TNS -455.6 ns | runs/r12 |
 | flat hold across both levels (func, SS and FF, estimated parasitics) | 0 | +11.4 ps SS, -2.5 ps FF | runs/r12 |
-| clock skew between the levels (SS, estimated) | own bound 30 ps | slice registers 35 to 45 ps early against the top's | runs/r12 |
-| slice cells | about 23,000 | 24,275 placed; 39,890 after the tree and its repair | runs/r08, r11 |
+| slice cells | about 23,000 | 24,501 synthesised, 31,749 placed after the tree (routed) | runs/r16 |
 | top cells | about 14,000 | 11,863 synthesised (r07); 43,484 placed, of which 31,177 buffers | runs/r11 |
-| slice utilisation | 56% | 55.0% placed, 58.5% after the tree | runs/r08, r11 |
+| slice utilisation | 56% | 57.6% routed | runs/r16 |
 | SLVT share | 32% of cells at most | slice 4.9%, top 14.3%, 6.3% of the cache's 342,313 cells (after both trees) | `make check-cells` |
-| static IR drop (2.5%, split 2.0% top and 0.5% slice), DRC, LVS, antennas | met | not yet run (no routed level) | |
-| sign-off | SIGNOFF PASS at both levels | PARTIAL: see runs/r10 for the logic checks on the post-tree databases | CI, runs/r10 |
+| static IR drop, slice (sign-off) | 2.5%; 0.5% in the split | 0.52% (3.65 mV) | runs/r16 |
+| sign-off | SIGNOFF PASS at both levels | slice FAIL (routing, drc, lvs, slack, clocks, electrical); top not yet run | runs/r16 |
 
 The placed and post-tree figures are the flow's own estimates, before
 extraction. The top's placed figure of r07 (-86.4 ps) and every top figure
