@@ -111,29 +111,25 @@ checks-bad`).
 
 ## Open items
 
-- Neither level is routed. The slice misses by 153.6 ps at global route, after
-  repair, with 3,708 overflows, mostly because its SRAM clocks arrive up to
-  280 ps late behind the tree builder's delay chains. The fix (the SRAM clock
-  gates hung on the register tree after the tree) is committed (2d1bdf4) but
-  not yet run (runs/r11).
-- The top misses by 201 ps after its tree, because it is balanced to the
-  slices' largest insertion while the slices' input registers are clocked
-  early. The slice's port registers must reach the clock near its mean
-  arrival (runs/r11, r12).
-- The top's long spine nets are buffered by many small buffers (25 `BUFx3` in
-  a row on a 375 um net), about three times slower than a chain of strong
-  repeaters (runs/r09).
-- GDS of routed levels, the whole `signoff run` at each level with every miss
-  in `signoff/pending`, and the IR split check. The sign-off logic checks
-  (size, structure, crossings, equivalence, RTL comparison, the slice's gate
-  simulation) pass on the post-tree databases (runs/r10).
-- The rebudget of the slice ports and the freeze of the slice SDC wait for
-  flat timing on extracted parasitics. The first budget table, on estimates,
-  is in runs/r12.
+- Slice routing is not finished. The detailed router stops after four
+  rounds with 4,830 violations, nearly all in the strip round the tag SRAM
+  stacks, where global route overflows (runs/r13). Each sign-off miss stands
+  in `signoff/pending`.
+- Slice timing: -251.7 ps at SS after routing. The worst paths are the tag
+  SRAMs' read data into clock-gate enables, which lose about 134 ps to the
+  gate's early clock pin, and response-queue paths whose wires grew at the
+  second global route after repair (runs/r13, r16). No ECO stage runs on the
+  routed database yet.
+- The top's first routed pass is in progress: placed with its registers where
+  the placer puts them, since holding the port registers at the middle of the
+  spine overflowed global route 21,170 times (runs/r14). Its long paths from
+  the port ends to the far slices stay open.
+- Flat timing on extracted parasitics, the rebudget of the slice ports and the
+  freeze of the slice SDC. The first budget table, on estimates, is in
+  runs/r12.
 - RTL freeze is not declared. Coverage is in CI at both levels.
-- The slice's utilisation is 58.5% after its tree against the specification's
-  56%, and its cell count 39,890 against about 23,000, mostly clock and hold
-  buffers.
+- The slice's utilisation is 57.6% routed against the specification's 56%,
+  and its static IR drop 0.52% against its 0.5% share of the split.
 - With `FB_LINES` = 1 no second miss can be outstanding in a slice, so the
   set hold of the issue stage is masked by the full-buffer hold in every bench
   run. The Murphi pipeline model, which has two buffer entries, covers that
