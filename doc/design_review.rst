@@ -66,22 +66,22 @@ Verification.
      - serious
      - The SRAM views charge 1.345 pJ on every clock edge, about 2.9 mW per macro on a free clock. A slice drew about 48 mW from its macros (1.66 W/mm2), and the top grid alone dropped about 2.8%. The first split of 1.5% for the top and 1.0% for a slice also gave the slice far more than it needs.
      - SRAM clocks are gated by their access enables. The split is 2.0% for the top and 0.5% for a slice. Bumps on a 50 um grid feed the M9 straps under their 16 um pads. Sign-off adds the 2.0 mW and 0.4 mW full-rate estimates to each macro's own power.
-     - sign-off ir at both levels and the IR split script (not yet run)
+     - sign-off ir: the slice reads 0.52% (runs r16), just above its 0.5% share; the top's figure and the IR split script are in runs r17
    * - DR-11
      - minor
      - At 240 um x 120 um the slice came to 56.4% before the hold buffers at about 1,400 SRAM inputs (up to five each), and to about 57.8% with them.
      - Slice cells are estimated at about 4,700 um2 and the core at about 29,700 um2 (244 um x 122 um).
-     - utilisation script on the routed slice (not yet run)
+     - sign-off on the routed slice: 57.6% (runs r16), so the 56% target is still missed
    * - DR-12
      - minor
      - The farthest pin of slice 0 is about 527 um from the middle register, not 400 um. With the hash and decode after that register the per-slice valid took about 662 ps against the top's 660 ps share. A ``cl_rsp`` pin in a die corner left 35 ps.
      - The slice index is computed before the middle register, the top's first share at slice inputs is 75%, and the cluster and fabric pins stay within the spine height.
-     - placed and flat timing of the end slices (not yet run)
+     - flat timing of both routed levels on extracted parasitics (runs r17)
    * - DR-13
      - note
      - Also worked with no fault found: macro fit and channel widths (about 26 um), slice pins against the spine edge, the spine and its M6 tracks, the issue path (about 720 ps with five hold buffers at each SRAM address pin) and the tag compare path.
      - None needed.
-     - placed timing of the issue and tag compare paths (not yet run)
+     - slice tree and sign-off (runs r13, r16): the tag compare into the clock-gate enables misses by 41.6 ps after the tree, 134 ps of it skew to the gate's early clock pin, so the tag compare path was not as safe as this row found
    * - R2-1
      - serious
      - A write to W missed in set s and chose way w, which held clean line Y. A read of Y behind it still found Y's tag in way w and hit, returning the wrong line, because the hold compared lines only.
