@@ -7,15 +7,22 @@ set report $::env(REPORT)
 # M2-M7 at the top. Its own layer options stop it with DRT-0509.
 source [file dirname [info script]]/routing_layers.tcl
 
-# Four rounds
+# Rounds
 # On the slice the rounds took 25 minutes each and the count of violations
 # went from 26,403 to 8,839 and 8,259, most of them where global route had
 # overflowed. The default of 64 rounds would not end within a day, so the
 # router stops after round 3 and sign-off's routing check judges what is
-# left.
+# left. At the top the first round took 38 minutes and left 16,692
+# violations, and the second had not ended after 35, so the top stops after
+# its first round.
+if {$::env(DESIGN) eq "llc_slice"} {
+  set last_round 3
+} else {
+  set last_round 0
+}
 detailed_route \
   -output_drc $report.drc.rpt \
-  -droute_end_iter 3 \
+  -droute_end_iter $last_round \
   -verbose 1
 
 # The kit's technology LEF has no antenna rules and the kit no diode cell,
