@@ -151,3 +151,43 @@ run before routing. Each run has a record of its own beside this table.
      - not read
      - not run
      - not read
+   * - r13
+     - slice
+     - b071147 to 0b50d0b
+     - detailed route (4 rounds), GDS, views
+     - -41.6 (tree), -229.5 (global route)
+     - -1.6, -101.3
+     - -0.9 FF (tree), -32.4 FF (global route)
+     - 4,100
+     - 4,670 (router)
+     - 33,821 (tree), 35,403 (global route)
+   * - r14
+     - top
+     - 2b42a43, post-tree slice views of r11
+     - global route (stopped)
+     - -351.1 (tree)
+     - not read
+     - not read
+     - 21,170
+     - not run
+     - not read
+   * - r15
+     - top
+     - 4cf0b4a to 0af3fdd, post-tree slice views of r11
+     - detailed route (1 round), GDS
+     - -206.1 (tree), -722.2 (global route)
+     - -176.7, -285.4
+     - +5.6 FF (global route)
+     - 62
+     - see r15
+     - 50,804 (tree), 51,797 (global route)
+   * - r16
+     - slice sign-off
+     - r13 database
+     - whole sign-off
+     - -251.7
+     - -131.5
+     - -18.8 FF
+     - routed
+     - 4,830 (router), 361 (DRC)
+     - 31,749, 57.6%

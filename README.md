@@ -54,6 +54,15 @@ extraction. The top's placed figure of r07 (-86.4 ps) and every top figure
 before r09 rested on a slice view whose clock tree path hid about 1.3 ns on
 slice outputs (runs/r09), so they are not comparable with later ones.
 
+## RTL freeze
+
+The RTL is frozen at commit e91c6f3, the RTL of every run from r10 on.
+Coverage (90% of lines and branches at each level) runs in CI. A later RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit. The runs of this pass call for no RTL change yet: the slice's worst
+paths after routing come from congestion and clock skew, and the top's from
+the placement of its port registers (runs r13 to r15).
+
 ## What is here
 
 | folder | content |
@@ -127,7 +136,6 @@ checks-bad`).
 - Flat timing on extracted parasitics, the rebudget of the slice ports and the
   freeze of the slice SDC. The first budget table, on estimates, is in
   runs/r12.
-- RTL freeze is not declared. Coverage is in CI at both levels.
 - The slice's utilisation is 57.6% routed against the specification's 56%,
   and its static IR drop 0.52% against its 0.5% share of the split.
 - With `FB_LINES` = 1 no second miss can be outstanding in a slice, so the
