@@ -4,24 +4,51 @@
 # Port budgets
 # Each figure is the top's share of the period at the port, as the input
 # delay before the slice's input register or the output delay after its
-# output register. First budgets give the top 75% at inputs and 70% at
-# outputs.
+# output register. The first budgets gave the top 75% at inputs and 70% at
+# outputs. These were set once from the first flat timing of both routed
+# levels by scripts/rebudget.tcl (runs r17), each from its worst instance,
+# and are frozen.
 set clock_period 943.0
 set input_budgets [dict create \
-  cl_req_*   [expr {0.75 * $clock_period}] \
-  cl_rsp_gnt [expr {0.75 * $clock_period}] \
-  fb_req_gnt [expr {0.75 * $clock_period}] \
-  fb_rsp_*   [expr {0.75 * $clock_period}] \
-  rst_n      [expr {0.75 * $clock_period}] \
-  scan_en    [expr {0.75 * $clock_period}] \
-  scan_in*   [expr {0.75 * $clock_period}] \
-  slice_id*  [expr {0.75 * $clock_period}] \
+  cl_req_addr*     707.0 \
+  cl_req_data*     707.0 \
+  cl_req_id*       707.0 \
+  cl_req_last*     707.0 \
+  cl_req_opcode*   711.0 \
+  cl_req_src*      707.0 \
+  cl_req_valid*    707.0 \
+  cl_rsp_gnt*      644.0 \
+  fb_req_gnt*      659.0 \
+  fb_rsp_data*     707.0 \
+  fb_rsp_id*       721.0 \
+  fb_rsp_last*     718.0 \
+  fb_rsp_opcode*   730.0 \
+  fb_rsp_valid*    552.0 \
+  rst_n*           707.0 \
+  scan_en*         707.2 \
+  scan_in*         707.2 \
+  slice_id*        707.2 \
 ]
+
 set output_budgets [dict create \
-  cl_req_crd [expr {0.70 * $clock_period}] \
-  cl_rsp_*   [expr {0.70 * $clock_period}] \
-  fb_req_*   [expr {0.70 * $clock_period}] \
-  scan_out*  [expr {0.70 * $clock_period}] \
+  cl_req_crd*      725.0 \
+  cl_rsp_data*     666.0 \
+  cl_rsp_id*       500.0 \
+  cl_rsp_last*     512.0 \
+  cl_rsp_len*      670.0 \
+  cl_rsp_opcode*   513.0 \
+  cl_rsp_req*      705.0 \
+  cl_rsp_src*      503.0 \
+  cl_rsp_valid*    525.0 \
+  fb_req_addr*     598.0 \
+  fb_req_data*     667.0 \
+  fb_req_id*       617.0 \
+  fb_req_last*     552.0 \
+  fb_req_len*      711.0 \
+  fb_req_opcode*   566.0 \
+  fb_req_req*      703.0 \
+  fb_req_valid*    667.0 \
+  scan_out*        660.1 \
 ]
 
 # Clock

@@ -84,7 +84,7 @@ foreach direction {input output} {
   foreach line [lsort -index 1 $lines] {
     lassign $line line_direction port old new reason
     if {$line_direction ne $direction} continue
-    puts [format "  %-14s %6.1f \\" $port $new]
+    puts [format "  %-15s %6.1f \\" "$port*" $new]
   }
   puts "\]"
   puts ""

@@ -40,15 +40,187 @@ what = "constant_output"
 names = ["fb_req_id[0]", "fb_req_id[1]"]
 reason = "with FB_LINES = 1 the fill and eviction buffers have one entry each, so the entry bits of a fabric request's id are always zero"
 
-# Slice port budgets, the same for all eight placements and both orientations.
-# The top takes 75% of the period before a slice input and 70% after an output.
+# Slice port budgets, the same for all eight placements and both orientations,
+# as frozen in the slice's functional constraints after the first flat timing
+# (written by scripts/rebudget.tcl). The "*" entry holds the smallest budget
+# of each direction, and each port with a larger one has an entry of its own.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.7073]
-output_ns = [0.0, 0.6601]
+input_ns = [0.0, 0.5520]
+output_ns = [0.0, 0.5000]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+[[timing.port]]
+name = "cl_req_addr*"
+modes = ["func"]
+input_ns = [0.0, 0.7070]
+
+[[timing.port]]
+name = "cl_req_crd*"
+modes = ["func"]
+output_ns = [0.0, 0.7250]
+
+[[timing.port]]
+name = "cl_req_data*"
+modes = ["func"]
+input_ns = [0.0, 0.7070]
+
+[[timing.port]]
+name = "cl_req_id*"
+modes = ["func"]
+input_ns = [0.0, 0.7070]
+
+[[timing.port]]
+name = "cl_req_last*"
+modes = ["func"]
+input_ns = [0.0, 0.7070]
+
+[[timing.port]]
+name = "cl_req_opcode*"
+modes = ["func"]
+input_ns = [0.0, 0.7110]
+
+[[timing.port]]
+name = "cl_req_src*"
+modes = ["func"]
+input_ns = [0.0, 0.7070]
+
+[[timing.port]]
+name = "cl_req_valid*"
+modes = ["func"]
+input_ns = [0.0, 0.7070]
+
+[[timing.port]]
+name = "cl_rsp_data*"
+modes = ["func"]
+output_ns = [0.0, 0.6660]
+
+[[timing.port]]
+name = "cl_rsp_gnt*"
+modes = ["func"]
+input_ns = [0.0, 0.6440]
+
+[[timing.port]]
+name = "cl_rsp_last*"
+modes = ["func"]
+output_ns = [0.0, 0.5120]
+
+[[timing.port]]
+name = "cl_rsp_len*"
+modes = ["func"]
+output_ns = [0.0, 0.6700]
+
+[[timing.port]]
+name = "cl_rsp_opcode*"
+modes = ["func"]
+output_ns = [0.0, 0.5130]
+
+[[timing.port]]
+name = "cl_rsp_req*"
+modes = ["func"]
+output_ns = [0.0, 0.7050]
+
+[[timing.port]]
+name = "cl_rsp_src*"
+modes = ["func"]
+output_ns = [0.0, 0.5030]
+
+[[timing.port]]
+name = "cl_rsp_valid*"
+modes = ["func"]
+output_ns = [0.0, 0.5250]
+
+[[timing.port]]
+name = "fb_req_addr*"
+modes = ["func"]
+output_ns = [0.0, 0.5980]
+
+[[timing.port]]
+name = "fb_req_data*"
+modes = ["func"]
+output_ns = [0.0, 0.6670]
+
+[[timing.port]]
+name = "fb_req_gnt*"
+modes = ["func"]
+input_ns = [0.0, 0.6590]
+
+[[timing.port]]
+name = "fb_req_id*"
+modes = ["func"]
+output_ns = [0.0, 0.6170]
+
+[[timing.port]]
+name = "fb_req_last*"
+modes = ["func"]
+output_ns = [0.0, 0.5520]
+
+[[timing.port]]
+name = "fb_req_len*"
+modes = ["func"]
+output_ns = [0.0, 0.7110]
+
+[[timing.port]]
+name = "fb_req_opcode*"
+modes = ["func"]
+output_ns = [0.0, 0.5660]
+
+[[timing.port]]
+name = "fb_req_req*"
+modes = ["func"]
+output_ns = [0.0, 0.7030]
+
+[[timing.port]]
+name = "fb_req_valid*"
+modes = ["func"]
+output_ns = [0.0, 0.6670]
+
+[[timing.port]]
+name = "fb_rsp_data*"
+modes = ["func"]
+input_ns = [0.0, 0.7070]
+
+[[timing.port]]
+name = "fb_rsp_id*"
+modes = ["func"]
+input_ns = [0.0, 0.7210]
+
+[[timing.port]]
+name = "fb_rsp_last*"
+modes = ["func"]
+input_ns = [0.0, 0.7180]
+
+[[timing.port]]
+name = "fb_rsp_opcode*"
+modes = ["func"]
+input_ns = [0.0, 0.7300]
+
+[[timing.port]]
+name = "rst_n*"
+modes = ["func"]
+input_ns = [0.0, 0.7070]
+
+[[timing.port]]
+name = "scan_en*"
+modes = ["func"]
+input_ns = [0.0, 0.7073]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.7073]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.6601]
+
+[[timing.port]]
+name = "slice_id*"
+modes = ["func"]
+input_ns = [0.0, 0.7073]
 
 [[timing.port]]
 name = "*"
