@@ -515,6 +515,18 @@ each port in the first flat timing with extracted parasitics across both
 levels, and then frozen. The budget table records each port's budget before
 and after, against its worst flat slack in all eight instances.
 
+A port's new budget is the top's share that its worst instance used: the old
+budget plus the slice's own slack at the port less the worst flat slack,
+since the slice's side of the path is the same netlist in every instance.
+The share is taken only as far as the slice's own slack allows, so that the
+slice keeps a non-negative slack where it had one, and where the top used
+more than its old budget and the slice has nothing to give, the budget stays
+and the miss is the top's. The frozen budgets stand in the table "Slice port
+budgets against flat slack" of the slice budget table. For example,
+``cl_rsp_id`` went from 660 ps to 500 ps, since the top's worst path used
+501 ps of it, while ``cl_req_data`` kept 707 ps although the top used
+1,000 ps.
+
 The long crossings of the top are these:
 
 .. list-table::
