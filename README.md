@@ -19,9 +19,11 @@ two stacks of tag macros by the spine edge, where all its pins are.
 The design is **not signed off**. The RTL, the testbench, the models and
 both levels through their clock trees are done, and the slice has had its
 first detailed route, GDS, hand-off views and whole `signoff run`
-(`SIGNOFF FAIL`, runs/r13 and r16). The top's first routed pass, flat timing
-on extracted parasitics, the slice rebudget and freeze, and RTL freeze are
-open. Each figure below names the run that made it. Bench, coverage and
+(`SIGNOFF FAIL`, runs/r13 and r16). The top has had its first routed pass
+with the eight slices in its GDS (runs/r15). Both routed levels were timed
+flat on extracted parasitics, the slice port budgets were set once from that
+and frozen, and the RTL is frozen (runs/r17). Routing and timing are open at
+both levels. Each figure below names the run that made it. Bench, coverage and
 mutant figures come from commit 7c456d2 of the bench with the RTL of e91c6f3
 (runs under `build/verif_top4` and `build/verif_slice4`) and were confirmed by
 the slice's whole sign-off run of r16. Layout figures come from the run
@@ -40,12 +42,13 @@ records in `runs/`.
 | slice setup, routed (sign-off, SS, extracted) | 0 | -251.7 ps, 1,838 endpoints, TNS -131.5 ns | runs/r16 |
 | slice hold, routed (sign-off, FF) | 0 | -18.8 ps, 37 endpoints | runs/r16 |
 | slice routing | no violation | 4,830 router violations, 361 DRC markers, 128 LVS shorts | runs/r13, r16 |
-| flat setup across both levels with both clock trees (func, SS, estimated parasitics) | WNS 0 at sign-off | -278.0 ps, TNS -455.6 ns | runs/r12 |
-| flat hold across both levels (func, SS and FF, estimated parasitics) | 0 | +11.4 ps SS, -2.5 ps FF | runs/r12 |
+| flat setup across both routed levels (func, SS, extracted parasitics) | WNS 0 at sign-off | -372.1 ps, TNS -1,680 ns | runs/r17 |
+| flat hold across both routed levels (func, extracted) | 0 | +6.5 ps SS, -41.9 ps FF | runs/r17 |
+| slice ports, flat, under the frozen budgets | every port non-negative in all eight instances | 20 of 36 ports miss, worst `fb_rsp_data` -372.1 ps at `u_slice_4` | runs/r17, `doc/slice_budgets_table.rst` |
 | slice cells | about 23,000 | 24,501 synthesised, 31,749 placed after the tree (routed) | runs/r16 |
 | top cells | about 14,000 | 11,863 synthesised (r07); 43,484 placed, of which 31,177 buffers | runs/r11 |
 | slice utilisation | 56% | 57.6% routed | runs/r16 |
-| SLVT share | 32% of cells at most | slice 4.9%, top 14.3%, 6.3% of the cache's 342,313 cells (after both trees) | `make check-cells` |
+| SLVT share | 32% of cells at most | slice 7.5%, top 17.6%, 9.1% of the cache's 301,829 cells (routed) | `make check-cells`, runs/r17 |
 | static IR drop, slice (sign-off) | 2.5%; 0.5% in the split | 0.52% (3.65 mV) | runs/r16 |
 | sign-off | SIGNOFF PASS at both levels | slice FAIL (routing, drc, lvs, slack, clocks, electrical); top not yet run | runs/r16 |
 
@@ -108,11 +111,11 @@ The project's own checks cover what sign-off does not measure:
 
 | check | target | state |
 |---|---|---|
-| scan shift through every chain (Verilator, both levels' netlists) | `make check-scan` | passes on the post-tree slice and the placed top (51,503 scan flops in 18 chains) |
+| scan shift through every chain (Verilator, both levels' netlists) | `make check-scan` | passes on the post-tree slice and the placed top (51,503 scan flops in 18 chains); not yet run on the routed levels, whose chains were stitched again after the tree |
 | no control output unknown after reset (Icarus, four-state, RTL) | `make check-reset-x` | passes |
-| flat timing of both levels, both modes, SS and FF | `make check-flat-timing` | fails: -278 ps at SS on estimated parasitics (runs/r12) |
-| clock skew and insertion across the levels | `make check-clock-skew` | fails: slices 35 to 45 ps early (runs/r12) |
-| slice utilisation and SLVT share | `make check-cells` | passes: 58.5%, SLVT 6.3% over both levels (post-tree) |
+| flat timing of both levels, both modes, SS and FF | `make check-flat-timing` | fails on the routed levels: -372.1 ps at SS, hold -41.9 ps at FF (runs/r17) |
+| clock skew and insertion across the levels | `make check-clock-skew` | fails on the routed levels: slices -38.8 to +35.3 ps from the top's mean (bound 30), worst pair 141.8 ps (runs/r17) |
+| slice utilisation and SLVT share | `make check-cells` | passes on the routed levels: 57.6%, SLVT 9.1% over both levels (runs/r17) |
 | IR drop split, 2.0% top and 0.5% slice | `make check-ir-split` | not run: needs both levels' sign-off IR figures |
 
 Each one was seen to fail on its bad input in `tests/cases/` (`make
@@ -129,13 +132,17 @@ checks-bad`).
   gate's early clock pin, and response-queue paths whose wires grew at the
   second global route after repair (runs/r13, r16). No ECO stage runs on the
   routed database yet.
-- The top's first routed pass is in progress: placed with its registers where
-  the placer puts them, since holding the port registers at the middle of the
-  spine overflowed global route 21,170 times (runs/r14). Its long paths from
-  the port ends to the far slices stay open.
-- Flat timing on extracted parasitics, the rebudget of the slice ports and the
-  freeze of the slice SDC. The first budget table, on estimates, is in
-  runs/r12.
+- Top routing is not finished: one detailed-route round left 16,692
+  violations (runs/r15). The top is placed with its registers where the
+  placer puts them, since holding the port registers at the middle of the
+  spine overflowed global route 21,170 times (runs/r14), so its long paths
+  from the port ends to the far slices stay open. Its repair at global route
+  removed spine repeaters; the fix (09e2b86) has not been run. The top was
+  built on the slice's post-tree views of r11 and judged with its routed
+  views.
+- Flat timing of the routed levels misses at 20 slice ports under the frozen
+  budgets (runs/r17), mostly the top's paths from its port registers to the
+  far slices.
 - The slice's utilisation is 57.6% routed against the specification's 56%,
   and its static IR drop 0.52% against its 0.5% share of the split.
 - With `FB_LINES` = 1 no second miss can be outstanding in a slice, so the
