@@ -76,7 +76,7 @@ Verification.
      - minor
      - The farthest pin of slice 0 is about 527 um from the middle register, not 400 um. With the hash and decode after that register the per-slice valid took about 662 ps against the top's 660 ps share. A ``cl_rsp`` pin in a die corner left 35 ps.
      - The slice index is computed before the middle register, the top's first share at slice inputs is 75%, and the cluster and fabric pins stay within the spine height.
-     - flat timing of both routed levels on extracted parasitics (runs r17)
+     - flat timing of both routed levels on extracted parasitics (runs r17): the far slices' request inputs miss by up to 324.4 ps (``cl_req_addr`` at ``u_slice_3``), since the placer put the request queue's registers beside the cluster port and holding them at the middle overflowed global route (runs r14), so this case stays open
    * - DR-13
      - note
      - Also worked with no fault found: macro fit and channel widths (about 26 um), slice pins against the spine edge, the spine and its M6 tracks, the issue path (about 720 ps with five hold buffers at each SRAM address pin) and the tag compare path.
