@@ -27,7 +27,8 @@ both levels. Each figure below names the run that made it. Bench, coverage and
 mutant figures come from commit 7c456d2 of the bench with the RTL of e91c6f3
 (runs under `build/verif_top4` and `build/verif_slice4`) and were confirmed by
 the slice's whole sign-off run of r16. Layout figures come from the run
-records in `runs/`.
+records in `runs/` (r13 to r17, made with the flow at commits b071147 to
+0af3fdd and recorded up to commit a003158).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -46,11 +47,12 @@ records in `runs/`.
 | flat hold across both routed levels (func, extracted) | 0 | +6.5 ps SS, -41.9 ps FF | runs/r17 |
 | slice ports, flat, under the frozen budgets | every port non-negative in all eight instances | 20 of 36 ports miss, worst `fb_rsp_data` -372.1 ps at `u_slice_4` | runs/r17, `doc/slice_budgets_table.rst` |
 | slice cells | about 23,000 | 24,501 synthesised, 31,749 placed after the tree (routed) | runs/r16 |
-| top cells | about 14,000 | 11,863 synthesised (r07); 43,484 placed, of which 31,177 buffers | runs/r11 |
+| top cells | about 14,000 | 11,863 synthesised (r07); 47,837 routed (without taps and fillers) | runs/r07, `make check-cells` in r17 |
+| top routing | no violation | 16,692 router violations after one round | runs/r15 |
 | slice utilisation | 56% | 57.6% routed | runs/r16 |
 | SLVT share | 32% of cells at most | slice 7.5%, top 17.6%, 9.1% of the cache's 301,829 cells (routed) | `make check-cells`, runs/r17 |
 | static IR drop, slice (sign-off) | 2.5%; 0.5% in the split | 0.52% (3.65 mV) | runs/r16 |
-| sign-off | SIGNOFF PASS at both levels | slice FAIL (routing, drc, lvs, slack, clocks, electrical); top not yet run | runs/r16 |
+| sign-off | SIGNOFF PASS at both levels | slice OPEN under the frozen budgets (routing, drc, lvs, slack, clocks, electrical, each in `signoff/pending`); top: whole run started on the routed top, not finished in this pass (logic checks, placement and grid pass) | runs/r16, r17 |
 
 The placed and post-tree figures are the flow's own estimates, before
 extraction. The top's placed figure of r07 (-86.4 ps) and every top figure
@@ -157,4 +159,10 @@ checks-bad`).
   specification leaves that order free.
 - The static IR limit of each locked limits file is 2.5% at each level. The
   split of 2.0% for the top and 0.5% for a slice is therefore held by the
-  project's own script (`make check-ir-split`), not by sign-off.
+  project's own script (`make check-ir-split`), not by sign-off. It has not
+  run on the routed levels, since the top's sign-off run has not finished.
+- The scan shift check has not been run on the routed levels.
+- An ECO round on the routed slice (repair on extracted parasitics, then an
+  incremental route) improved setup from -251.7 ps to -184.6 ps before
+  rerouting, but its detailed route did not converge, so no ECO stage is in
+  the flow yet (runs/r17).
