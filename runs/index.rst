@@ -174,12 +174,12 @@ run before routing. Each run has a record of its own beside this table.
    * - r15
      - top
      - 4cf0b4a to 0af3fdd, post-tree slice views of r11
-     - detailed route (1 round), GDS
+     - detailed route (1 round), GDS, sign-off started
      - -206.1 (tree), -722.2 (global route)
      - -176.7, -285.4
      - +5.6 FF (global route)
      - 62
-     - see r15
+     - 16,692 (router, 1 round)
      - 50,804 (tree), 51,797 (global route)
    * - r16
      - slice sign-off
@@ -191,3 +191,13 @@ run before routing. Each run has a record of its own beside this table.
      - routed
      - 4,830 (router), 361 (DRC)
      - 31,749, 57.6%
+   * - r17
+     - both, flat
+     - r15 top and r13 slice, slice SDC frozen at 52c3a67
+     - flat timing, extracted parasitics; rebudget; slice sign-off again
+     - -372.1
+     - -1,680.3
+     - -41.9 FF
+     - routed
+     - as r15, r16
+     - 301,829 cells in all
