@@ -1,10 +1,15 @@
 include = ["signoff/llc_top.limits.toml", "signoff/llc_top.bumps.toml"]
 design = "designs/llc_top.json"
 
+# The top's build folder; another build of the same flow can be judged with
+# -D top=FOLDER
+[vars]
+top = "build/llc_top"
+
 [files]
-synth = "build/llc_top/synth.v"
-odb = "build/llc_top/final.odb"
-gds = "build/llc_top/final.gds"
+synth = "$top/synth.v"
+odb = "$top/final.odb"
+gds = "$top/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
