@@ -422,16 +422,27 @@ is mirrored (MX), so every slice has its pins on the spine edge.
    | slice 0  |  | slice 1  |  | slice 2  |  | slice 3  |  row 0
    +----------+  +----------+  +----------+  +----------+
 
-A slice is 244 um wide and 122 um high. The eight data macros (16.72 um by
+A slice is 232 um wide and 128 um high. The eight data macros (16.72 um by
 84 um each) stand in one row along the far edge as four mirrored pairs, lane k
 of group 0 beside lane k of group 1, with their pin edges facing a channel
 between them. Their address and control pins are at the spine end of that edge.
 Each channel holds its lane's datapath (group mux, line register, fill and
 eviction buffer bits, write data). The macros take 8 x 16.72 = 134 um of the
-width, which leaves about 27 um for each of the four channels. The remaining
-38 um strip along the spine edge holds the two stacks of four tag macros
+width, which leaves about 24.5 um for each of the four channels. The remaining
+41.5 um strip along the spine edge holds the two stacks of four tag macros
 (14.63 um by 6 um each, so 24 um high per stack) beside the predictor, compare
-and control logic.
+and control logic. The stacks face each other across a 20 um channel in the
+middle of the strip and stand against the spine edge.
+
+The tag block (49 um) is wider than the pair of data macros below it (33 um),
+so each stack overhangs the mouth of a lane channel. In the first routed slice
+the stacks stood halfway up a 36.7 um strip, and the 6 um gaps above and below
+them held over half of the detailed router's violations (runs r13). Against
+the spine edge, only vertical M5 wires pass over the stacks, and the channel
+mouths get the whole 17.5 um below them. This took the first global route's
+overflow from 3,670 to 391 (runs r18). The slice is also a little narrower and
+taller than the plan's 244 um by 122 um (1.85 times as wide as high), which
+gives the strip 5 um more height.
 
 The channels are ordered lanes 0, 2, 1, 3. Lanes 0 and 2 both feed bits 0 to
 127 of the 256-bit beat (beat 0 and beat 1), so their beat mux sits between two
@@ -445,13 +456,14 @@ The slice has 1,144 pins, all on M5 along the spine edge. The data pins are
 grouped by the half of the beat that they carry and stand four tracks apart,
 bits 0 to 127 above channels 0 and 2 and bits 128 to 255 above channels 1
 and 3, with the control pins two tracks apart in the middle. The row spans
-208 um of the 242 um edge. Spreading the pins this way, instead of packing
+208 um of the 232 um edge. Spreading the pins this way, instead of packing
 them two tracks apart in the middle 110 um, lowered the slice's global-route
 overflow and gives the top room to buffer each pin from the spine (runs r08).
 Slices route on M1 to M5.
 
 The die is 992 um wide, with plain channels of 7.98 um between slices, and
-297 um high with a 50 um spine. The spine height is set by the nets that run
+297 um high with a 50 um spine, as built on the slice of runs r13. The same
+rules give about 955 um by 307 um for the slice of runs r18. The spine height is set by the nets that run
 along it. In the first placements about 2,700 nets crossed the spine's middle.
 Merging the answers of each column of two facing slices beside
 their pins, and then each half, brought that down to about 1,200, and a 45 um
@@ -580,6 +592,16 @@ input net of the nearest ungated leaf buffer instead. On estimated parasitics
 that brings the SRAM clocks to 371 to 396 ps at SS, against 339 to 404 ps at
 the registers.
 
+A tag read runs through the compare into the enables of the register clock
+gates, whose clock pins come ahead of their own subtrees (about 260 ps at SS
+against 355 ps at the registers). The tag SRAM gates therefore move up the
+register tree, one buffer level at a time, until the tag SRAM clock is due no
+later than the median clock pin of those gates. The tag clocks then arrive at
+290 to 296 ps, and setup after the tree went from -84.9 ps to -24.6 ps
+(runs r18). The tag macros' inputs come from the request register over short
+paths, and their hold gains what their setup loses. The data SRAMs stay on
+the leaves, since their address pins end the way-prediction path.
+
 The top tree runs along the spine to the eight slice clock pins and the top's
 registers. The tree builder balances the top's registers to the largest
 insertion delay that the slices' Liberty views give (338 ps at SS). A slice's
@@ -637,17 +659,19 @@ Size
    * - slice standard cells after the flow, with SRAM hold buffers
      - about 4,700 um2
    * - slice core at 56% utilisation
-     - 16,638 / 0.56 = about 29,700 um2, 244 um x 122 um
+     - 16,638 / 0.56 = about 29,700 um2, 232 um x 125.5 um (core)
    * - top cells
      - about 14,000
    * - die
-     - about 1,000 um x 280 um planned, 992 um x 297 um as placed
+     - about 1,000 um x 280 um planned, 992 um x 297 um as placed on the first slice
    * - whole cache
      - 8 x 23,000 + 14,000 = about 198,000 cells, 8 x 16 = 128 macros
 
 The macro areas come from the macros' LEF outlines (16.72 um x 84 um and
 14.63 um x 6 um). With about 4,700 um2 of cells the slice holds 16,638 um2,
-and 244 um x 122 um = 29,768 um2 gives 55.9%. The cells include the hold
+and 244 um x 122 um = 29,768 um2 gives 55.9%. The flow derives the core from
+the synthesised cells, which gave 29,119 um2 (232 um x 125.5 um since runs
+r18). The cells include the hold
 buffers at the roughly 1,400 SRAM inputs. Without them a 240 um x 120 um slice
 would have reached 56.4%, and with them about 57.8%, which set the present
 size. The top's 14,000 cells take about 2,900 um2 at the slice's average of

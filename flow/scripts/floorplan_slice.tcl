@@ -32,8 +32,7 @@ if {[llength $tag_macros] != 8 || [llength $data_macros] != 8} {
 # The utilisation target of 56% counts cells, taps and macros over the core.
 # Standard cells are counted as after the scan swap, with 12% more for the
 # placement repair, the clock tree and the SRAM hold buffers. With 4,700 um2
-# of cells and 11,938 um2 of macros this gives about 29,700 um2, or 244 um by
-# 122 um at a width of twice the height.
+# of cells and 11,938 um2 of macros this gives about 29,700 um2.
 set utilisation 0.56
 set cell_growth 1.12
 set dbu [$block getDbUnitsPerMicron]
@@ -54,10 +53,17 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area * $cell_growth + $macro_area) / $utilisation}]
 
-# Rows are 0.27 um high and sites 0.054 um wide
+# Aspect
+# Every horizontal wire of a slice runs in the strip above the data SRAMs,
+# since M2 and M4 are blocked over them. At a width of twice the height the
+# strip was 36.7 um high, and the first detailed route left most of its
+# violations where the lanes' channels open into it (runs r13). A width of
+# 1.85 times the height makes the strip about 5 um higher and the channels
+# about 2 um narrower, where their cells stood sparse.
+set aspect 1.85
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {ceil(sqrt($core_area / 2.0) / $row_height) * $row_height}]
+set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height]
@@ -98,16 +104,21 @@ foreach lane $lane_order position {0 1 2 3} {
 puts [format "Data channels %.2f um" $channel_width]
 
 # Tag SRAMs
-# Two stacks of four in the middle of the strip between the data SRAMs and
-# the spine edge, pins facing a channel for the compare and predictor logic.
-# Ways 0-3 (pins east) stand west of it, ways 4-7 (pins west) east of it.
+# Two stacks of four in the middle of the strip, pins facing a channel for
+# the compare and predictor logic. Ways 0-3 (pins east) stand west of it,
+# ways 4-7 (pins west) east of it. The tag block is wider than the data
+# SRAMs below it, so each stack overhangs the mouth of a lane channel. With
+# the stacks halfway up the strip, the 6 um gaps above and below them held
+# over half of the first detailed route's violations (runs r13). The stacks
+# now stand against the spine edge, where only vertical M5 wires pass over
+# them, which leaves the channel mouths the whole gap below.
 set tag_master [[lindex $tag_macros 0] getMaster]
 set tag_width [expr {double([$tag_master getWidth]) / $dbu}]
 set tag_height [expr {double([$tag_master getHeight]) / $dbu}]
 set data_height [expr {double([$data_master getHeight]) / $dbu}]
 set tag_channel 20.0
-set strip_middle [expr {$edge_margin + ($data_height + $core_height) / 2}]
-set stack_bottom [expr {round(($strip_middle - 2 * $tag_height) / $row_height) * $row_height}]
+set stack_top [expr {$edge_margin + $core_height - 2 * $row_height}]
+set stack_bottom [expr {floor(($stack_top - 4 * $tag_height) / $row_height) * $row_height}]
 for {set way 0} {$way < 8} {incr way} {
   set level [expr {$way % 4}]
   set y [expr {$stack_bottom + $level * $tag_height}]

@@ -30,8 +30,9 @@ set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 # placed spine, against about 42 tracks of M2, M4 and M6 per um of height
 # once the rails, the straps and the router's 25% reserve are taken out. A
 # 45 um spine left 76 overflows at global route and a 55 um one none, so the
-# spine is 50 um, with M6 over the slices in reserve. This makes a die of
-# about 992 um by 297 um.
+# spine is 50 um, with M6 over the slices in reserve. This made a die of
+# 992 um by 297 um on the first slice, and makes about 955 um by 307 um on
+# the slice of runs r18.
 set row_height 0.27
 set site_width 0.054
 set track_pitch 0.048
