@@ -128,6 +128,52 @@ foreach pass {1 2 3} {
   puts [format "Balancing pass %d: target %.1f ps, %d buffers" $pass $target [expr {$inserted - $before}]]
 }
 
+# Tag SRAM clocks
+# A tag read runs through the compare into the enables of the synthesis
+# clock gates, whose clock pins stand ahead of their own subtrees. Hung
+# beside a leaf, the tag SRAMs were clocked at 393 ps (median, SS) against
+# 282 ps at those gates' clock pins, and the tag-to-enable paths missed by
+# 85 ps after the tree (runs r18). Each tag SRAM gate is moved up the
+# register tree until its SRAM clock is due no later than the gates' median.
+# The tag SRAMs' inputs come from the request register over short paths, and
+# their hold gains what their setup loses.
+estimate_parasitics -placement
+set gate_arrivals {}
+foreach gate $gates {
+  lappend gate_arrivals [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+}
+set gate_arrivals [lsort -real $gate_arrivals]
+set gate_target [lindex $gate_arrivals [expr {[llength $gate_arrivals] / 2}]]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x28"} continue
+  set gate [[[$inst findITerm clk] getNet] getFirstOutput]
+  set gate [$gate getInst]
+  set clock_pin [$gate findITerm CLK]
+  set gate_delay [expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] -
+    [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]}]
+  set net [$clock_pin getNet]
+  while {[$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+    if {$arrival + $gate_delay <= $gate_target} break
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net ne [$clock_pin getNet]} {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    incr moved
+  }
+}
+estimate_parasitics -placement
+set tag_arrivals {}
+foreach pin [get_pins -hierarchical u_tag_w*/clk] {
+  lappend tag_arrivals [get_property $pin arrival_max_rise]
+}
+puts [format "Tag SRAM gates moved up the register tree: %d, target %.1f ps, SRAM clocks %s ps" \
+  $moved $gate_target [lmap arrival [lsort -real $tag_arrivals] {format %.0f $arrival}]]
+
 # Balance buffers join the supply nets and the rows
 global_connect
 detailed_placement
