@@ -26,6 +26,81 @@ foreach inst [$block getInsts] {
   $gate setLocation $x $y
 }
 
+# Line register clock gates
+# A few synthesis gates each clock a line register of about 525 bits spread
+# over the four lane channels, which the data SRAMs wall apart. M4, the
+# horizontal clock layer, is blocked over the SRAMs, so their subtrees
+# crossed from channel to channel round the SRAMs, and once routed their
+# capture clocks came over 100 ps late (hold -110 ps at the line registers'
+# scan inputs, runs r18). Each such gate is copied once for each channel that
+# it reaches, beside that channel's registers, so that every subtree stays in
+# its channel.
+set data_srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend data_srams [$inst getBBox]
+  }
+}
+set data_top [[lindex $data_srams 0] yMax]
+proc channel_of {inst} {
+  global data_srams data_top
+  lassign [$inst getLocation] x y
+  if {$y >= $data_top} {
+    return strip
+  }
+  set west 0
+  foreach box $data_srams {
+    if {[$box xMax] <= $x} {
+      incr west
+    }
+  }
+  return [expr {$west / 2}]
+}
+set copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  set groups [dict create]
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    dict lappend groups [channel_of [$iterm getInst]] $iterm
+  }
+  if {[dict size $groups] < 2} continue
+
+  # The largest group stays on the gate
+  set order [lsort -command {apply {{a b} {expr {[llength [lindex $b 1]] - [llength [lindex $a 1]]}}}} \
+    [lmap key [dict keys $groups] {list $key [dict get $groups $key]}]]
+  foreach entry $order {
+    lassign $entry channel iterms
+    if {$entry eq [lindex $order 0]} {
+      set copy $gate
+      set net $gated
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$channel"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_$channel"]
+      [$copy findITerm GCLK] connect $net
+      incr copies
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      if {$net ne $gated} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "Line register clock gates copied for their channels: $copies"
+
 # SRAM clock pins
 # The tree builder takes a macro's clock pin as a sink with an insertion
 # delay of its own and builds a macro tree for it. The SRAMs are taken off
