@@ -55,35 +55,36 @@ source [file dirname [info script]]/tree_constraints.tcl
 # Repair
 # Wires that the router takes round the SRAMs come out far longer than the
 # placement's estimate (an AO21x1 drove 37 fF at a slew of 596 ps), so the
-# design is repaired on the router's parasitics. The slice is then routed
-# again whole, since rerouting only its changed nets took over 15 minutes.
-# At the top a whole route takes far longer, so only the changed nets are
-# routed again.
+# design is repaired on the router's parasitics, and only the nets that the
+# repair changed are routed again. Routing the slice again whole after its
+# repair took 40 minutes and gave it new detours that no repair had seen: an
+# AO21x1 then drove 34 fF at 563 ps, and setup fell to -295 ps (runs r18).
 # Both ends of the incremental route need -allow_congestion, or the start
-# stops on the first route's overflow (GRT-0232)
-if {$::env(DESIGN) eq "llc_top"} {
-  global_route -start_incremental -allow_congestion
-}
+# stops on the first route's overflow (GRT-0232).
+# Hold is repaired here for at most 300 rounds. On the router's estimate a
+# few slice clock leaves in the crowded strip came out up to 120 ps late at
+# FF (a BUFx8 leaf with 78 ps of wire), and the hold repair ran for 20 to 30
+# minutes without moving its worst endpoint (runs r18). What is left is
+# judged on the extracted routing.
 # At the top, repair keeps the spine's repeaters, as at placement. On the
 # first routed top it removed 109 buffers after the slew repair, and a
 # BUFx6f was left driving 138 fF along the refill bus to u_slice_4 at a slew
 # of 2.1 ns (-722 ps).
 set timing_options {}
+set hold_options {}
 if {$::env(DESIGN) eq "llc_top"} {
   lappend timing_options -skip_buffer_removal
+} else {
+  lappend hold_options -max_iterations 300
 }
+global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -repair_tns 20 -max_iterations 300 -verbose {*}$timing_options
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 10 -verbose {*}$hold_options
 detailed_placement
 global_connect
 check_placement -verbose
-if {$::env(DESIGN) eq "llc_top"} {
-  tee -file $report.congestion_repair.rpt -quiet "global_route -end_incremental -allow_congestion -verbose"
-} else {
-  tee -file $report.congestion_repair.rpt -quiet \
-    "global_route -congestion_iterations $rounds -allow_congestion -verbose"
-}
+tee -file $report.congestion_repair.rpt -quiet "global_route -end_incremental -allow_congestion -verbose"
 
 # Reports
 estimate_parasitics -global_routing
@@ -102,11 +103,7 @@ foreach corner {slow fast} {
 puts $summary "cells [llength [get_cells *]]"
 puts $summary "overflow_first [overflow $report.congestion.rpt]"
 # An incremental route prints no congestion table
-if {$::env(DESIGN) eq "llc_top"} {
-  puts $summary "overflow not reported by the incremental route"
-} else {
-  puts $summary "overflow [overflow $report.congestion_repair.rpt]"
-}
+puts $summary "overflow not reported by the incremental route"
 close $summary
 puts [read [open $report.summary.txt]]
 
