@@ -8,15 +8,16 @@ set report $::env(REPORT)
 source [file dirname [info script]]/routing_layers.tcl
 
 # Rounds
-# On the slice the rounds took 25 minutes each and the count of violations
-# went from 26,403 to 8,839 and 8,259, most of them where global route had
-# overflowed. The default of 64 rounds would not end within a day, so the
-# router stops after round 3 and sign-off's routing check judges what is
-# left. At the top the first round took 38 minutes and left 16,692
-# violations, and the second had not ended after 35, so the top stops after
-# its first round.
+# On the first routed slice the rounds took 25 minutes each and the count of
+# violations went from 26,403 to 8,839 and 8,259, most of them where global
+# route had overflowed, so the router stopped after round 3 (runs r13). With
+# the tag stacks against the spine edge the global route overflows far less,
+# and the slice gets eight rounds. At the top the first round took 38
+# minutes and left 16,692 violations, and the second had not ended after 35,
+# so the top stops after its first round. Sign-off's routing check judges
+# what is left.
 if {$::env(DESIGN) eq "llc_slice"} {
-  set last_round 3
+  set last_round 7
 } else {
   set last_round 0
 }

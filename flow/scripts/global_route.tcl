@@ -61,11 +61,11 @@ source [file dirname [info script]]/tree_constraints.tcl
 # AO21x1 then drove 34 fF at 563 ps, and setup fell to -295 ps (runs r18).
 # Both ends of the incremental route need -allow_congestion, or the start
 # stops on the first route's overflow (GRT-0232).
-# Hold is repaired here for at most 300 rounds. On the router's estimate a
-# few slice clock leaves in the crowded strip came out up to 120 ps late at
-# FF (a BUFx8 leaf with 78 ps of wire), and the hold repair ran for 20 to 30
-# minutes without moving its worst endpoint (runs r18). What is left is
-# judged on the extracted routing.
+# On the router's estimate a few slice clock leaves in the crowded strip
+# come out up to 120 ps late (a BUFx8 leaf with 78 ps of wire), and the hold
+# repair runs for 35 minutes without moving its worst endpoint (runs r18).
+# Its -max_iterations does not bound the hold loop, which took about 1,600
+# iterations. What is left is judged on the extracted routing.
 # At the top, repair keeps the spine's repeaters, as at placement. On the
 # first routed top it removed 109 buffers after the slew repair, and a
 # BUFx6f was left driving 138 fF along the refill bus to u_slice_4 at a slew
