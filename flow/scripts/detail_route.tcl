@@ -10,14 +10,15 @@ source [file dirname [info script]]/routing_layers.tcl
 # Rounds
 # On the first routed slice the rounds took 25 minutes each and the count of
 # violations went from 26,403 to 8,839 and 8,259, most of them where global
-# route had overflowed, so the router stopped after round 3 (runs r13). With
-# the tag stacks against the spine edge the global route overflows far less,
-# and the slice gets eight rounds. At the top the first round took 38
-# minutes and left 16,692 violations, and the second had not ended after 35,
-# so the top stops after its first round. Sign-off's routing check judges
-# what is left.
+# route had overflowed, so the router stops after round 3 (runs r13). With
+# the tag stacks against the spine edge the global route overflowed far
+# less, but round 0 still left 24,416 violations in 20 minutes, most of them
+# on M2 (runs r18), so the slice keeps four rounds. At the top the first
+# round took 38 minutes and left 16,692 violations, and the second had not
+# ended after 35, so the top stops after its first round. Sign-off's routing
+# check judges what is left.
 if {$::env(DESIGN) eq "llc_slice"} {
-  set last_round 7
+  set last_round 3
 } else {
   set last_round 0
 }
