@@ -201,3 +201,23 @@ run before routing. Each run has a record of its own beside this table.
      - routed
      - as r15, r16
      - 301,829 cells in all
+   * - r18
+     - slice
+     - b466919 to c5f905f, frozen budgets
+     - detailed route (4 rounds), GDS, views
+     - -4.2 (tree), -173.5 (global route)
+     - -0.03, -34.2
+     - -5.6 FF (tree), -128.0 FF (global route)
+     - 295 (first route)
+     - 5,947 (router)
+     - 34,081 (tree), 35,662 (global route)
+   * - r18
+     - top sign-off
+     - r15 top with the r13 slice
+     - sign-off without drc, routing and lvs (memory)
+     - -329.3
+     - -277.5
+     - -22.6 FF
+     - routed
+     - not judged
+     - not read

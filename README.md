@@ -17,18 +17,26 @@ two stacks of tag macros by the spine edge, where all its pins are.
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the models and
-both levels through their clock trees are done, and the slice has had its
-first detailed route, GDS, hand-off views and whole `signoff run`
-(`SIGNOFF FAIL`, runs/r13 and r16). The top has had its first routed pass
-with the eight slices in its GDS (runs/r15). Both routed levels were timed
-flat on extracted parasitics, the slice port budgets were set once from that
-and frozen, and the RTL is frozen (runs/r17). Routing and timing are open at
-both levels. Each figure below names the run that made it. Bench, coverage and
-mutant figures come from commit 7c456d2 of the bench with the RTL of e91c6f3
-(runs under `build/verif_top4` and `build/verif_slice4`) and were confirmed by
-the slice's whole sign-off run of r16. Layout figures come from the run
-records in `runs/` (r13 to r17, made with the flow at commits b071147 to
-0af3fdd and recorded up to commit a003158).
+both levels through their clock trees are done, both levels have had a first
+routed pass to GDS (the slice in runs/r13, the top in runs/r15) and a whole
+`signoff run` with every miss listed in `signoff/pending` (runs/r16 and r18),
+both routed levels were timed flat on extracted parasitics, the slice port
+budgets were set once from that and frozen, and the RTL is frozen
+(runs/r17). Routing and timing are open at both levels.
+
+The slice has since been rebuilt under the frozen budgets with its tag SRAM
+stacks against the spine edge and two clock-tree fixes (runs/r18). That took
+the slice's first global-route overflow from 3,670 to 295 and its setup after
+the tree from -41.6 ps to -4.2 ps, but its routing and its timing at global
+route are still open, and the top has not yet been built on it. The top's
+figures below are those of the top of r15, built on the slice of r11 to r13.
+
+Each figure below names the run that made it. Bench, coverage and mutant
+figures come from commit 7c456d2 of the bench with the RTL of e91c6f3 (runs
+under `build/verif_top4` and `build/verif_slice4`) and were confirmed by the
+slice's whole sign-off run of r16 and the top's of r18. Layout figures come
+from the run records in `runs/` (r13 to r18, made with the flow at commits
+b071147 to c5f905f).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -40,19 +48,27 @@ records in `runs/` (r13 to r17, made with the flow at commits b071147 to
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `--only mutants` |
 | slice setup at 943 ps, placed (SS, 5% OCV, ideal clock, estimated parasitics) | within 5% (-47 ps) at milestone 1 | +3.7 ps, TNS 0 | runs/r08 |
 | top setup at 943 ps, placed (same, slice view with its tree paths set to 0) | within 5% | +0.1 ps, TNS 0 | runs/r11 |
-| slice setup, routed (sign-off, SS, extracted) | 0 | -251.7 ps, 1,838 endpoints, TNS -131.5 ns | runs/r16 |
-| slice hold, routed (sign-off, FF) | 0 | -18.8 ps, 37 endpoints | runs/r16 |
-| slice routing | no violation | 4,830 router violations, 361 DRC markers, 128 LVS shorts | runs/r13, r16 |
+| slice setup after the tree (SS, estimated parasitics) | near 0 before routing | -4.2 ps, TNS -27 ps (r18 floorplan and clock) | runs/r18 |
+| slice timing at global route (router's parasitics) | near 0 before routing | setup -173.5 ps (TNS -34.2 ns), hold -128.0 ps FF | runs/r18 |
+| slice global-route overflow (first route) | 0 | 295 (r13: 3,670) | runs/r18 |
+| slice routing, slice of r18 | no violation | 5,947 router violations after four rounds (r13: 4,670) | runs/r18 |
+| slice setup, routed (sign-off, SS, extracted) | 0 | -251.7 ps, 1,838 endpoints, TNS -131.5 ns (slice of r13) | runs/r16 |
+| slice hold, routed (sign-off, FF) | 0 | -18.8 ps, 37 endpoints (slice of r13) | runs/r16 |
+| slice routing | no violation | 4,830 router violations, 361 DRC markers, 128 LVS shorts (slice of r13) | runs/r13, r16 |
 | flat setup across both routed levels (func, SS, extracted parasitics) | WNS 0 at sign-off | -372.1 ps, TNS -1,680 ns | runs/r17 |
 | flat hold across both routed levels (func, extracted) | 0 | +6.5 ps SS, -41.9 ps FF | runs/r17 |
 | slice ports, flat, under the frozen budgets | every port non-negative in all eight instances | 20 of 36 ports miss, worst `fb_rsp_data` -372.1 ps at `u_slice_4` | runs/r17, `doc/slice_budgets_table.rst` |
 | slice cells | about 23,000 | 24,501 synthesised, 31,749 placed after the tree (routed) | runs/r16 |
 | top cells | about 14,000 | 11,863 synthesised (r07); 47,837 routed (without taps and fillers) | runs/r07, `make check-cells` in r17 |
 | top routing | no violation | 16,692 router violations after one round | runs/r15 |
+| top setup and hold, routed (sign-off, extracted) | 0 | setup -329.3 ps SS (2,144 endpoints), cl_rsp outputs -138.5 ps; hold -22.6 ps FF | runs/r18 |
+| top port registers' clock skew | 5% of the period (47.2 ps) | 81.0 ps, 78 of 2,062 registers over | runs/r18 |
+| power on the workload, whole cache (sign-off, TT) | none given | 327.6 mW | runs/r18 |
 | slice utilisation | 56% | 57.6% routed | runs/r16 |
 | SLVT share | 32% of cells at most | slice 7.5%, top 17.6%, 9.1% of the cache's 301,829 cells (routed) | `make check-cells`, runs/r17 |
-| static IR drop, slice (sign-off) | 2.5%; 0.5% in the split | 0.52% (3.65 mV) | runs/r16 |
-| sign-off | SIGNOFF PASS at both levels | slice OPEN under the frozen budgets (routing, drc, lvs, slack, clocks, electrical, each in `signoff/pending`); top: whole run started on the routed top, not finished in this pass (logic checks, placement and grid pass) | runs/r16, r17 |
+| static IR drop, slice (sign-off) | 2.5%; 0.5% in the split | 0.521% (3.65 mV) | runs/r16 |
+| static IR drop, top grid (sign-off) | 2.5%; 2.0% in the split | 2.226% (15.6 mV on VSS) | runs/r18 |
+| sign-off | SIGNOFF PASS at both levels | slice OPEN under the frozen budgets (slice of r13); top FAIL: clocks fail, and drc, routing and lvs could not run for memory (43 GB); every miss in `signoff/pending` | runs/r16, r18 |
 
 The placed and post-tree figures are the flow's own estimates, before
 extraction. The top's placed figure of r07 (-86.4 ps) and every top figure
@@ -113,40 +129,48 @@ The project's own checks cover what sign-off does not measure:
 
 | check | target | state |
 |---|---|---|
-| scan shift through every chain (Verilator, both levels' netlists) | `make check-scan` | passes on the post-tree slice and the placed top (51,503 scan flops in 18 chains); not yet run on the routed levels, whose chains were stitched again after the tree |
+| scan shift through every chain (Verilator, both levels' netlists) | `make check-scan` | passes on the routed slice of r13 and the routed top of r15 (51,503 scan flops in 18 chains, runs/r18) |
 | no control output unknown after reset (Icarus, four-state, RTL) | `make check-reset-x` | passes |
 | flat timing of both levels, both modes, SS and FF | `make check-flat-timing` | fails on the routed levels: -372.1 ps at SS, hold -41.9 ps at FF (runs/r17) |
 | clock skew and insertion across the levels | `make check-clock-skew` | fails on the routed levels: slices -38.8 to +35.3 ps from the top's mean (bound 30), worst pair 141.8 ps (runs/r17) |
 | slice utilisation and SLVT share | `make check-cells` | passes on the routed levels: 57.6%, SLVT 9.1% over both levels (runs/r17) |
-| IR drop split, 2.0% top and 0.5% slice | `make check-ir-split` | not run: needs both levels' sign-off IR figures |
+| IR drop split, 2.0% top and 0.5% slice | `make check-ir-split` | fails: top grid 2.226% (r18), slice 0.521% (r16) |
 
 Each one was seen to fail on its bad input in `tests/cases/` (`make
 checks-bad`).
 
 ## Open items
 
-- Slice routing is not finished. The detailed router stops after four
-  rounds with 4,830 violations, nearly all in the strip round the tag SRAM
-  stacks, where global route overflows (runs/r13). Each sign-off miss stands
-  in `signoff/pending`.
-- Slice timing: -251.7 ps at SS after routing. The worst paths are the tag
-  SRAMs' read data into clock-gate enables, which lose about 134 ps to the
-  gate's early clock pin, and response-queue paths whose wires grew at the
-  second global route after repair (runs/r13, r16). No ECO stage runs on the
-  routed database yet.
-- Top routing is not finished: one detailed-route round left 16,692
-  violations (runs/r15). The top is placed with its registers where the
-  placer puts them, since holding the port registers at the middle of the
-  spine overflowed global route 21,170 times (runs/r14), so its long paths
-  from the port ends to the far slices stay open. Its repair at global route
-  removed spine repeaters; the fix (09e2b86) has not been run. The top was
-  built on the slice's post-tree views of r11 and judged with its routed
-  views.
+- Slice routing is not finished. On the slice of r13 the detailed router
+  stopped after four rounds with 4,830 violations, nearly all in the strip
+  round the tag SRAM stacks (runs/r13). The stacks now stand against the
+  spine edge, which took the first global route's overflow to 295, but the
+  detailed router still left 5,947 violations after four rounds, now in a
+  band at the mouths of lane channels 1 and 2 where the data SRAMs' control
+  pins and their hold buffers stand (runs/r18). The slice of r18 has its
+  GDS and views but no sign-off run yet. Each sign-off miss stands in
+  `signoff/pending`.
+- Slice timing at global route: -173.5 ps setup and -128.0 ps hold at FF.
+  The router's estimate puts some clock leaves of the request queue in the
+  strip over 100 ps late, so their port and scan-input holds fail, and hold
+  repair there does not converge (runs/r18). The tag-to-enable paths and the
+  line register subtrees were fixed in the tree (runs/r18).
+- The top has not been built on the slice of r18. Its routing is not
+  finished: one detailed-route round left 16,692 violations (runs/r15). Its
+  long paths from the port ends to the far slices stay open (setup -329.3 ps),
+  its port registers' clock skew is 81.0 ps against 47.2 ps, and its repair
+  at global route removed spine repeaters; that fix (09e2b86) has not been
+  run.
+- The top's drc, routing and lvs checks could not run: on the unfinished
+  routing of r15 sign-off needed more than the machine's 48 GB (runs/r18).
+- Static IR drop: the top grid reads 2.226% against its 2.0% share and the
+  slice 0.521% against 0.5%, so `make check-ir-split` fails (2.75% together
+  against 2.5%).
 - Flat timing of the routed levels misses at 20 slice ports under the frozen
   budgets (runs/r17), mostly the top's paths from its port registers to the
   far slices.
-- The slice's utilisation is 57.6% routed against the specification's 56%,
-  and its static IR drop 0.52% against its 0.5% share of the split.
+- The slice's utilisation was 57.6% routed (slice of r13) against the
+  specification's 56%.
 - With `FB_LINES` = 1 no second miss can be outstanding in a slice, so the
   set hold of the issue stage is masked by the full-buffer hold in every bench
   run. The Murphi pipeline model, which has two buffer entries, covers that
@@ -159,9 +183,7 @@ checks-bad`).
   specification leaves that order free.
 - The static IR limit of each locked limits file is 2.5% at each level. The
   split of 2.0% for the top and 0.5% for a slice is therefore held by the
-  project's own script (`make check-ir-split`), not by sign-off. It has not
-  run on the routed levels, since the top's sign-off run has not finished.
-- The scan shift check has not been run on the routed levels.
+  project's own script (`make check-ir-split`), not by sign-off.
 - An ECO round on the routed slice (repair on extracted parasitics, then an
   incremental route) improved setup from -251.7 ps to -184.6 ps before
   rerouting, but its detailed route did not converge, so no ECO stage is in
