@@ -195,3 +195,10 @@ Not done
   ports and scan inputs fails there (-128.0 ps at FF).
 - The slice's whole sign-off, the top's build on the new views, and the
   flat timing of the pair.
+
+.. image:: ../doc/pictures/llc_slice_route_r18.png
+   :width: 600
+
+The routed slice of r18, M2 to M5 (``flow/scripts/route_picture.py`` on
+``build/llc_slice/final.gds`` at c5f905f), with the tag stacks against the
+spine edge.
