@@ -202,3 +202,24 @@ Not done
 The routed slice of r18, M2 to M5 (``flow/scripts/route_picture.py`` on
 ``build/llc_slice/final.gds`` at c5f905f), with the tag stacks against the
 spine edge.
+
+Timing ECO stage
+----------------
+
+``flow/scripts/eco.tcl`` was written and run on a copy of the routed slice of
+r13 (scratch, 4 threads, 34 minutes). It is not yet a make stage. The first
+trial of r17 lost every router patch because it extracted in the routing
+session, and its incremental global route stripped 1,675 more nets; the stage
+therefore extracts in a session of its own, repairs hold, then setup by Vt
+swaps only, then hold again, clears the wires only of nets whose pins
+changed, gives them their old guides and routes one round:
+
+.. literalinclude:: excerpts/r18_slice_eco_summary.txt
+   :language: text
+
+Setup went from -251.7 ps to -228.3 ps (TNS -131.7 to -102.0 ns) and hold at
+FF from -18.8 ps to -2.8 ps, with 35 hold buffers and 770 Vt swaps, on
+OpenROAD's own extraction. The router left 4,761 violations against 4,670
+before, 116 of them on the 73 rerouted nets in the crowded rows round the tag
+stacks, so the stage misses its aim of leaving routing no worse. Slew repair
+is left out, and sign-off was not run on its output.

@@ -186,5 +186,8 @@ checks-bad`).
   project's own script (`make check-ir-split`), not by sign-off.
 - An ECO round on the routed slice (repair on extracted parasitics, then an
   incremental route) improved setup from -251.7 ps to -184.6 ps before
-  rerouting, but its detailed route did not converge, so no ECO stage is in
-  the flow yet (runs/r17).
+  rerouting, but its detailed route did not converge (runs/r17). The ECO
+  script `flow/scripts/eco.tcl` (hold repair, Vt swaps, one routing round on
+  the changed nets) took that slice to -228.3 ps setup and -2.8 ps hold but
+  left 4,761 router violations against 4,670, and it is not yet a make stage
+  (runs/r18).
