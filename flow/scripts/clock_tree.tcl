@@ -26,80 +26,97 @@ foreach inst [$block getInsts] {
   $gate setLocation $x $y
 }
 
-# Line register clock gates
+# Gated subtrees by region
 # A few synthesis gates each clock a line register of about 525 bits spread
 # over the four lane channels, which the data SRAMs wall apart. M4, the
 # horizontal clock layer, is blocked over the SRAMs, so their subtrees
 # crossed from channel to channel round the SRAMs, and once routed their
 # capture clocks came over 100 ps late (hold -110 ps at the line registers'
-# scan inputs, runs r18). Each such gate is copied once for each channel that
-# it reaches, beside that channel's registers, so that every subtree stays in
-# its channel.
-set data_srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    lappend data_srams [$inst getBBox]
-  }
-}
-set data_top [[lindex $data_srams 0] yMax]
-proc channel_of {inst} {
-  global data_srams data_top
-  lassign [$inst getLocation] x y
-  if {$y >= $data_top} {
-    return strip
-  }
-  set west 0
-  foreach box $data_srams {
-    if {[$box xMax] <= $x} {
-      incr west
+# scan inputs, runs r18). The request queue's gates each clock about 250
+# registers along the whole strip, and one leaf took sinks on both sides of a
+# tag stack, over which only M5 passes. Its wire went round the stack, and
+# the queue's registers were clocked up to 142 ps after the mean (runs r19).
+# Each gate is therefore copied once for each region that it reaches, beside
+# that region's registers, so that every subtree stays in its region. The
+# regions are the four lane channels, the strip above each SRAM pair, and
+# the tag channel between the stacks.
+if {$::env(DESIGN) eq "llc_slice"} {
+  set data_srams {}
+  set tag_srams {}
+  foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+      fakeram_256x128 { lappend data_srams [$inst getBBox] }
+      fakeram7_64x28 { lappend tag_srams [$inst getBBox] }
     }
   }
-  return [expr {$west / 2}]
-}
-set copies 0
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
-  set gated [[$gate findITerm GCLK] getNet]
-  set groups [dict create]
-  foreach iterm [$gated getITerms] {
-    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
-    dict lappend groups [channel_of [$iterm getInst]] $iterm
+  set data_top [[lindex $data_srams 0] yMax]
+  set tag_bottom [tcl::mathfunc::min {*}[lmap box $tag_srams {$box yMin}]]
+  set tag_middle [expr {([tcl::mathfunc::min {*}[lmap box $tag_srams {$box xMin}]] +
+    [tcl::mathfunc::max {*}[lmap box $tag_srams {$box xMax}]]) / 2}]
+  set tag_west [tcl::mathfunc::max {*}[lmap box $tag_srams {expr {[$box xMax] < $tag_middle ? [$box xMax] : 0}}]]
+  set tag_east [tcl::mathfunc::min {*}[lmap box $tag_srams {expr {[$box xMin] > $tag_middle ? [$box xMin] : 1e12}}]]
+  proc region_of {inst} {
+    global data_srams data_top tag_bottom tag_west tag_east
+    lassign [$inst getLocation] x y
+    if {$y >= $tag_bottom && $x > $tag_west && $x < $tag_east} {
+      return tag
+    }
+    set west 0
+    foreach box $data_srams {
+      if {[$box xMax] <= $x} {
+        incr west
+      }
+    }
+    if {$y >= $data_top} {
+      return strip_[expr {$west / 2}]
+    }
+    return [expr {$west / 2}]
   }
-  if {[dict size $groups] < 2} continue
+  set copies 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    set groups [dict create]
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      dict lappend groups [region_of [$iterm getInst]] $iterm
+    }
+    if {[dict size $groups] < 2} continue
 
-  # The largest group stays on the gate
-  set order [lsort -command {apply {{a b} {expr {[llength [lindex $b 1]] - [llength [lindex $a 1]]}}}} \
-    [lmap key [dict keys $groups] {list $key [dict get $groups $key]}]]
-  foreach entry $order {
-    lassign $entry channel iterms
-    if {$entry eq [lindex $order 0]} {
-      set copy $gate
-      set net $gated
-    } else {
-      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$channel"]
-      foreach pin {CLK ENA SE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    # The largest group stays on the gate
+    set order [lsort -command {apply {{a b} {expr {[llength [lindex $b 1]] - [llength [lindex $a 1]]}}}} \
+      [lmap key [dict keys $groups] {list $key [dict get $groups $key]}]]
+    foreach entry $order {
+      lassign $entry region iterms
+      if {$entry eq [lindex $order 0]} {
+        set copy $gate
+        set net $gated
+      } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$region"]
+        foreach pin {CLK ENA SE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_$region"]
+        [$copy findITerm GCLK] connect $net
+        incr copies
       }
-      set net [odb::dbNet_create $block "[$gated getName]_$channel"]
-      [$copy findITerm GCLK] connect $net
-      incr copies
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-      if {$net ne $gated} {
-        $iterm disconnect
-        $iterm connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $iterms {
+        if {$net ne $gated} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
       }
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
+      $copy setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+      $copy setPlacementStatus PLACED
     }
-    $copy setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-    $copy setPlacementStatus PLACED
   }
+  puts "Clock gates copied for their regions: $copies"
 }
-puts "Line register clock gates copied for their channels: $copies"
 
 # SRAM clock pins
 # The tree builder takes a macro's clock pin as a sink with an insertion
