@@ -1,10 +1,11 @@
 include = ["signoff/llc_top.limits.toml", "signoff/llc_top.bumps.toml"]
 design = "designs/llc_top.json"
 
-# The top's build folder; another build of the same flow can be judged with
-# -D top=FOLDER
+# The build folders of the top and of the slice whose views it reads; other
+# builds of the same flow can be judged with -D top=FOLDER and -D slice=FOLDER
 [vars]
 top = "build/llc_top"
+slice = "build/llc_slice"
 
 [files]
 synth = "$top/synth.v"
@@ -22,9 +23,9 @@ model = ["sim/fakeram7_64x28.sv"]
 # The hardened slice, by the views written from its routed database
 [[macro]]
 name = "llc_slice"
-lef = "build/llc_slice/llc_slice.lef"
-gds = "build/llc_slice/final.gds"
-lib = { slow = "build/llc_slice/llc_slice_slow.lib", fast = "build/llc_slice/llc_slice_fast.lib", typical = "build/llc_slice/llc_slice_typical.lib" }
+lef = "$slice/llc_slice.lef"
+gds = "$slice/final.gds"
+lib = { slow = "$slice/llc_slice_slow.lib", fast = "$slice/llc_slice_fast.lib", typical = "$slice/llc_slice_typical.lib" }
 
 [[mode]]
 name = "func"
