@@ -15,12 +15,14 @@ source [file dirname [info script]]/routing_layers.tcl
 # less, but round 0 still left 24,416 violations in 20 minutes, most of them
 # on M2 (runs r18), so the slice keeps four rounds. At the top the first
 # round took 38 minutes and left 16,692 violations, and the second had not
-# ended after 35, so the top stops after its first round. Sign-off's routing
-# check judges what is left.
+# ended after 35, so the top stopped after its first round. Its sign-off then
+# ran out of memory in the routing and drc checks, and 3,713 of the 16,692
+# violations were the router's own rechecks, so the top now has two rounds
+# (runs r18). Sign-off's routing check judges what is left.
 if {$::env(DESIGN) eq "llc_slice"} {
   set last_round 3
 } else {
-  set last_round 0
+  set last_round 1
 }
 detailed_route \
   -output_drc $report.drc.rpt \
