@@ -4,15 +4,15 @@ llc_slice,bench_replay_latency_cycles,10
 llc_slice,bench_req_beats_per_kcycle,1000
 llc_slice,bench_rsp_beats_per_kcycle,1000
 llc_slice,bench_slice_req_per_kcycle,500
-llc_slice,cell_area_um2,4799.88
+llc_slice,cell_area_um2,4763.43
 llc_slice,core_area_um2,29118.8
 llc_slice,die_area_um2,29751.5
 llc_slice,excepted_endpoints,0
 llc_slice,exceptions,2
-llc_slice,hold_slack_ns,-0.132255
+llc_slice,hold_slack_ns,-0.016923
 llc_slice,period_ns,0.943
-llc_slice,power_mw,37.7627
-llc_slice,setup_slack_ns,-0.229403
+llc_slice,power_mw,38.0836
+llc_slice,setup_slack_ns,-0.182492
 llc_slice,synth_cells,24501
-llc_slice,timed_endpoints,28410
-llc_slice,wire_length_um,405736
+llc_slice,timed_endpoints,28510
+llc_slice,wire_length_um,397096

@@ -1,10 +1,15 @@
 include = "signoff/llc_slice.limits.toml"
 design = "designs/llc_slice.json"
 
+# The slice's build folder; another build of the same flow can be judged with
+# -D slice=FOLDER
+[vars]
+slice = "build/llc_slice"
+
 [files]
-synth = "build/llc_slice/synth.v"
-odb = "build/llc_slice/final.odb"
-gds = "build/llc_slice/final.gds"
+synth = "$slice/synth.v"
+odb = "$slice/final.odb"
+gds = "$slice/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,0 +1,162 @@
+r19: clock gates by region, slice sign-off twice, top rebuilt on the new views
+==============================================================================
+
+This pass first ran the slice's whole sign-off on the routed slice of r18,
+which had not been judged. Its worst clock and hold misses came from one
+cause, which was fixed in the tree stage, and the slice was built again from
+its placed database. The top was built again from synthesis on the routed
+views of r18, whose LEF is the same as the new slice's. Two routing probes
+on the slice's channel mouths were run beside these builds and were not
+adopted.
+
+The new slice was built in ``build/v19/llc_slice`` with the scripts of
+67f8597 (a copy in ``build/v19/scripts``), from the placed database of r18.
+``build/llc_slice`` still holds the r18 slice. The top was built in
+``build/llc_top`` with the scripts of 69b26f2.
+
+Sign-off of the r18 slice
+-------------------------
+
+``signoff run signoff/llc_slice.toml`` on the r18 slice ended OPEN with
+routing, drc, lvs, slack, clocks and electrical open. On sign-off's extracted
+parasitics the request queue's registers were clocked late: 535 of 2,024 port
+registers lay more than 47.2 ps from the mean arrival, the worst
+(``u_request_queue.entry_data[111]``) 142.3 ps after it. The same late
+clocks made hold fail at the queue's scan inputs, -132.3 ps at SS and
+-125.0 ps at FF on 1,146 endpoints.
+
+The late leaf drives ten sinks. Two of them stand west of the tag stack of
+ways 0 to 3 and eight in the tag channel east of it, near the top of the
+strip. Only M5 crosses a stack, so the leaf's wire went round the stack's
+foot, and the leaf buffer took 97.9 ps, with 44 ps more of wire to the sink:
+
+.. literalinclude:: excerpts/r19_slice_leaf_across_stack.txt
+   :language: text
+
+Clock gates copied by region
+----------------------------
+
+The tree stage already copied the line registers' clock gates once for each
+lane channel. It now does the same for every gate of the slice, with these
+regions: the four lane channels, the strip above each SRAM pair, and the tag
+channel between the stacks (67f8597). Each copy stands at the centre of its
+registers, so that no subtree crosses an SRAM or a tag stack. The stage
+made 62 copies. The same commit keeps the copying to the slice, since the
+top's tree stage had stopped on it (the top has no SRAMs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r18 slice
+     - r19 slice
+   * - setup after the tree, SS (WNS, TNS)
+     - -4.2 ps, -0.03 ns
+     - -21.6 ps, -0.14 ns
+   * - hold after the tree, FF
+     - -5.6 ps
+     - -2.5 ps
+   * - first global-route overflow
+     - 295
+     - 218
+   * - setup at global route, SS (WNS, TNS)
+     - -173.5 ps, -34.2 ns
+     - -129.7 ps, -42.6 ns
+   * - hold at global route, FF
+     - -128.0 ps
+     - -11.5 ps
+   * - router violations after rounds 0 to 3
+     - 24,416 / 10,405 / 11,215 / 5,947
+     - 23,107 / 9,420 / 9,662 / 5,141
+   * - sign-off setup, SS
+     - -229.4 ps (1,545 endpoints)
+     - -182.5 ps (1,744 endpoints)
+   * - sign-off hold, SS / FF
+     - -132.3 ps / -125.0 ps (1,146 endpoints)
+     - met / -16.9 ps (3 endpoints)
+   * - sign-off port-register skew, SS
+     - 142.3 ps, 535 registers over
+     - 85.6 ps, 11 registers over
+   * - sign-off clock pin slew, TT
+     - 167.7 ps on 72 pins
+     - 140.1 ps on 2 pins
+   * - sign-off slew, SS
+     - 576 pins, worst 566 ps
+     - 456 pins, worst 543 ps
+   * - LVS shorts
+     - 217
+     - 191
+
+The hold repair at global route no longer loops, so the stage took 24
+minutes instead of 73. Setup at the worst endpoint is now on the path from
+``u_config.way_enable`` into the eviction buffer. The lines of both
+sign-off runs:
+
+.. literalinclude:: excerpts/r19_slice_signoff.txt
+   :language: text
+
+The violations left by the router lie as before at the mouths of lane
+channels 1 and 2, half of them at channel 2 (x = 140 to 160 um):
+
+.. literalinclude:: excerpts/r19_slice_detail_route_map.txt
+   :language: text
+
+Channel-mouth probes
+--------------------
+
+The mouths of channels 1 and 2 open under the tag stacks, which block M2
+and M4 in the upper 24 um of the strip, so every horizontal wire to or from
+those channels shares the 17 um between the data SRAMs' north ends and the
+stacks' foot. Channels 0 and 3 are placed about as densely (77 to 84% in
+their top rows) and hold a tenth as many violations. Three probes were run,
+each with global route without repair and one round of detailed route on
+four threads, against the same steps on the r18 tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - first global-route overflow
+     - violations after round 0
+   * - unchanged flow
+     - 295
+     - 23,537
+   * - 45% reserve on M2 to M5 over both mouths (``set_global_routing_region_adjustment``)
+     - 24,303
+     - not run
+   * - M2 reserve 35% instead of 10%
+     - 1,795
+     - 21,971
+   * - tag channel 12 um instead of 20 um (new floorplan, with the r19 tree)
+     - 450
+     - 21,666
+
+With the region adjustment the router reported ten times the capacity on
+every layer and a global adjustment of 0%. The cause was not read, and the
+probe's detailed route was stopped. The other two lowered round 0 by
+7 and 8% at several times the overflow, which is too little to adopt. The
+mouths need a larger change, for instance fewer wires through them or more
+strip above them.
+
+Top on the r18 views
+--------------------
+
+The top was built again from synthesis on the routed views of r18 (the same
+LEF as r19). Its tree stage stopped at first on the clock-gate copying,
+which has no SRAMs to read at the top, and ran once that was fixed.
+Global placement took 17 minutes. After the tree, setup was -284.4 ps
+at SS (r15 top: -206.1 ps). The worst paths run from
+``u_request_queue.slice_data`` to ``u_slice_3`` through 17 repeaters, about
+750 ps of wire. At global route setup fell to -530.4 ps, and the stage took 96 minutes,
+most of them in about 780 iterations of hold repair, which took the worst
+hold endpoint (``u_fabric_request.middle_fields``) from -84.4 ps to -26.6 ps. M2 and M4 carry 69% and 60% of
+their capacity, and M7 0.4%:
+
+.. literalinclude:: excerpts/r19_top_global_route.txt
+   :language: text
+
+The routed r19 slice (``flow/scripts/route_picture.py`` on
+``build/v19/llc_slice/final.gds``, M2 blue, M3 green, M4 red, M5 yellow):
+
+.. image:: ../doc/pictures/llc_slice_route_r19.png
+   :width: 600
