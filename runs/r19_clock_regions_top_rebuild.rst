@@ -130,13 +130,23 @@ four threads, against the same steps on the r18 tree:
    * - tag channel 12 um instead of 20 um (new floorplan, with the r19 tree)
      - 450
      - 21,666
+   * - line registers 20 rows lower in their channels (new placement, with the r19 tree)
+     - 195
+     - 21,348
 
 With the region adjustment the router reported ten times the capacity on
 every layer and a global adjustment of 0%. The cause was not read, and the
-probe's detailed route was stopped. The other two lowered round 0 by
-7 and 8% at several times the overflow, which is too little to adopt. The
-mouths need a larger change, for instance fewer wires through them or more
-strip above them.
+probe's detailed route was stopped. The M2 reserve and the narrower tag channel
+lowered round 0 by 7 and 8% at several times the overflow, and the lower
+line registers by 9% at less overflow. In the 20 um bin at the mouth of
+channel 2 (x = 140 um, y = 80 um) the unchanged flow had 3,268 violations
+after round 0, the M2 reserve 2,521, the narrower tag channel 1,927 (while
+the bin of the tag channel, x = 100 um, y = 100 um, rose from 697 to
+1,265), and the lower line registers 3,432. None was adopted. Every lane
+channel takes about 650 nets through its mouth (counted on the r19 global
+route), so the two middle channels differ from the outer ones only in the
+strip above them. They need a larger change, for instance
+fewer wires through the mouths or more strip above them.
 
 Top on the r18 views
 --------------------

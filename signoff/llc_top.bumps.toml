@@ -22,7 +22,6 @@ sources.VDD = [
   ["M9", 825.632, 25.000],
   ["M9", 875.632, 25.000],
   ["M9", 925.632, 25.000],
-  ["M9", 975.632, 25.000],
   ["M9", 25.632, 75.000],
   ["M9", 75.632, 75.000],
   ["M9", 125.632, 75.000],
@@ -42,7 +41,6 @@ sources.VDD = [
   ["M9", 825.632, 75.000],
   ["M9", 875.632, 75.000],
   ["M9", 925.632, 75.000],
-  ["M9", 975.632, 75.000],
   ["M9", 25.632, 125.000],
   ["M9", 75.632, 125.000],
   ["M9", 125.632, 125.000],
@@ -62,7 +60,6 @@ sources.VDD = [
   ["M9", 825.632, 125.000],
   ["M9", 875.632, 125.000],
   ["M9", 925.632, 125.000],
-  ["M9", 975.632, 125.000],
   ["M9", 25.632, 175.000],
   ["M9", 75.632, 175.000],
   ["M9", 125.632, 175.000],
@@ -82,7 +79,6 @@ sources.VDD = [
   ["M9", 825.632, 175.000],
   ["M9", 875.632, 175.000],
   ["M9", 925.632, 175.000],
-  ["M9", 975.632, 175.000],
   ["M9", 25.632, 225.000],
   ["M9", 75.632, 225.000],
   ["M9", 125.632, 225.000],
@@ -102,7 +98,6 @@ sources.VDD = [
   ["M9", 825.632, 225.000],
   ["M9", 875.632, 225.000],
   ["M9", 925.632, 225.000],
-  ["M9", 975.632, 225.000],
   ["M9", 25.632, 275.000],
   ["M9", 75.632, 275.000],
   ["M9", 125.632, 275.000],
@@ -122,7 +117,6 @@ sources.VDD = [
   ["M9", 825.632, 275.000],
   ["M9", 875.632, 275.000],
   ["M9", 925.632, 275.000],
-  ["M9", 975.632, 275.000],
 ]
 sources.VSS = [
   ["M9", 42.432, 50.000],
@@ -161,8 +155,6 @@ sources.VSS = [
   ["M9", 852.432, 50.000],
   ["M9", 892.432, 50.000],
   ["M9", 902.432, 50.000],
-  ["M9", 942.432, 50.000],
-  ["M9", 952.432, 50.000],
   ["M9", 42.432, 100.000],
   ["M9", 52.432, 100.000],
   ["M9", 102.432, 100.000],
@@ -199,8 +191,6 @@ sources.VSS = [
   ["M9", 852.432, 100.000],
   ["M9", 892.432, 100.000],
   ["M9", 902.432, 100.000],
-  ["M9", 942.432, 100.000],
-  ["M9", 952.432, 100.000],
   ["M9", 42.432, 150.000],
   ["M9", 52.432, 150.000],
   ["M9", 102.432, 150.000],
@@ -237,8 +227,6 @@ sources.VSS = [
   ["M9", 852.432, 150.000],
   ["M9", 892.432, 150.000],
   ["M9", 902.432, 150.000],
-  ["M9", 942.432, 150.000],
-  ["M9", 952.432, 150.000],
   ["M9", 42.432, 200.000],
   ["M9", 52.432, 200.000],
   ["M9", 102.432, 200.000],
@@ -275,8 +263,6 @@ sources.VSS = [
   ["M9", 852.432, 200.000],
   ["M9", 892.432, 200.000],
   ["M9", 902.432, 200.000],
-  ["M9", 942.432, 200.000],
-  ["M9", 952.432, 200.000],
   ["M9", 42.432, 250.000],
   ["M9", 52.432, 250.000],
   ["M9", 102.432, 250.000],
@@ -313,6 +299,4 @@ sources.VSS = [
   ["M9", 852.432, 250.000],
   ["M9", 892.432, 250.000],
   ["M9", 902.432, 250.000],
-  ["M9", 942.432, 250.000],
-  ["M9", 952.432, 250.000],
 ]

@@ -25,18 +25,20 @@ budgets were set once from that and frozen, and the RTL is frozen
 (runs/r17). Routing and timing are open at both levels.
 
 The slice has since been rebuilt under the frozen budgets with its tag SRAM
-stacks against the spine edge and two clock-tree fixes (runs/r18). That took
-the slice's first global-route overflow from 3,670 to 295 and its setup after
-the tree from -41.6 ps to -4.2 ps, but its routing and its timing at global
-route are still open, and the top has not yet been built on it. The top's
-figures below are those of the top of r15, built on the slice of r11 to r13.
+stacks against the spine edge and two clock-tree fixes (runs/r18), and again
+from that placement with every clock gate copied for each region that it
+clocks (runs/r19). The r19 slice, in `build/v19/llc_slice`, is the one that
+sign-off judged last: setup -182.5 ps at SS, hold -16.9 ps at FF on three
+scan inputs, 5,115 routing violations at the mouths of two lane channels.
+The top was built again on the r18 slice's views, whose LEF is the r19
+slice's (runs/r19).
 
 Each figure below names the run that made it. Bench, coverage and mutant
 figures come from commit 7c456d2 of the bench with the RTL of e91c6f3 (runs
 under `build/verif_top4` and `build/verif_slice4`) and were confirmed by the
-slice's whole sign-off run of r16 and the top's of r18. Layout figures come
-from the run records in `runs/` (r13 to r18, made with the flow at commits
-b071147 to c5f905f).
+slice's whole sign-off runs of r16 and r19 and the top's of r18. Layout
+figures come from the run records in `runs/` (r13 to r19, made with the flow
+at commits b071147 to 69b26f2).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -48,13 +50,13 @@ b071147 to c5f905f).
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `--only mutants` |
 | slice setup at 943 ps, placed (SS, 5% OCV, ideal clock, estimated parasitics) | within 5% (-47 ps) at milestone 1 | +3.7 ps, TNS 0 | runs/r08 |
 | top setup at 943 ps, placed (same, slice view with its tree paths set to 0) | within 5% | +0.1 ps, TNS 0 | runs/r11 |
-| slice setup after the tree (SS, estimated parasitics) | near 0 before routing | -4.2 ps, TNS -27 ps (r18 floorplan and clock) | runs/r18 |
-| slice timing at global route (router's parasitics) | near 0 before routing | setup -173.5 ps (TNS -34.2 ns), hold -128.0 ps FF | runs/r18 |
-| slice global-route overflow (first route) | 0 | 295 (r13: 3,670) | runs/r18 |
-| slice routing, slice of r18 | no violation | 5,947 router violations after four rounds (r13: 4,670) | runs/r18 |
-| slice setup, routed (sign-off, SS, extracted) | 0 | -251.7 ps, 1,838 endpoints, TNS -131.5 ns (slice of r13) | runs/r16 |
-| slice hold, routed (sign-off, FF) | 0 | -18.8 ps, 37 endpoints (slice of r13) | runs/r16 |
-| slice routing | no violation | 4,830 router violations, 361 DRC markers, 128 LVS shorts (slice of r13) | runs/r13, r16 |
+| slice setup after the tree (SS, estimated parasitics) | near 0 before routing | -21.6 ps, TNS -0.14 ns (r19 slice) | runs/r19 |
+| slice timing at global route (router's parasitics) | near 0 before routing | setup -129.7 ps (TNS -42.6 ns), hold -11.5 ps FF (r19 slice) | runs/r19 |
+| slice global-route overflow (first route) | 0 | 218 (r13: 3,670) | runs/r19 |
+| slice routing (sign-off) | no violation | 5,115 violations after four rounds, 405 DRC markers in the sampled windows, 191 LVS shorts (r19 slice) | runs/r19 |
+| slice setup, routed (sign-off, SS, extracted) | 0 | -182.5 ps, 1,744 endpoints, TNS -64.5 ns (r19 slice) | runs/r19 |
+| slice hold, routed (sign-off, FF) | 0 | -16.9 ps, 3 scan inputs (r19 slice) | runs/r19 |
+| slice port registers' clock skew (sign-off, SS) | 47.2 ps | 85.6 ps, 11 of 2,024 registers over (r19 slice) | runs/r19 |
 | flat setup across both routed levels (func, SS, extracted parasitics) | WNS 0 at sign-off | -372.1 ps, TNS -1,680 ns | runs/r17 |
 | flat hold across both routed levels (func, extracted) | 0 | +6.5 ps SS, -41.9 ps FF | runs/r17 |
 | slice ports, flat, under the frozen budgets | every port non-negative in all eight instances | 20 of 36 ports miss, worst `fb_rsp_data` -372.1 ps at `u_slice_4` | runs/r17, `doc/slice_budgets_table.rst` |
@@ -64,9 +66,9 @@ b071147 to c5f905f).
 | top setup and hold, routed (sign-off, extracted) | 0 | setup -329.3 ps SS (2,144 endpoints), cl_rsp outputs -138.5 ps; hold -22.6 ps FF | runs/r18 |
 | top port registers' clock skew | 5% of the period (47.2 ps) | 81.0 ps, 78 of 2,062 registers over | runs/r18 |
 | power on the workload, whole cache (sign-off, TT) | none given | 327.6 mW | runs/r18 |
-| slice utilisation | 56% | 57.6% routed | runs/r16 |
+| slice utilisation | 56% | 57.7% routed (r19 slice) | runs/r19 |
 | SLVT share | 32% of cells at most | slice 7.5%, top 17.6%, 9.1% of the cache's 301,829 cells (routed) | `make check-cells`, runs/r17 |
-| static IR drop, slice (sign-off) | 2.5%; 0.5% in the split | 0.521% (3.65 mV) | runs/r16 |
+| static IR drop, slice (sign-off) | 2.5%; 0.5% in the split | 0.484% (3.39 mV, r19 slice) | runs/r19 |
 | static IR drop, top grid (sign-off) | 2.5%; 2.0% in the split | 2.226% (15.6 mV on VSS) | runs/r18 |
 | sign-off | SIGNOFF PASS at both levels | slice OPEN under the frozen budgets (slice of r13); top FAIL: clocks fail, and drc, routing and lvs could not run for memory (43 GB); every miss in `signoff/pending` | runs/r16, r18 |
 
@@ -141,20 +143,20 @@ checks-bad`).
 
 ## Open items
 
-- Slice routing is not finished. On the slice of r13 the detailed router
-  stopped after four rounds with 4,830 violations, nearly all in the strip
-  round the tag SRAM stacks (runs/r13). The stacks now stand against the
-  spine edge, which took the first global route's overflow to 295, but the
-  detailed router still left 5,947 violations after four rounds, now in a
-  band at the mouths of lane channels 1 and 2 where the data SRAMs' control
-  pins and their hold buffers stand (runs/r18). The slice of r18 has its
-  GDS and views but no sign-off run yet. Each sign-off miss stands in
-  `signoff/pending`.
-- Slice timing at global route: -173.5 ps setup and -128.0 ps hold at FF.
-  The router's estimate puts some clock leaves of the request queue in the
-  strip over 100 ps late, so their port and scan-input holds fail, and hold
-  repair there does not converge (runs/r18). The tag-to-enable paths and the
-  line register subtrees were fixed in the tree (runs/r18).
+- Slice routing is not finished. The tag SRAM stacks stand against the spine
+  edge, which took the first global route's overflow to 218, but the
+  detailed router still leaves about 5,100 violations after four rounds, at
+  the mouths of lane channels 1 and 2 under the stacks, half of them at
+  channel 2 (runs/r18, r19). Every channel takes about 650 nets through its
+  mouth, and those two channels share 17 um of strip below the stacks with
+  every horizontal wire. More M2 reserve and a narrower tag channel each cut
+  the first round's violations by under 10% (runs/r19). Each sign-off miss
+  stands in `signoff/pending`.
+- Slice timing: setup -182.5 ps at SS after routing, worst from
+  `u_config.way_enable` into the eviction buffer; hold is met but for three
+  scan inputs (-16.9 ps at FF). The request queue's clock subtrees crossed a
+  tag stack and came up to 142 ps late; copying each clock gate for each
+  region fixed that (runs/r19).
 - The top has not been built on the slice of r18. Its routing is not
   finished: one detailed-route round left 16,692 violations (runs/r15). Its
   long paths from the port ends to the far slices stay open (setup -329.3 ps),
@@ -169,7 +171,7 @@ checks-bad`).
 - Flat timing of the routed levels misses at 20 slice ports under the frozen
   budgets (runs/r17), mostly the top's paths from its port registers to the
   far slices.
-- The slice's utilisation was 57.6% routed (slice of r13) against the
+- The slice's utilisation is 57.7% routed (r19 slice) against the
   specification's 56%.
 - With `FB_LINES` = 1 no second miss can be outstanding in a slice, so the
   set hold of the issue stage is masked by the full-buffer hold in every bench
