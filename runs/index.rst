@@ -221,3 +221,24 @@ run before routing. Each run has a record of its own beside this table.
      - routed
      - not judged
      - not read
+
+   * - r19
+     - slice
+     - e91c6f3, flow of 67f8597 from the r18 placement
+     - detailed route (4 rounds), GDS, views, whole sign-off
+     - -21.6 (tree), -129.7 (global route), -182.5 (sign-off)
+     - -0.14, -42.6, -64.5
+     - -2.5 FF (tree), -11.5 FF (global route), -16.9 FF (sign-off)
+     - 218 (first route)
+     - 5,115 (sign-off routing), 405 (DRC)
+     - 34,007 (tree), 34,936 (global route), 57.7%
+   * - r19
+     - top
+     - e91c6f3, flow of 69b26f2, r18 slice views
+     - detailed route (2 rounds), GDS; sign-off in three parts with the r19 slice, drc stopped
+     - -284.4 (tree), -530.4 (global route), -507.2 (sign-off)
+     - -326.8, -398.5, -594.5
+     - 9.9 FF (tree), -26.8 FF (global route), -55.7 FF (sign-off)
+     - 490 (first route)
+     - 4,180 (router), drc not judged
+     - 54,150 (tree), 56,931 (global route)

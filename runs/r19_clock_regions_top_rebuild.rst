@@ -170,3 +170,73 @@ The routed r19 slice (``flow/scripts/route_picture.py`` on
 
 .. image:: ../doc/pictures/llc_slice_route_r19.png
    :width: 600
+
+Two rounds of detailed route took the top from 19,230 violations after
+round 0 to 4,180 (r15: 16,692 after one round), about 1 h 50 min on ten
+threads. What is left lies at both ends of the spine and near its middle:
+
+.. literalinclude:: excerpts/r19_top_detail_route_map.txt
+   :language: text
+
+.. image:: ../doc/pictures/llc_top_route_r19.png
+   :width: 700
+
+The top's supply bumps were written again from its new grid (the top is
+954.7 um wide, against 992.1 um in r15).
+
+Top sign-off and flat timing
+----------------------------
+
+The top was judged beside the r19 slice (``-D slice=build/v19/llc_slice``),
+in three ``--only`` parts run side by side, since the drc and routing
+checks of r18 had needed more memory than the rest together: every check
+but drc, routing and lvs (``build/so_top_r19/a``), routing and lvs
+(``build/so_top_r19/rl``), and drc (``build/so_top_r19/drc``). The drc part
+was stopped after 25 minutes while it was still cutting windows. It runs the
+deck on a fifth of the die's 10 um windows, about 595 here, and the run on
+the r15 top had run them at about 1.5 a minute, so a whole check would have
+taken about seven hours.
+
+The first part passed lock, size, design, structure, equivalence, coverage,
+bench, gate-level simulation, crossings, mutants, placement, power,
+parasitics, corners, grid, exceptions, constraints and sdc. Its macros check
+failed only on the pending row of the post-tree LEF, which this top no
+longer needs, and the row was removed. Open:
+
+- slack: setup -507.2 ps at SS from ``u_request_queue.slice_data`` to
+  ``u_slice_7/cl_req_data`` (3,092 of 10,428 endpoints, -594.5 ns), output
+  setup on ``cl_rsp_data`` -132.2 ps, hold -55.7 ps at FF on 408 endpoints
+  from ``u_slice_2/fb_req_data`` into ``u_fabric_request.middle_fields``;
+- electrical: 320 pins over the top's 150 ps slew limit at SS, the worst at
+  the inputs of clock buffers (428 ps);
+- clocks: 55 port registers up to 161.6 ps from the mean, and clock pin
+  slew 145.2 ps at TT on 31 pins;
+- lvs: 378 shorts (second part);
+- routing: 4,059 violations in sign-off's list, 742 of them shorts, and no
+  open net (second part).
+
+Its power (29.6 mW) and static IR drop (0.713%) leave out the slices: the
+levels check failed with no run of the slice's own at the place it looks,
+and without that run the slices' power is not counted. The configuration
+now names the slice's report (``slice_report``), and power, ir and levels
+were run again as a fourth part (``build/so_top_r19/p``). The figures that
+the first part wrote to ``runs/signoff.csv`` for the top are therefore
+without the slices' power.
+
+Flat timing of the pair (``make check-flat-timing check-clock-skew`` on both
+sign-off runs' netlists and parasitics, ``build/checks/flat_r19``) gave setup
+-526.0 ps at SS and hold -150.7 ps at SS and -108.8 ps at FF, with 29 slice
+ports missing. Every slice's registers are clocked 199 to 272 ps before the
+top's at SS. The top's tree was balanced on the r18 slice's views, and the
+r19 slice's port registers are clocked 65 ps earlier on average than the
+r18 slice's (326.1 ps against 390.6 ps at SS in their sign-off runs), which
+explains only part of it. The rest was not read in this pass.
+
+Not done
+--------
+
+- The top's drc check, which needs a session of its own from the start.
+- The mouths of lane channels 1 and 2 (above).
+- The top's long paths to the far slices. At global route M7 carried 0.4% of
+  its capacity, while M2 and M4 carried 69% and 60%.
+- The top's tree against the slices' insertion delay, and the top's hold.

@@ -16,3 +16,19 @@ llc_slice,setup_slack_ns,-0.182492
 llc_slice,synth_cells,24501
 llc_slice,timed_endpoints,28510
 llc_slice,wire_length_um,397096
+llc_top,bench_hit_latency_cycles,8
+llc_top,bench_replay_latency_cycles,10
+llc_top,bench_req_beats_per_kcycle,1000
+llc_top,bench_rsp_beats_per_kcycle,1000
+llc_top,bench_slice_req_per_kcycle,500
+llc_top,cell_area_um2,7220.03
+llc_top,core_area_um2,292035
+llc_top,die_area_um2,292815
+llc_top,excepted_endpoints,0
+llc_top,exceptions,2
+llc_top,hold_slack_ns,-0.055711
+llc_top,period_ns,0.943
+llc_top,power_mw,29.643
+llc_top,setup_slack_ns,-0.507173
+llc_top,synth_cells,13049
+llc_top,timed_endpoints,22030

@@ -1,11 +1,13 @@
 include = ["signoff/llc_top.limits.toml", "signoff/llc_top.bumps.toml"]
 design = "designs/llc_top.json"
 
-# The build folders of the top and of the slice whose views it reads; other
-# builds of the same flow can be judged with -D top=FOLDER and -D slice=FOLDER
+# The build folders of the top and of the slice whose views it reads, and the
+# slice's own sign-off report; other builds of the same flow can be judged
+# with -D top=FOLDER, -D slice=FOLDER and -D slice_report=FILE
 [vars]
 top = "build/llc_top"
 slice = "build/llc_slice"
+slice_report = "build/signoff/llc_slice/report.json"
 
 [files]
 synth = "$top/synth.v"
@@ -25,6 +27,7 @@ model = ["sim/fakeram7_64x28.sv"]
 name = "llc_slice"
 lef = "$slice/llc_slice.lef"
 gds = "$slice/final.gds"
+report = "$slice_report"
 lib = { slow = "$slice/llc_slice_slow.lib", fast = "$slice/llc_slice_fast.lib", typical = "$slice/llc_slice_typical.lib" }
 
 [[mode]]

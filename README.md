@@ -57,20 +57,20 @@ at commits b071147 to 69b26f2).
 | slice setup, routed (sign-off, SS, extracted) | 0 | -182.5 ps, 1,744 endpoints, TNS -64.5 ns (r19 slice) | runs/r19 |
 | slice hold, routed (sign-off, FF) | 0 | -16.9 ps, 3 scan inputs (r19 slice) | runs/r19 |
 | slice port registers' clock skew (sign-off, SS) | 47.2 ps | 85.6 ps, 11 of 2,024 registers over (r19 slice) | runs/r19 |
-| flat setup across both routed levels (func, SS, extracted parasitics) | WNS 0 at sign-off | -372.1 ps, TNS -1,680 ns | runs/r17 |
-| flat hold across both routed levels (func, extracted) | 0 | +6.5 ps SS, -41.9 ps FF | runs/r17 |
-| slice ports, flat, under the frozen budgets | every port non-negative in all eight instances | 20 of 36 ports miss, worst `fb_rsp_data` -372.1 ps at `u_slice_4` | runs/r17, `doc/slice_budgets_table.rst` |
+| flat setup across both routed levels (func, SS, extracted parasitics) | WNS 0 at sign-off | -526.0 ps, TNS -2,074 ns (r19 pair) | runs/r19 |
+| flat hold across both routed levels (func, extracted) | 0 | -150.7 ps SS, -108.8 ps FF (r19 pair) | runs/r19 |
+| slice ports, flat, under the frozen budgets | every port non-negative in all eight instances | 29 of 36 ports miss, worst `cl_req_data` -526.0 ps at `u_slice_7` (r19 pair) | runs/r19; budgets in runs/r17, `doc/slice_budgets_table.rst` |
 | slice cells | about 23,000 | 24,501 synthesised, 31,749 placed after the tree (routed) | runs/r16 |
 | top cells | about 14,000 | 11,863 synthesised (r07); 47,837 routed (without taps and fillers) | runs/r07, `make check-cells` in r17 |
-| top routing | no violation | 16,692 router violations after one round | runs/r15 |
-| top setup and hold, routed (sign-off, extracted) | 0 | setup -329.3 ps SS (2,144 endpoints), cl_rsp outputs -138.5 ps; hold -22.6 ps FF | runs/r18 |
-| top port registers' clock skew | 5% of the period (47.2 ps) | 81.0 ps, 78 of 2,062 registers over | runs/r18 |
+| top routing | no violation | 4,180 router violations after two rounds (r19 top) | runs/r19 |
+| top setup and hold, routed (sign-off, extracted) | 0 | setup -507.2 ps SS (3,092 endpoints), cl_rsp outputs -132.2 ps; hold -55.7 ps FF (r19 top with the r19 slice) | runs/r19 |
+| top port registers' clock skew | 5% of the period (47.2 ps) | 161.6 ps, 55 of 2,062 registers over (r19 top) | runs/r19 |
 | power on the workload, whole cache (sign-off, TT) | none given | 327.6 mW | runs/r18 |
 | slice utilisation | 56% | 57.7% routed (r19 slice) | runs/r19 |
 | SLVT share | 32% of cells at most | slice 7.5%, top 17.6%, 9.1% of the cache's 301,829 cells (routed) | `make check-cells`, runs/r17 |
 | static IR drop, slice (sign-off) | 2.5%; 0.5% in the split | 0.484% (3.39 mV, r19 slice) | runs/r19 |
 | static IR drop, top grid (sign-off) | 2.5%; 2.0% in the split | 2.226% (15.6 mV on VSS) | runs/r18 |
-| sign-off | SIGNOFF PASS at both levels | slice OPEN under the frozen budgets (slice of r13); top FAIL: clocks fail, and drc, routing and lvs could not run for memory (43 GB); every miss in `signoff/pending` | runs/r16, r18 |
+| sign-off | SIGNOFF PASS at both levels | slice OPEN under the frozen budgets (r19 slice, whole run); top judged in `--only` parts beside the r19 slice: routing, slack, clocks, electrical and lvs open, drc not judged (about seven hours of deck runs), routing open (4,059 violations); every miss in `signoff/pending` | runs/r19 |
 
 The placed and post-tree figures are the flow's own estimates, before
 extraction. The top's placed figure of r07 (-86.4 ps) and every top figure
@@ -131,11 +131,11 @@ The project's own checks cover what sign-off does not measure:
 
 | check | target | state |
 |---|---|---|
-| scan shift through every chain (Verilator, both levels' netlists) | `make check-scan` | passes on the routed slice of r13 and the routed top of r15 (51,503 scan flops in 18 chains, runs/r18) |
+| scan shift through every chain (Verilator, both levels' netlists) | `make check-scan` | passes on the routed slice of r13 and the routed top of r15 (51,503 scan flops in 18 chains, runs/r18); not run on the r19 pair |
 | no control output unknown after reset (Icarus, four-state, RTL) | `make check-reset-x` | passes |
-| flat timing of both levels, both modes, SS and FF | `make check-flat-timing` | fails on the routed levels: -372.1 ps at SS, hold -41.9 ps at FF (runs/r17) |
-| clock skew and insertion across the levels | `make check-clock-skew` | fails on the routed levels: slices -38.8 to +35.3 ps from the top's mean (bound 30), worst pair 141.8 ps (runs/r17) |
-| slice utilisation and SLVT share | `make check-cells` | passes on the routed levels: 57.6%, SLVT 9.1% over both levels (runs/r17) |
+| flat timing of both levels, both modes, SS and FF | `make check-flat-timing` | fails on the r19 pair: -526.0 ps at SS, hold -150.7 ps at SS and -108.8 ps at FF (runs/r19) |
+| clock skew and insertion across the levels | `make check-clock-skew` | fails on the r19 pair: slices 199 to 272 ps before the top's mean at SS (bound 30), worst pair 376.4 ps (runs/r19) |
+| slice utilisation and SLVT share | `make check-cells` | passed on the routed levels of r17: 57.6%, SLVT 9.1% over both levels; not run on the r19 pair |
 | IR drop split, 2.0% top and 0.5% slice | `make check-ir-split` | fails: top grid 2.226% (r18), slice 0.521% (r16) |
 
 Each one was seen to fail on its bad input in `tests/cases/` (`make
@@ -157,20 +157,22 @@ checks-bad`).
   scan inputs (-16.9 ps at FF). The request queue's clock subtrees crossed a
   tag stack and came up to 142 ps late; copying each clock gate for each
   region fixed that (runs/r19).
-- The top has not been built on the slice of r18. Its routing is not
-  finished: one detailed-route round left 16,692 violations (runs/r15). Its
-  long paths from the port ends to the far slices stay open (setup -329.3 ps),
-  its port registers' clock skew is 81.0 ps against 47.2 ps, and its repair
-  at global route removed spine repeaters; that fix (09e2b86) has not been
-  run.
-- The top's drc, routing and lvs checks could not run: on the unfinished
-  routing of r15 sign-off needed more than the machine's 48 GB (runs/r18).
+- The top was built again on the r18 slice's views and routed in two rounds
+  (4,180 router violations, runs/r19). Its long paths from the request
+  queue and the refill registers to the far slices are open (setup
+  -507.2 ps at sign-off, -526.0 ps flat); at global route M7 carried 0.4% of
+  its capacity. Its port registers' clock skew is 161.6 ps against 47.2 ps,
+  and flat, every slice's registers are clocked 199 to 272 ps before the
+  top's.
+- The top's drc check has not been judged: it runs the deck on about 595
+  windows, about seven hours on this machine, and needs a session of its own
+  from the start (runs/r18, r19).
 - Static IR drop: the top grid reads 2.226% against its 2.0% share and the
   slice 0.521% against 0.5%, so `make check-ir-split` fails (2.75% together
   against 2.5%).
-- Flat timing of the routed levels misses at 20 slice ports under the frozen
-  budgets (runs/r17), mostly the top's paths from its port registers to the
-  far slices.
+- Flat timing of the routed levels misses at 29 slice ports under the frozen
+  budgets (r19 pair, runs/r19), mostly the top's paths from its registers to
+  the far slices and hold across the boundary.
 - The slice's utilisation is 57.7% routed (r19 slice) against the
   specification's 56%.
 - With `FB_LINES` = 1 no second miss can be outstanding in a slice, so the
