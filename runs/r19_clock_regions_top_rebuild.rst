@@ -219,7 +219,10 @@ Its power (29.6 mW) and static IR drop (0.713%) leave out the slices: the
 levels check failed with no run of the slice's own at the place it looks,
 and without that run the slices' power is not counted. The configuration
 now names the slice's report (``slice_report``), and power, ir and levels
-were run again as a fourth part (``build/so_top_r19/p``). The figures that
+were run again as a fourth part (``build/so_top_r19/p``). Its power check
+passed with each slice counted at the 38.08 mW of the slice's own run, which
+with the top's 29.6 mW makes about 334 mW for the cache; its ir check was
+still running when this record was written. The figures that
 the first part wrote to ``runs/signoff.csv`` for the top are therefore
 without the slices' power.
 
