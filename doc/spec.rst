@@ -279,6 +279,14 @@ way that is being disabled, so no acknowledged write can be lost in it. A
 second mask change cannot arrive during a walk either. It waits at the head
 until the walk ends and then walks every way that is disabled at that point.
 
+The way-enable mask is held three times: in the configuration registers
+(``u_config.way_enable``), which answer reads and start the walk, and in one
+copy each beside the tag compare and the replacement tree
+(``u_tag_pipe.way_enable``, ``u_replacement.way_enable``). The configuration
+write sets all three at the same edge, so the copies never differ from the
+mask that a read returns. The copies keep the victim choice off a wire across
+the slice, which carried the worst setup path of the r19 slice (runs r19).
+
 Initialisation after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -356,6 +364,17 @@ The slice index, from the hash or from the configuration index, is computed
 before the register, so each slice's valid leaves the register already
 decoded. Requests go out on one bus common to all slices, with a valid for
 each slice, and the top keeps a credit counter for each slice's request queue.
+
+The head's 300 registers load in nine groups, the data in eight groups of 32
+bits and the other fields in one. Each group has its own registered copy of
+the load enable and of the choice between a waiting entry and the port
+(``u_request_queue.head_load[g]`` and ``u_request_queue.head_from_entry[g]``,
+g = 0 to 7 for ``slice_data[32g+31:32g]`` and 8 for the other fields). The
+copies are set one cycle ahead from the head's slice, the credit counters and
+the incoming beat's slice, because the credit flags could not reach the
+enables of the whole head within their own cycle (runs r20). A free head with
+nothing waiting takes the port's fields even when no beat is valid, which is
+harmless because no slice valid is then set.
 
 Response scheduling and merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -339,16 +339,18 @@ module llc_slice
   );
 
   llc_slice_replacement u_replacement (
-    .clk        (clk),
-    .capture    (issue_read | issue_write),
-    .capture_set(issue_set),
-    .way_enable (way_enable),
-    .victim_way (plru_victim),
-    .touch      (touch),
-    .touch_set  (compare_line[SET_W-1:0]),
-    .touch_way  (touch_way),
-    .clear      (init_active),
-    .clear_set  (init_set)
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .config_write     (issue_config_write),
+    .config_way_enable(head_data[WAYS-1:0]),
+    .capture          (issue_read | issue_write),
+    .capture_set      (issue_set),
+    .victim_way       (plru_victim),
+    .touch            (touch),
+    .touch_set        (compare_line[SET_W-1:0]),
+    .touch_way        (touch_way),
+    .clear            (init_active),
+    .clear_set        (init_set)
   );
 
   llc_slice_tag_pipe u_tag_pipe (
@@ -383,8 +385,9 @@ module llc_slice
     .predicted_by_lookahead(predicted_by_lookahead),
     .issue_line_register   (line_register_index),
     .issue_fill_entry      (fill_free_entry),
-    .way_enable            (way_enable),
     .plru_victim           (plru_victim),
+    .config_write          (issue_config_write),
+    .config_way_enable     (head_data[WAYS-1:0]),
     .tag_enable            (tag_enable),
     .tag_write             (tag_write),
     .tag_set               (tag_set),

@@ -54,8 +54,11 @@ module llc_slice_config
   logic clear;
 
   // Settings
+  // The tag pipe and the replacement keep copies of way_enable written by the same apply. The keep stops synthesis
+  // from merging this register, which serves the register word and the walk, into one of them.
   assign walk_start = apply & (|(way_enable & ~apply_data[WAY_ENABLE_BIT +: WAYS]));
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       way_enable <= '1;

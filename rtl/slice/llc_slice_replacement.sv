@@ -5,10 +5,13 @@ module llc_slice_replacement
   import llc_pkg::*;
 (
   input  logic clk,
+  input  logic rst_n,
+
+  input  logic config_write,
+  input  logic [WAYS-1:0] config_way_enable,
 
   input  logic capture,
   input  logic [SET_W-1:0] capture_set,
-  input  logic [WAYS-1:0] way_enable,
   output logic [WAY_W-1:0] victim_way,
 
   input  logic touch,
@@ -28,6 +31,19 @@ module llc_slice_replacement
   logic [NODES-1:0] write_state;
   logic [3:0] half_enable;
   logic [1:0] pair_enable;
+  logic [WAYS-1:0] way_enable;
+
+  // Own copy of the way-enable mask
+  // A copy of u_config.way_enable written by the same configuration write, kept beside the victim tree for the same
+  // reason as the tag pipe's copy (worst setup path of the r19 slice, runs r19), and kept from merging with it.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      way_enable <= '1;
+    end else if (config_write) begin
+      way_enable <= config_way_enable;
+    end
+  end
 
   // State of the issuing set
   always_ff @(posedge clk) begin

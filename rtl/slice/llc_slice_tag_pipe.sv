@@ -45,8 +45,11 @@ module llc_slice_tag_pipe
   input  logic predicted_by_lookahead,
   input  logic [1:0] issue_line_register,
   input  logic [ENTRY_W-1:0] issue_fill_entry,
-  input  logic [WAYS-1:0] way_enable,
   input  logic [WAY_W-1:0] plru_victim,
+
+  // Configuration write
+  input  logic config_write,
+  input  logic [WAYS-1:0] config_way_enable,
 
   // Tag macro pins
   output logic [WAYS-1:0] tag_enable,
@@ -130,6 +133,7 @@ module llc_slice_tag_pipe
   logic [WAY_W-1:0] match_way;
   logic [WAY_W-1:0] invalid_way;
   logic lookup;
+  logic [WAYS-1:0] way_enable;
 
   // Operation of the next cycle
   assign fill_tag = fill_grant & fill_tag_write;
@@ -293,6 +297,19 @@ module llc_slice_tag_pipe
   assign predicted_hit = compare_read & request_data_read & lookup_hit & (match_way == request_predicted_way);
   assign replay = compare_read & lookup_hit & ~predicted_hit;
   assign pass = ~(|way_enable);
+
+  // Own copy of the way-enable mask
+  // The compare and the victim tree each keep a copy of u_config.way_enable beside them, written by the same
+  // configuration write, because the path from that register across the slice into the eviction buffer was the worst
+  // of the r19 slice at sign-off (-182.5 ps, runs r19). The keep stops synthesis from merging the copies.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      way_enable <= '1;
+    end else if (config_write) begin
+      way_enable <= config_way_enable;
+    end
+  end
 
   // Victim, an invalid enabled way first, else the pseudo-LRU way
   assign invalid_enabled = ~entry_valid & way_enable;

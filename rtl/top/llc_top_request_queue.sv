@@ -37,6 +37,12 @@ module llc_top_request_queue
   localparam int WAITING = DEPTH - 1;
   localparam int POINTER_W = 2;
 
+  // Head register groups: eight of 32 data bits and one of the other fields
+  localparam int DATA_GROUPS = 8;
+  localparam int GROUP_W = DATA_W / DATA_GROUPS;
+  localparam int HEADER = DATA_GROUPS;
+  localparam int GROUPS = DATA_GROUPS + 1;
+
   typedef struct packed {
     logic [1:0] opcode;
     logic [ADDR_W-1:0] addr;
@@ -57,6 +63,7 @@ module llc_top_request_queue
   logic [POINTER_W-1:0] read_next;
   logic [POINTER_W-1:0] write_next;
   logic [POINTER_W-1:0] count;
+  logic [POINTER_W-1:0] count_next;
   logic waiting;
   logic [SLICES-1:0] head_slice;
   logic head_leaves;
@@ -67,6 +74,11 @@ module llc_top_request_queue
   logic [SLICES-1:0][CREDIT_W-1:0] credit;
   logic [SLICES-1:0][CREDIT_W-1:0] credit_next;
   logic [SLICES-1:0] credit_ok;
+  logic [SLICES-1:0] credit_ok_next;
+  beat_t head_entry;
+  logic head_free_next;
+  logic [GROUPS-1:0] head_load;
+  logic [GROUPS-1:0] head_from_entry;
 
   // Slice of the incoming beat
   always_comb begin
@@ -116,6 +128,8 @@ module llc_top_request_queue
   assign read_next = (read_pointer == POINTER_W'(WAITING - 1)) ? '0 : read_pointer + POINTER_W'(1);
   assign write_next = (write_pointer == POINTER_W'(WAITING - 1)) ? '0 : write_pointer + POINTER_W'(1);
 
+  assign count_next = count + POINTER_W'(push) - POINTER_W'(from_entry);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer <= '0;
@@ -128,7 +142,7 @@ module llc_top_request_queue
       if (push) begin
         write_pointer <= write_next;
       end
-      count <= count + POINTER_W'(push) - POINTER_W'(from_entry);
+      count <= count_next;
     end
   end
 
@@ -152,11 +166,64 @@ module llc_top_request_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Head load enables
+  // The credit flags reached the load enables of all 300 head registers within their cycle, over 160 um of spine
+  // (setup -286.2 ps at global route in the r20 top, runs r20). Each group of head registers therefore loads from
+  // its own registered copy of head_free and waiting, decided a cycle ahead from the same state and the incoming
+  // beat's slice. The keep stops synthesis from merging the copies.
+  always_comb begin
     if (from_entry) begin
-      {slice_opcode, slice_addr, slice_src, slice_id, slice_data, slice_last} <= entry[read_pointer];
+      head_free_next = credit_ok_next[entry_slice[read_pointer]];
     end else if (from_cluster) begin
-      {slice_opcode, slice_addr, slice_src, slice_id, slice_data, slice_last} <= incoming;
+      head_free_next = credit_ok_next[incoming_slice];
+    end else if (head_free) begin
+      head_free_next = 1'b1;
+    end else begin
+      head_free_next = (head_slice & credit_ok_next) != '0;
+    end
+  end
+
+  assign head_entry = entry[read_pointer];
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_head_load
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_load[g] <= 1'b1;
+        head_from_entry[g] <= 1'b0;
+      end else begin
+        head_load[g] <= head_free_next;
+        head_from_entry[g] <= (count_next != '0);
+      end
+    end
+  end
+
+  // Head registers
+  // A free head with nothing waiting takes the cluster's fields even when they are not valid, which is harmless
+  // because head_slice is then 0.
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_head_data
+    always_ff @(posedge clk) begin
+      if (head_load[g] && head_from_entry[g]) begin
+        slice_data[GROUP_W*g +: GROUP_W] <= head_entry.data[GROUP_W*g +: GROUP_W];
+      end else if (head_load[g]) begin
+        slice_data[GROUP_W*g +: GROUP_W] <= cl_req_data[GROUP_W*g +: GROUP_W];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load[HEADER] && head_from_entry[HEADER]) begin
+      slice_opcode <= head_entry.opcode;
+      slice_addr <= head_entry.addr;
+      slice_src <= head_entry.src;
+      slice_id <= head_entry.id;
+      slice_last <= head_entry.last;
+    end else if (head_load[HEADER]) begin
+      slice_opcode <= cl_req_opcode;
+      slice_addr <= cl_req_addr;
+      slice_src <= cl_req_src;
+      slice_id <= cl_req_id;
+      slice_last <= cl_req_last;
     end
   end
 
@@ -164,6 +231,7 @@ module llc_top_request_queue
   always_comb begin
     for (int k = 0; k < SLICES; k++) begin
       credit_next[k] = credit[k] + CREDIT_W'(slice_credit[k]) - CREDIT_W'(slice_valid[k]);
+      credit_ok_next[k] = (credit_next[k] != '0);
     end
   end
 
@@ -173,9 +241,7 @@ module llc_top_request_queue
       credit_ok <= '0;
     end else begin
       credit <= credit_next;
-      for (int k = 0; k < SLICES; k++) begin
-        credit_ok[k] <= (credit_next[k] != '0);
-      end
+      credit_ok <= credit_ok_next;
     end
   end
 
