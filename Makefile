@@ -111,5 +111,26 @@ ci-flow:
 	signoff run signoff/llc_top.toml --early $(TOP)/orfs/results/asap7/llc_top/base/1_2_yosys.v --out $(CI)/llc_top_early > $(CI)/llc_top_early.log 2>&1 || { tail -40 $(CI)/llc_top_early.log; exit 1; }
 	@tail -3 $(CI)/llc_top_early.log
 	DESIGN=llc_slice IN=$(SLICE)/3_5_detail_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	STAGE=synth DESIGN=llc_top IN=$(TOP)/1_synth.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Testbench at the other buffer sizes
+# Sign-off runs the bench at the slice's default FB_LINES of 1, where a full
+# buffer holds every request behind a miss. Only with two or more lines does
+# the issue stage's hold by set decide anything, so the bench's runs are built
+# again at 2 and 3 (results.txt lists each run). The bad input holds by line
+# instead of by set, which passes at 1 and must fail here.
+BENCH_FB := build/bench_fb
+.PHONY: bench-fb-lines bench-fb-lines-bad
+
+bench-fb-lines:
+	tclsh tb/bench_fb_lines.tcl $(BENCH_FB) 2 3
+
+bench-fb-lines-bad:
+	@rm -rf $(BENCH_FB)/cases; mkdir -p $(BENCH_FB)/cases/rtl_hold_by_line
+	@cp -r rtl $(BENCH_FB)/cases/rtl_hold_by_line/
+	patch -d $(BENCH_FB)/cases/rtl_hold_by_line -p1 < tests/cases/bench_fb_hold_by_line.patch
+	$(call expect_failure,bench_fb_hold_by_line,\
+	  tclsh tb/bench_fb_lines.tcl -rtl $(BENCH_FB)/cases/rtl_hold_by_line $(BENCH_FB)/cases/hold_by_line 2,\
+	  test=collide *FAIL)
 
 -include model/model.mk

@@ -766,6 +766,27 @@ package llc_tb_runs_pkg;
       fabric_credit_hold = 1'b0;
       bench::wait_idle();
 
+      // The same with misses in three sets of dirty lines. With three buffer lines a slice then has three writebacks
+      // and three refill reads waiting, more than the four packets that the top keeps for it.
+      for (int set = 8; set < 11; set++) begin
+        for (int index = 0; index < 8; index++) begin
+          for (int slice = 0; slice < 8; slice++) begin
+            void'(bench::write_fresh(index % 4, bench::line_at(slice, 32'h7400 + index, set)));
+          end
+        end
+      end
+      bench::wait_idle();
+      fabric_credit_hold = 1'b1;
+      for (int set = 8; set < 11; set++) begin
+        for (int slice = 0; slice < 8; slice++) begin
+          void'(bench::read_line(slice % 4, bench::line_at(slice, 32'h7500, set)));
+        end
+      end
+      bench::edges(400);
+      bench::expect_true(outstanding > 0, "no miss with a dirty victim was waiting for a fabric credit");
+      fabric_credit_hold = 1'b0;
+      bench::wait_idle();
+
       // Both at once
       cluster_credit_hold = 1'b1;
       fabric_credit_hold = 1'b1;
@@ -1115,6 +1136,64 @@ package llc_tb_runs_pkg;
       end
     endtask
 
+    // Every counter of every slice counts before a reset, so that the check after it sees each one cleared. Core 0
+    // reads two lines of neighbouring sets twice (misses, an MRU hit and a look-ahead hit), core 3 reads the first
+    // line again once another line of its set is the MRU way (a replay), a write that stores bad parity is read (a
+    // parity error), and way 7 is disabled under a set of eight dirty lines (a walk and a writeback).
+    static task automatic count_everything();
+      line_t first [8];
+      line_t second [8];
+      line_t bad [8];
+      beat_t status;
+      for (int slice = 0; slice < 8; slice++) begin
+        first[slice] = bench::line_at(slice, 32'hA800, 10);
+        second[slice] = bench::line_at(slice, 32'hA800, 11);
+        bad[slice] = bench::line_at(slice, 32'hA801, 30);
+        void'(bench::read_line(0, first[slice]));
+        void'(bench::read_line(0, second[slice]));
+      end
+      bench::wait_idle();
+      for (int slice = 0; slice < 8; slice++) begin
+        void'(bench::read_line(0, first[slice]));
+        void'(bench::read_line(0, second[slice]));
+        void'(bench::read_line(2, bench::line_at(slice, 32'hA802, 10)));
+      end
+      bench::wait_idle();
+      for (int slice = 0; slice < 8; slice++) begin
+        void'(bench::read_line(3, first[slice]));
+      end
+      bench::wait_idle();
+
+      // Parity error
+      for (int slice = 0; slice < 8; slice++) begin
+        bench::set_config(0, slice, 8'hFF, 1'b1, 1'b1, 1'b0);
+        void'(bench::write_fresh(1, bad[slice]));
+      end
+      bench::wait_idle();
+      for (int slice = 0; slice < 8; slice++) begin
+        inject_unknown[slice] = 1'b0;
+        void'(bench::read_error(2, bad[slice]));
+        model_line[bad[slice]] = bench::fabric_value(bad[slice]);
+      end
+      bench::wait_idle();
+
+      // Walk with a writeback
+      for (int slice = 0; slice < 8; slice++) begin
+        for (int index = 0; index < 8; index++) begin
+          void'(bench::write_fresh(index % 4, bench::line_at(slice, 32'hA810 + index, 20)));
+        end
+        void'(bench::config_write(0, slice, 8'h7F, 1'b1, 1'b0, 1'b0));
+      end
+      bench::wait_idle();
+      for (int slice = 0; slice < 8; slice++) begin
+        bench::get_config(1, slice, status);
+        for (int index = 0; index < 9; index++) begin
+          bench::expect_true(bench::counter_of(status, index) > 0,
+                             $sformatf("counter %0d of slice %0d did not count before the reset", index, slice));
+        end
+      end
+    endtask
+
     static task automatic run_reset();
       int lines;
       int refills_start [96];
@@ -1152,6 +1231,7 @@ package llc_tb_runs_pkg;
       end
 
       // Reset again, then once more during the tag initialisation
+      count_everything();
       push_mixed(200, lines);
       bench::edges(300);
       reset_level = 1'b0;
