@@ -174,60 +174,13 @@ foreach pin [get_pins -hierarchical u_tag_w*/clk] {
 puts [format "Tag SRAM gates moved up the register tree: %d, target %.1f ps, SRAM clocks %s ps" \
   $moved $gate_target [lmap arrival [lsort -real $tag_arrivals] {format %.0f $arrival}]]
 
-# Slice clock pins of the top
-# The tree builder takes a slice's insertion delay as the maximum clock tree
-# path of its view, the latest register behind the slice's deepest gate
-# (398 ps at SS in the r19 view), while the port registers that meet the
-# top's own arrive near the middle of the view's range (326 ps mean against
-# 204 to 398 ps). Balanced on the r18 view (190 to 522 ps), every slice's
-# registers came 199 to 272 ps before the top's in the flat timing of the
-# r19 pair, which took that much from each path into a slice and gave it to
-# hold on each path out of one (runs r19). Each slice clock pin therefore
-# gets a chain of buffers beside it that brings its arrival plus the middle
-# of the view's range to the median of the top's registers.
+# Top registers and slice clock pins
+# The top's own registers are brought together first, then each slice's
+# registers to the top registers that exchange data with it
 if {$::env(DESIGN) eq "llc_top"} {
-  set view [open $::env(SLICE_VIEWS)/llc_slice_slow.lib]
-  set text [read $view]
-  close $view
-  foreach kind {min max} {
-    set pattern [string map [list KIND $kind] \
-      {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
-    if {![regexp $pattern $text -> path_$kind]} {
-      error "no ${kind}_clock_tree_path in the slice's slow view"
-    }
-  }
-  set inside [expr {($path_min + $path_max) / 2}]
-  estimate_parasitics -placement
-  set registers {}
-  foreach iterm $ungated {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      lappend registers $iterm
-    }
-  }
-  set target [median_arrival $registers]
-  set chained 0
-  foreach slice [$block getInsts] {
-    if {![[$slice getMaster] isBlock]} continue
-    set pin [get_pins [$slice getName]/clk]
-    set arrival [get_property $pin arrival_max_rise]
-    set lag [expr {$target - $arrival - $inside}]
-    set count [expr {max(0, int(floor($lag / $buffer_step + 0.5)))}]
-    lassign [[$slice findITerm clk] getAvgXY] found x y
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $balance_buffer -load_pins $pin \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name slice_clock_$chained -net_name slice_clock_$chained
-      incr chained
-    }
-    puts [format "Slice clock %s: %.1f ps, registers inside at %.1f ps against the top's %.1f ps, %d buffers" \
-      [$slice getName] $arrival [expr {$arrival + $inside}] $target $count]
-  }
-  estimate_parasitics -placement
-  foreach slice [$block getInsts] {
-    if {![[$slice getMaster] isBlock]} continue
-    puts [format "Slice clock %s after: %.1f ps" [$slice getName] \
-      [get_property [get_pins [$slice getName]/clk] arrival_max_rise]]
-  }
+  set alignment_parasitics -placement
+  set alignment_prefix clock_align
+  source [file dirname [info script]]/../llc_top/clock_alignment.tcl
 }
 
 # Balance buffers join the supply nets and the rows
