@@ -6,7 +6,7 @@ SLICE_ROUTE_RUN = DESIGN=llc_slice SDC=constraints/llc_slice_func.sdc $(ROUTE_OP
 .PHONY: slice-synth slice-floorplan slice-tapcell slice-pdn slice-scan \
   slice-global-place slice-scan-stitch slice-repair slice-detail-place slice-place \
   slice-abstract slice-cts slice-clock-balance slice-scan-restitch slice-cts-repair slice-global-route slice-detail-route \
-  slice-final slice-gds slice-views slice-picture
+  slice-eco slice-final slice-gds slice-views slice-picture
 
 slice-synth:
 	$(call stage,$(SLICE)/1_synth.odb,$(RTL_COMMON) $(RTL_SLICE) flow/llc_slice/config.mk \
@@ -103,10 +103,20 @@ slice-detail-route: slice-global-route
 	  IN=$(SLICE)/5_1_global_route.odb OUT=$(SLICE)/5_2_detail_route.odb REPORT=$(SLICE)/5_2_detail_route \
 	  $(SLICE_ROUTE_RUN) $(SCRIPTS)/detail_route.tcl)
 
-slice-final: slice-detail-route
-	$(call stage,$(SLICE)/final.odb,$(SLICE)/5_2_detail_route.odb $(OPEN) $(SCRIPTS)/fill.tcl \
+# Timing ECO on the extracted routing, with an incremental route
+ECO_SCRIPTS := $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_after.tcl $(SCRIPTS)/eco_figures.tcl
+
+slice-eco: slice-detail-route
+	$(call stage,$(SLICE)/5_3_eco.odb,$(SLICE)/5_2_detail_route.odb $(OPEN) $(SCRIPTS)/eco.tcl $(ECO_SCRIPTS) \
+	  $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl constraints/llc_slice_func.sdc,\
+	  IN=$(SLICE)/5_2_detail_route.odb OUT=$(SLICE)/5_3_eco.odb REPORT=$(SLICE)/5_3_eco \
+	  $(SLICE_ROUTE_RUN) $(SCRIPTS)/eco.tcl)
+	@cat $(SLICE)/5_3_eco.summary.txt
+
+slice-final: slice-eco
+	$(call stage,$(SLICE)/final.odb,$(SLICE)/5_3_eco.odb $(OPEN) $(SCRIPTS)/fill.tcl \
 	  constraints/llc_slice_func.sdc,\
-	  IN=$(SLICE)/5_2_detail_route.odb OUT=$(SLICE)/final.odb $(SLICE_RUN) $(SCRIPTS)/fill.tcl)
+	  IN=$(SLICE)/5_3_eco.odb OUT=$(SLICE)/final.odb $(SLICE_RUN) $(SCRIPTS)/fill.tcl)
 
 # GDS
 # The cells' layouts are merged into the routed DEF as ORFS does. The

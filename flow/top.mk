@@ -3,10 +3,14 @@
 TOP_RUN = DESIGN=llc_top SDC=constraints/llc_top_func.sdc SLICE_VIEWS=$(SLICE) $(OPENROAD)
 TOP_ROUTE_RUN = DESIGN=llc_top SDC=constraints/llc_top_func.sdc SLICE_VIEWS=$(SLICE) $(ROUTE_OPENROAD)
 SLICE_VIEWS := $(SLICE)/llc_slice.lef $(SLICE)/llc_slice_slow.lib $(SLICE)/llc_slice_fast.lib
+# The clock alignment reads the slice's routed tree and parasitics
+TOP_CLOCK_INPUTS := flow/llc_top/clock_alignment.tcl flow/llc_top/slice_clock.tcl $(SLICE)/final.odb \
+  $(SLICE)/llc_slice_slow.spef $(SLICE)/llc_slice_fast.spef constraints/llc_slice_func.sdc
 
 .PHONY: top-synth top-floorplan top-tapcell top-pdn top-scan top-global-place \
   top-scan-stitch top-repair top-detail-place top-place top-cts top-clock-balance \
-  top-scan-restitch top-cts-repair top-global-route top-detail-route top-final top-gds top-bumps top-picture
+  top-scan-restitch top-cts-repair top-global-route top-detail-route top-eco top-final top-gds top-bumps top-picture \
+  top-views
 
 top-synth: slice-abstract
 	$(call stage,$(TOP)/1_synth.odb,rtl/common/llc_pkg.sv $(RTL_TOP) $(SLICE_VIEWS) \
@@ -78,7 +82,7 @@ top-cts: top-detail-place
 
 top-clock-balance: top-cts
 	$(call stage,$(TOP)/4_2_clock_balance.odb,$(TOP)/4_1_cts.odb $(SLICE_VIEWS) $(OPEN) $(SCRIPTS)/clock_balance.tcl \
-	  $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl constraints/llc_top_func.sdc,\
+	  $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl $(TOP_CLOCK_INPUTS) constraints/llc_top_func.sdc,\
 	  IN=$(TOP)/4_1_cts.odb OUT=$(TOP)/4_2_clock_balance.odb $(TOP_RUN) $(SCRIPTS)/clock_balance.tcl)
 
 top-scan-restitch: top-clock-balance
@@ -96,7 +100,7 @@ top-cts-repair: top-scan-restitch
 top-global-route: top-cts-repair
 	$(call stage,$(TOP)/5_1_global_route.odb,$(TOP)/4_4_cts_repair.odb $(OPEN) \
 	  $(SCRIPTS)/global_route.tcl $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl \
-	  constraints/llc_top_func.sdc,\
+	  $(SLICE_VIEWS) $(TOP_CLOCK_INPUTS) constraints/llc_top_func.sdc,\
 	  IN=$(TOP)/4_4_cts_repair.odb OUT=$(TOP)/5_1_global_route.odb REPORT=$(TOP)/5_1_global_route \
 	  $(TOP_RUN) $(SCRIPTS)/global_route.tcl)
 	@cat $(TOP)/5_1_global_route.summary.txt
@@ -107,10 +111,18 @@ top-detail-route: top-global-route
 	  IN=$(TOP)/5_1_global_route.odb OUT=$(TOP)/5_2_detail_route.odb REPORT=$(TOP)/5_2_detail_route \
 	  $(TOP_ROUTE_RUN) $(SCRIPTS)/detail_route.tcl)
 
-top-final: top-detail-route
-	$(call stage,$(TOP)/final.odb,$(TOP)/5_2_detail_route.odb $(OPEN) $(SCRIPTS)/fill.tcl \
+# Timing ECO on the extracted routing, with an incremental route
+top-eco: top-detail-route
+	$(call stage,$(TOP)/5_3_eco.odb,$(TOP)/5_2_detail_route.odb $(SLICE_VIEWS) $(OPEN) $(SCRIPTS)/eco.tcl $(ECO_SCRIPTS) \
+	  $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl constraints/llc_top_func.sdc,\
+	  IN=$(TOP)/5_2_detail_route.odb OUT=$(TOP)/5_3_eco.odb REPORT=$(TOP)/5_3_eco \
+	  $(TOP_ROUTE_RUN) $(SCRIPTS)/eco.tcl)
+	@cat $(TOP)/5_3_eco.summary.txt
+
+top-final: top-eco
+	$(call stage,$(TOP)/final.odb,$(TOP)/5_3_eco.odb $(OPEN) $(SCRIPTS)/fill.tcl \
 	  constraints/llc_top_func.sdc,\
-	  IN=$(TOP)/5_2_detail_route.odb OUT=$(TOP)/final.odb $(TOP_RUN) $(SCRIPTS)/fill.tcl)
+	  IN=$(TOP)/5_3_eco.odb OUT=$(TOP)/final.odb $(TOP_RUN) $(SCRIPTS)/fill.tcl)
 
 # Supply bumps as sign-off's feed points, from the final grid
 top-bumps: top-final
@@ -130,6 +142,17 @@ top-gds: top-final slice-gds
 	    -rd in_def=$(TOP)/final.def -rd in_files="$(CELL_GDS) $(SLICE)/final.gds" -rd seal_file="" \
 	    -rd out_file=$(TOP)/final.gds -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py)
+
+# Hand-off views of the top, from its routed database
+# The kit's extraction rules have one corner, so one SPEF serves every
+# timing corner.
+top-views: top-final
+	$(call stage,$(TOP)/llc_top.lef,$(TOP)/final.odb $(SCRIPTS)/abstract.tcl,\
+	  VIEW=lef IN=$(TOP)/final.odb OUT=$(TOP)/llc_top.lef $(TOP_RUN) $(SCRIPTS)/abstract.tcl)
+	$(call stage,$(TOP)/llc_top_netlist.v,$(TOP)/final.odb $(SCRIPTS)/abstract.tcl,\
+	  VIEW=verilog IN=$(TOP)/final.odb OUT=$(TOP)/llc_top_netlist.v $(TOP_RUN) $(SCRIPTS)/abstract.tcl)
+	$(call stage,$(TOP)/llc_top_parasitics.spef,$(TOP)/final.odb scripts/extract_spef.tcl,\
+	  IN=$(TOP)/final.odb OUT=$(TOP)/llc_top_parasitics.spef $(OPENROAD) scripts/extract_spef.tcl)
 
 # Picture of the routed top with its slices, M2 to M7
 top-picture: top-gds

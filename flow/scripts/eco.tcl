@@ -1,16 +1,16 @@
-# Timing repair on the routed slice, ahead of fill
+# Timing ECO on the routed database, ahead of fill
 
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/routing_layers.tcl
 set block [ord::get_db_block]
 set report $::env(REPORT)
 
-# Extracted parasitics
+# Extraction
 # Extraction writes every wire again in its own order and drops the router's
 # patches (56,011 on the slice), after which the router found over a million
-# violations in the wires that it keeps. The routed database is therefore
-# extracted in a session of its own. One extraction serves both corners, as
-# at sign-off.
+# violations in the wires that it keeps (runs r17). The routed database is
+# therefore extracted in a session of its own. One extraction serves both
+# corners, as at sign-off.
 set extraction [open $report.extract.tcl w]
 puts $extraction "read_db $::env(IN)
 define_process_corner -ext_model_index 0 X
@@ -20,8 +20,15 @@ close $extraction
 exec openroad -threads $::env(NUM_CORES) -no_init -no_splash -exit $report.extract.tcl \
   > $report.extract.log 2>@1
 
-# Placement estimates go under the SPEF, so that only the nets that repair
-# changes are estimated
+# Parasitics
+# Every net keeps its extracted parasitics until repair changes it. On a
+# routed database repair_timing times changed nets on an incremental global
+# route, which removes the wires of every net on a cell that it touches, Vt
+# swaps included (1,083 nets for 359 swaps and 73 new cells on the slice),
+# and builds buffer trees from global routes that this session has not made
+# (RSZ-0074 in repair_design). The wires are therefore set aside during the
+# repair, below, so that the database does not count as routed, and changed
+# nets are estimated from their placement.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach corner {slow fast} {
@@ -29,18 +36,8 @@ foreach corner {slow fast} {
 }
 source [file dirname [info script]]/tree_constraints.tcl
 
-# Slack at both corners
-proc slack_summary {stage} {
-  set lines {}
-  foreach corner {slow fast} {
-    lappend lines [format "setup_wns_%s_ps_%s %.1f" $corner $stage [sta::worst_slack -max -scene $corner]]
-    lappend lines [format "setup_tns_%s_ps_%s %.1f" $corner $stage [sta::total_negative_slack -max -scene $corner]]
-    lappend lines [format "hold_wns_%s_ps_%s %.1f" $corner $stage [sta::worst_slack -min -scene $corner]]
-  }
-  return $lines
-}
-set slack_before [slack_summary before]
-puts [join $slack_before "\n"]
+source [file dirname [info script]]/eco_figures.tcl
+set summary_lines [figures before]
 
 # Cells and connections as routed
 proc terminals {net} {
@@ -58,40 +55,43 @@ foreach inst [$block getInsts] {
   dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 set routed_nets [dict create]
-set routed_net_of [dict create]
-set routed_guides [dict create]
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set names [terminals $net]
-  dict set routed_nets [$net getName] $names
-  foreach name $names {
-    dict set routed_net_of $name [$net getName]
+  if {![$net isSpecial]} {
+    dict set routed_nets [$net getName] [terminals $net]
   }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Wires set aside
+# The incremental global route removes the wires of every net on a cell that
+# repair touches. Each net's wires are detached for the repair and given back
+# afterwards where the net's terminals and their cells' layouts stayed as
+# routed.
+set routed_wires [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    odb::dbWire_detach $wire
+    dict set routed_wires [$net getName] $wire
   }
-  dict set routed_guides [$net getName] $guides
 }
 
 # Repair
-# Setup is repaired by Vt swaps alone, which keep every wire, and hold with no
-# margin. Every changed net is routed again through the congested rows round
-# the tag SRAMs, where one round of the router added 8,000 violations for 946
-# nets and 2,600 for 211. On a routed database repair_timing times changed
-# nets by incremental global route, which strips their wires (1,899 nets for
-# the Vt swaps), so only the first hold pass runs in that mode, and the rest
-# on placement estimates.
-repair_timing -hold -hold_margin 0
-est::set_parasitics_src placement
-repair_timing -setup -sequence vt_swap -repair_tns 100 -max_iterations 1000 -skip_last_gasp
-repair_timing -hold -hold_margin 0
+# Slew, capacitance and fanout first, then setup at the slow corner, then
+# hold. Hold repair may not make a setup miss, but setup repair ignores hold,
+# and run first it took back part of the hold repair (-24.2 to -27.6 ps at
+# FF on the slice). Setup repair removes no buffer: the removal joins the
+# global routes of two nets, which this session holds only as the guides of
+# the database, and it stopped there with GRT-0703.
+global_route -start_incremental -allow_congestion
+repair_design -verbose
+repair_timing -setup -setup_margin 0 -sequence vt_swap,sizeup,swap,buffer -repair_tns 100 \
+  -max_iterations 1000 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+lappend summary_lines {*}[figures repaired]
 
 # Legalisation
-# Only new and resized cells may move. The kit's Vt flavours of a cell share
-# one layout on the routing and cut layers, so a Vt swap counts as unchanged.
+# Only new and resized cells may move. The kit's Vt flavours of a cell differ
+# only in their implant layers, so a Vt swap counts as unchanged.
 proc layout_name {master} {
   return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
 }
@@ -110,15 +110,17 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_connect
+global_route -end_incremental -allow_congestion -verbose
 
-# Nets to route again
-set reroute [dict create]
+# Wires of changed nets
+# A net whose terminals changed, or whose cells moved or took another
+# layout, is routed again. Every other net gets its wires back.
+set changed_nets [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [terminals $net]
-      || [$net getWire] eq "NULL"} {
-    dict set reroute $name $net
+  if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [terminals $net]} {
+    dict set changed_nets $name $net
   }
 }
 foreach inst [$block getInsts] {
@@ -130,104 +132,161 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set reroute [$net getName] $net
+      dict set changed_nets [$net getName] $net
     }
   }
 }
-
-# Wires of changed nets
-dict for {name net} $reroute {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+set wires_destroyed 0
+dict for {name wire} $routed_wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $changed_nets $name]} {
+    odb::dbWire_destroy $wire
+    incr wires_destroyed
+  } else {
+    odb::dbWire_attach $wire $net
   }
 }
-
-# Guides
-# A net to route takes the guides of the nets as routed, its own or those of
-# the nets that its terminals were on, which global route laid out round the
-# congestion. The incremental global route in repair lays out its guides on
-# an empty grid. The router keeps only the guides on a path between
-# terminals. A net with terminals from several nets, or none, also gets a box.
-set tech [ord::get_db_tech]
-set gcell_x [[$block getGCellGrid] getGridX]
-set gcell [expr {[lindex $gcell_x 1] - [lindex $gcell_x 0]}]
-set boxed 0
-dict for {name net} $reroute {
-  if {[$net getITermCount] + [$net getBTermCount] < 2} continue
-  $net clearGuides
-  set sources {}
-  if {[dict exists $routed_nets $name]} {
-    lappend sources $name
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr unrouted
   }
-  foreach terminal [terminals $net] {
-    if {[dict exists $routed_net_of $terminal]} {
-      lappend sources [dict get $routed_net_of $terminal]
-    }
-  }
-  set sources [lsort -unique $sources]
-  foreach source $sources {
-    foreach guide [dict get $routed_guides $source] {
-      lassign $guide layer via_layer x_min y_min x_max y_max
-      set box [odb::Rect]
-      $box init $x_min $y_min $x_max $y_max
-      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] $box 0
-    }
-  }
-  if {[llength $sources] == 1} continue
-  set box [$net getTermBBox]
-  $box init [expr {[$box xMin] / $gcell * $gcell}] [expr {[$box yMin] / $gcell * $gcell}] \
-    [expr {([$box xMax] / $gcell + 1) * $gcell}] [expr {([$box yMax] / $gcell + 1) * $gcell}]
-  foreach layer {M2 M3 M4 M5} {
-    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $box 0
-  }
-  incr boxed
 }
-puts "ECO: [dict size $reroute] nets to route, $boxed of them with boxes"
-
-# Detailed route
-# The router routes only the nets without wires in its first rounds, but each
-# round visits the whole slice (27 and 28 minutes on four threads), so it
-# stops after the first.
-detailed_route \
-  -output_drc $report.drc.rpt \
-  -droute_end_iter 0 \
-  -verbose 1
-set violations [drt::detailed_route_num_drvs]
-
-# Extracted parasitics of the new wires
-# The database is written first, since extraction drops the router's patches
-write_db $::env(OUT)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $report.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $report.spef
-}
-
-# Reports
-report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
-  -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $report.setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
-  -format full_clock_expanded -digits 1 > $report.hold.rpt
-
-# Summary
 set added 0
 set resized 0
+set vt_swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $routed_cells $name]} {
     incr added
-  } elseif {[lindex [dict get $routed_cells $name] 0] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  set master [lindex [dict get $routed_cells $name] 0]
+  if {$master eq [[$inst getMaster] getName]} continue
+  if {[layout_name $master] eq [layout_name [[$inst getMaster] getName]]} {
+    incr vt_swapped
+  } else {
     incr resized
   }
 }
+lappend summary_lines "cells_added $added" "cells_resized $resized" "cells_vt_swapped $vt_swapped" \
+  "cells_removed [expr {[dict size $routed_cells] + $added - [llength [$block getInsts]]}]" \
+  "nets_changed [dict size $changed_nets]" "wires_destroyed $wires_destroyed" \
+  "nets_unrouted $unrouted"
+
+# The repair's figures are kept before the route, which can take hours
 set summary [open $report.summary.txt w]
-puts $summary [join $slack_before "\n"]
-puts $summary [join [slack_summary after] "\n"]
-puts $summary "cells_added $added"
-puts $summary "cells_resized $resized"
-puts $summary "cells_removed [expr {[dict size $routed_cells] + $added - [llength [$block getInsts]]}]"
-puts $summary "nets_rerouted [dict size $reroute]"
-puts $summary "router_violations $violations"
+puts $summary [join $summary_lines "\n"]
 close $summary
-puts [read [open $report.summary.txt]]
+
+# Detailed route
+# The router keeps the wires that are left, routes the nets without wires in
+# their guides, and runs to its own end, as in the routing stage. Each
+# attempt runs in a session of its own (eco_route.tcl), so that a router that
+# stops leaves this session's database as it was.
+# On the slice an attempt in this session stopped about ten minutes in with
+# DRT-1231 (a pin without access point) on the scan enable pins of flops that
+# repair had not touched. After such a stop the wires of every net on the
+# cells named by the access-point messages are destroyed as well, and the
+# route is tried again. After three such stops every signal wire is
+# destroyed and the router routes the whole block in the guides, which the
+# kit's closing notes give as the way out.
+proc access_pins {log} {
+  set pins {}
+  set channel [open $log]
+  foreach line [split [read $channel] "\n"] {
+    if {![string match -nocase "*access point*" $line]} continue
+    foreach word [regsub -all {[,;:()]} $line " "] {
+      if {[string first / $word] > 0} {
+        lappend pins $word
+      }
+    }
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
+
+proc destroy_cell_wires {block pins} {
+  set count 0
+  foreach pin $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+set restarts {}
+file delete -force $::env(OUT)
+set attempt 0
+set routed 0
+while {!$routed} {
+  set input $report.route_input_$attempt.odb
+  write_db $input
+  set log $report.route_$attempt.log
+  set status [catch {exec env IN=$input OUT=$::env(OUT) REPORT=$report.route_$attempt \
+      openroad -threads $::env(NUM_CORES) -no_init -no_splash -exit \
+      [file dirname [info script]]/eco_route.tcl > $log 2>@1} message]
+  if {!$status && [file exists $::env(OUT)]} {
+    set routed 1
+    file copy -force $report.route_$attempt.route.log $report.route.log
+    break
+  }
+  # Only a stop on pin access is tried again
+  set pins [access_pins $log]
+  if {[llength $pins] == 0 || $attempt == 3} {
+    error "detailed route attempt $attempt stopped: see $log"
+  }
+  if {$attempt < 2 && [llength $pins] > 0} {
+    set destroyed [destroy_cell_wires $block $pins]
+    lappend restarts "[llength $pins] pins, $destroyed nets"
+    puts "Route attempt $attempt stopped on [llength $pins] pins without access: $destroyed more nets unrouted"
+  } else {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    lappend restarts all
+    puts "Route attempt $attempt stopped: every signal wire ($destroyed) destroyed, the block routed in its guides"
+  }
+  incr attempt
+}
+set rounds {}
+set channel [open $report.route.log]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {Number of violations = (\d+)} $line -> count]} {
+    lappend rounds $count
+  }
+}
+close $channel
+if {[llength $rounds] == 0} {
+  error "no round counted in $report.route.log"
+}
+lappend summary_lines "router_violations [lindex $rounds end]" "router_rounds [llength $rounds]" \
+  "router_violations_by_round [join $rounds ,]" "router_attempts [expr {$attempt + 1}]" \
+  "router_restarts [llength $restarts] [join $restarts {; }]"
+set summary [open $report.summary.txt w]
+puts $summary [join $summary_lines "\n"]
+close $summary
+
+# Extracted parasitics and reports of the routed result, in a session of its
+# own on the written database (extraction drops the router's patches, so it
+# never runs ahead of the write)
+exec env IN=$::env(OUT) REPORT=$report openroad -threads $::env(NUM_CORES) -no_init -no_splash -exit \
+  [file dirname [info script]]/eco_after.tcl > $report.after.log 2>@1
+set channel [open $report.after.txt]
+lappend summary_lines {*}[split [string trim [read $channel]] "\n"]
+close $channel
+set summary [open $report.summary.txt w]
+puts $summary [join $summary_lines "\n"]
+close $summary
+puts [join $summary_lines "\n"]
