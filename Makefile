@@ -74,6 +74,11 @@ check-floorplan:
 SIGNOFF_OUT := build/signoff
 .PHONY: signoff
 
+# The checks and views run on the same recipe line as the sign-off runs. A
+# line that names $(MAKE) itself runs even under make -n, so they call make
+# through a variable of their own and make -n only prints the line.
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
+
 signoff:
 	$(MAKE) --no-print-directory slice-views slice-gds
 	$(MAKE) --no-print-directory top-gds
@@ -82,8 +87,53 @@ signoff:
 	tail -n 3 $(SIGNOFF_OUT)/llc_slice.log; \
 	signoff run signoff/llc_top.toml --out $(SIGNOFF_OUT)/llc_top > $(SIGNOFF_OUT)/llc_top.log 2>&1 || status=1; \
 	tail -n 3 $(SIGNOFF_OUT)/llc_top.log; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(SIGNOFF_MAKE) -k checks || status=1; \
+	$(SIGNOFF_MAKE) views || status=1; \
 	exit $$status
+
+# Hand-off views
+# The routed levels' views, both levels' constraints by mode and the flat
+# timing reports, copied into one folder with a manifest. The slice's
+# constraints are the one set for all eight placements and both orientations.
+# The flat reports come from sign-off's netlists and parasitics, so the target
+# follows a sign-off run.
+VIEWS := build/views
+VIEW_CORNERS := slow fast typical
+VIEW_FLAT_REPORTS := summary setup.rpt hold.rpt ports.tsv clock.tsv
+
+# Pairs of source and name in the folder
+VIEW_FILES = $(SLICE)/llc_slice.lef:llc_slice/llc_slice.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(SLICE)/llc_slice_$(corner).lib:llc_slice/llc_slice_$(corner).lib) \
+  $(SLICE)/llc_slice_netlist.v:llc_slice/llc_slice.v \
+  $(foreach corner,$(VIEW_CORNERS),$(SLICE)/llc_slice_$(corner).spef:llc_slice/llc_slice_$(corner).spef) \
+  $(foreach mode,func shift,constraints/llc_slice_$(mode).sdc:llc_slice/llc_slice_$(mode).sdc) \
+  doc/slice_budgets_table.rst:llc_slice/slice_budgets_table.rst \
+  $(TOP)/llc_top.lef:llc_top/llc_top.lef \
+  $(TOP)/llc_top_netlist.v:llc_top/llc_top.v \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP)/llc_top_parasitics.spef:llc_top/llc_top_$(corner).spef) \
+  $(foreach mode,func shift,constraints/llc_top_$(mode).sdc:llc_top/llc_top_$(mode).sdc) \
+  $(TOP)/final.gds:llc_top/llc_top.gds \
+  signoff/llc_top.bumps.toml:llc_top/llc_top.bumps.toml \
+  $(foreach session,$(FLAT_SESSIONS),$(foreach report,$(VIEW_FLAT_REPORTS),\
+    $(FLAT_OUT)/$(session).$(report):flat/$(session).$(report)))
+.PHONY: views
+
+views: slice-views top-views top-gds $(addprefix $(FLAT_OUT)/,$(addsuffix .summary,$(FLAT_SESSIONS)))
+	@rm -rf $(VIEWS); mkdir -p $(VIEWS)
+	@set -e; { \
+	  echo "# Hand-off views of llc_top and llc_slice, written by make views"; \
+	  echo "# commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', working tree changed')"; \
+	  echo "# slice $(SLICE), top $(TOP), flat timing $(FLAT_OUT)"; \
+	  echo "# the platform's extraction rules have one corner, so every corner's SPEF holds the same parasitics"; \
+	  printf '# file\tbytes\tsha256\tsource\n'; \
+	  for pair in $(VIEW_FILES); do \
+	    source=$${pair%%:*}; name=$${pair#*:}; \
+	    mkdir -p $(VIEWS)/$$(dirname $$name); cp $$source $(VIEWS)/$$name; \
+	    printf '%s\t%s\t%s\t%s\n' $$name $$(stat -c %s $(VIEWS)/$$name) \
+	      $$(sha256sum $(VIEWS)/$$name | cut -d' ' -f1) $$source; \
+	  done; \
+	} > $(VIEWS)/manifest.tsv
+	@echo "views: $$(grep -vc '^#' $(VIEWS)/manifest.tsv) files in $(VIEWS), listed in $(VIEWS)/manifest.tsv"
 
 # The test command of the README, which CI runs: the functional checks and
 # the slice flow side by side, each with its own log

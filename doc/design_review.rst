@@ -118,7 +118,8 @@ Changes made during implementation
 
 The layout runs found the following cases, each of which changed the floorplan
 or the top's structure. Each row gives the case as a run showed it. These
-changes have not had a review by readers outside the work.
+changes were reviewed afterwards, and the cases of that review follow in the
+next section.
 
 .. list-table::
    :header-rows: 1
@@ -153,9 +154,47 @@ changes have not had a review by readers outside the work.
      - serious
      - The top's tree builder balanced each slice's clock pin against the largest clock tree path of the slice's view (522 ps at SS for the r18 view), the latest register behind the slice's deepest gate, while the port registers that exchange data with the top arrive near the middle of the view's range (390 ps in the r18 slice). Flat timing of the r19 pair found every slice's registers 199 to 272 ps before the top's, which took that much from every path into a slice and gave it to hold on every path out of one.
      - After the tree, each slice clock pin gets a chain of buffers beside it, so that the pin's arrival plus the middle of its view's clock tree path range meets the median clock arrival of the top's registers.
-     - runs r20 (the top's clock balance stage); flat timing and clock skew (``make check-flat-timing check-clock-skew``) not yet run on a top built this way
+     - runs r20 (the top's clock balance stage); flat timing and clock skew (``make check-flat-timing check-clock-skew``) not yet run on a top built this way; the chains are replaced by those of R4-1
    * - R3-6
      - serious
      - With the slice's core at 1.85 times as wide as high (231.9 by 125.6 um), the strip above the data SRAMs, which carries every horizontal wire of the slice, left about 17 um under the tag stacks at the mouths of lane channels 1 and 2, through which about 650 nets a channel turn. The detailed router left about 5,100 violations after four rounds, most of them there, and probes of more routing reserve, a narrower tag channel and lower line registers cut the first round's violations by 9% at most.
      - The core is 1.70 times as wide as high (222.4 by 131.0 um, the same area): the strip is 5.4 um higher and each lane channel 22.1 um wide. The slice is about 223 by 133 um and the top about 916 um wide.
-     - runs r20 (probe ``build/v21s``: first global route without overflow, the router's first round 22% lower); the slice and top of this outline not yet built through sign-off
+     - runs r20 (probe ``build/v21s``: first global route without overflow, the router's first round 22% lower); the slice and top of this outline not yet built through sign-off; the outline is replaced by that of R4-3
+
+Review of the implementation changes
+------------------------------------
+
+The changes R3-1 to R3-6 were then reviewed by reading the requirements, the
+specification, the flow scripts and the run records. Nothing was run for this
+review, so the figures of its failing cases are estimates taken from the run
+records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R4-1
+     - serious
+     - The slice clock-pin chains of R3-5 aimed the middle of the view's clock tree path range (301.4 ps for the r19 view) at the median of the top's registers, while the slice's registers have a mean of 326.1 ps, and the port delays and the clock checks count from means. Each ``BUFx4`` added 25.8 to 26.7 ps against the 24 ps assumed (``u_slice_6`` needed 132.9 ps and got 159.1 ps). In r20 the slice means land 28 to 51 ps after the target, and the request queue's head (1,045 ps) launches into them with about 91 to 114 ps of pair skew against the 60 ps bound, which takes the hold margin of the short branches to ``u_slice_1`` and ``u_slice_5``. Only SS was looked at, although in r17 the offset of ``u_slice_0`` grew from +14.4 ps at SS to +35.3 ps at FF (runs r17, r19, r20).
+     - The top's clock balance stage first brings the top's own registers together: each early subtree that clocks no slice gets a chain of ``BUFx4`` until it meets the mean of the top's registers, with the buffer's delay measured after each pass. Each slice clock pin then gets a chain beside it, so that the slice's register mean, read at SS and FF from the routed slice's own tree and parasitics, meets the mean of the top registers that exchange data with the slices. Each chain is sized at SS from the measured delay of its own buffers and corrected to within half a buffer, and its offset is reported at SS and FF. The specification's section Clock structure follows.
+     - tried on the r19 top's placement parasitics in a probe: every slice within 9.8 ps of its partners at SS and 18.5 ps at FF, an estimate (runs r21); no top has been routed with this stage, so ``make check-clock-skew check-flat-timing`` at SS and FF on a routed pair has not judged it
+   * - R4-2
+     - serious
+     - The request queue's head bank was anchored at x = 278 to 438 um (297 to 457 um in r20), west of the middle of a 916 um die, in name order over 39 columns. ``cl_req_data[255]`` of ``u_slice_3`` and ``u_slice_7`` stands at about x = 908 um, so a register of a west column is about 650 um from it, which at the r19 rate (958 ps over 900 um) takes 695 to 720 ps of the top's 707 ps share (runs r19 and r20, with the anchors that the script gives on the die of the 1.70 outline).
+     - Each middle bank's band is sized from the die, so that every register lies within about 530 um of the farthest slice pin of its bank and 520 um of the cluster pins, or 720 um of the fabric pins for the refill's bank, whose east register stands at those pins. Within the band the registers are ordered by where their slice pins lie along the slice edge, so that each bit's register lies on its way to its pins. The request queue's entries are held just west of the head, in the order of the head registers that they feed.
+     - tried in the same probe of the r19 top, whose timing report was not kept (runs r21); no top has been routed with these bands, so flat timing of the far slices' request inputs (``make check-flat-timing``) has not judged them
+   * - R4-3
+     - serious
+     - At a core aspect of 1.70 (R3-6) the slice die is 222.9 by 133.4 um, 1.67 times as wide as high, while the requirements ask for a width about twice the height. The floorplan check did not check the aspect.
+     - The die is 1.80 times as wide as high (231.5 by 128.5 um, core 231.0 by 126.1 um), where 1.8 to 2.2 counts as about twice. The lane-channel mouths are relieved by the tag stacks' place instead: the two middle data SRAM pairs stand 12 um apart, and the stacks stand at the bottom of the 42 um strip on the two middle data SRAMs, facing each other across a 16 um channel, so that no stack overhangs a mouth. The lane channels are 21.3 um wide. The detailed route runs to the router's own end, with its count logged per round. The floorplan check bounds the die aspect to 1.8 to 2.2. Commit 13bc27e.
+     - a probe from the r19 synthesis judged at global route: no first global-route overflow, setup -83.7 ps at SS against -93.5 ps at 1.70, both estimates (runs r20, r21); the floorplan check fails on a copy of the placed slice at 1.70 (``make check-floorplan-bad``); the detailed route of this outline to convergence has not been run yet
+   * - R4-4
+     - minor
+     - ``llc_top`` ANDs ``scan_en`` into both ends of every slice chain, but the floorplan check traced a scan net back through buffers only, so on a placed top it would have reported every slice chain as off its scan port. CI ran the check on the slice only.
+     - The trace passes an AND whose other inputs come from ``scan_en`` through buffers alone (commit 13bc27e). ``make check-floorplan`` runs the check on the placed top as well. CI places only the slice, so it runs the check on the top's synthesised netlist, where the links of the slice chains to the scan ports are traced.
+     - ``make check-floorplan-bad``: the check fails on a copy of the placed top whose AND in front of slice 0's ``scan_in[0]`` takes ``rst_n`` in place of ``scan_en``

@@ -48,7 +48,7 @@ Top ports (``llc_top``)
    * - ``scan_out``
      - out
      - 18
-     - scan chain outputs, numbered as ``scan_in``
+     - scan chain outputs, numbered as ``scan_in``; bits 0 to 15 read 0 while ``scan_en`` is 0
    * - ``cl_req_valid``
      - in
      - 1
@@ -437,9 +437,13 @@ Scan
 
 In ``shift`` mode ``scan_en`` is 1 and ``clk`` runs at 10 ns. Every flip-flop
 is on one of the 18 chains. Each slice has two chains on its own
-``scan_in[1:0]`` and ``scan_out[1:0]``, which the top connects straight to its
-ports. The SRAMs' chip and write enables are held off while ``scan_en`` is 1.
-Chains invert, because the scan flip-flop has only an inverted output.
+``scan_in[1:0]`` and ``scan_out[1:0]``. The top connects those of slice k to
+its ports ``scan_in[2k+1:2k]`` and ``scan_out[2k+1:2k]`` through an AND with
+``scan_en`` at each end, so a slice chain sees 0 at its input and
+``scan_out[15:0]`` reads 0 while ``scan_en`` is 0. The top's own logic forms
+chains 16 and 17. The SRAMs' chip and write enables are held off while
+``scan_en`` is 1. Chains invert, because the scan flip-flop has only an
+inverted output.
 
 Slice ports (``llc_slice``)
 ---------------------------

@@ -283,9 +283,9 @@ The way-enable mask is held three times: in the configuration registers
 (``u_config.way_enable``), which answer reads and start the walk, and in one
 copy each beside the tag compare and the replacement tree
 (``u_tag_pipe.way_enable``, ``u_replacement.way_enable``). The configuration
-write sets all three at the same edge, so the copies never differ from the
-mask that a read returns. The copies keep the victim choice off a wire across
-the slice, which carried the worst setup path of the r19 slice (runs r19).
+write sets all three at the same edge, so the copies never differ from the mask
+that a read returns. The copies keep the victim choice off a wire across the
+slice, which carried the worst setup path of the r19 slice (runs r19).
 
 Initialisation after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -366,15 +366,15 @@ decoded. Requests go out on one bus common to all slices, with a valid for
 each slice, and the top keeps a credit counter for each slice's request queue.
 
 The head's 300 registers load in nine groups, the data in eight groups of 32
-bits and the other fields in one. Each group has its own registered copy of
-the load enable and of the choice between a waiting entry and the port
+bits and the other fields in one. Each group has its own registered copy of the
+load enable and of the choice between a waiting entry and the port
 (``u_request_queue.head_load[g]`` and ``u_request_queue.head_from_entry[g]``,
-g = 0 to 7 for ``slice_data[32g+31:32g]`` and 8 for the other fields). The
-copies are set one cycle ahead from the head's slice, the credit counters and
-the incoming beat's slice, because the credit flags could not reach the
-enables of the whole head within their own cycle (runs r20). A free head with
-nothing waiting takes the port's fields even when no beat is valid, which is
-harmless because no slice valid is then set.
+g = 0 to 7 for ``slice_data[32g+31:32g]`` and 8 for the other fields). The copies
+are decided one cycle ahead from the head's slice, the next credit flags, the
+queue's count and the incoming beat's slice, because the credit flags could not
+reach the enables of the whole head within their own cycle (runs r20). A free
+head with nothing waiting takes the port's fields even when no beat is valid,
+which is harmless because no slice valid is then set.
 
 Response scheduling and merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -441,30 +441,37 @@ is mirrored (MX), so every slice has its pins on the spine edge.
    | slice 0  |  | slice 1  |  | slice 2  |  | slice 3  |  row 0
    +----------+  +----------+  +----------+  +----------+
 
-A slice is 232 um wide and 128 um high. The eight data macros (16.72 um by
-84 um each) stand in one row along the far edge as four mirrored pairs, lane k
-of group 0 beside lane k of group 1, with their pin edges facing a channel
-between them. Their address and control pins are at the spine end of that edge.
-Each channel holds its lane's datapath (group mux, line register, fill and
-eviction buffer bits, write data). The macros take 8 x 16.72 = 134 um of the
-width, which leaves about 24.5 um for each of the four channels. The remaining
-41.5 um strip along the spine edge holds the two stacks of four tag macros
-(14.63 um by 6 um each, so 24 um high per stack) beside the predictor, compare
-and control logic. The stacks face each other across a 20 um channel in the
-middle of the strip and stand against the spine edge.
+A slice is 231.5 um wide and 128.5 um high (die, runs r21), 1.80 times as wide
+as high. The flow derives the outline from the synthesised cells at that aspect
+(section Size), so it moves slightly with each synthesis. The eight data macros
+(16.72 um by 84 um each) stand in one row along the far edge as four mirrored
+pairs, lane k of group 0 beside lane k of group 1, with their pin edges facing
+a channel between them. Their address and control pins are at the spine end of
+that edge. Each channel holds its lane's datapath (group mux, line register,
+fill and eviction buffer bits, write data). The macros take 8 x 16.72 = 134 um
+of the width, and the two middle pairs stand 12 um apart, which leaves 21.3 um
+for each of the four channels. The 42 um strip along the spine edge carries
+every horizontal wire of the slice, since M2 and M4 are blocked over the data
+macros.
 
-The tag block (49 um) is wider than the pair of data macros below it (33 um),
-so each stack overhangs the mouth of a lane channel. In the first routed slice
-the stacks stood halfway up a 36.7 um strip, and the 6 um gaps above and below
-them held over half of the detailed router's violations (runs r13). Against
-the spine edge, only vertical M5 wires pass over the stacks, and the channel
-mouths get the whole 17.5 um below them. This took the first global route's
-overflow from 3,670 to 391 (runs r18). The slice is also narrower and taller
-than the plan's 244 um by 122 um. At 1.85 times as wide as high the strip
-gained 5 um; the router still left most of its violations at the mouths of
-lane channels 1 and 2 under the stacks, and since runs r20 the core is 1.70
-times as wide as high (222.4 um by 131.0 um), which gives the strip 5.4 um
-more and narrows each channel to 22.1 um (design review, R3-6).
+The two stacks of four tag macros (14.63 um by 6 um each, so 24 um high per
+stack) stand at the bottom of the strip, on the two middle data macros, and
+face each other across a 16 um channel above the 12 um gap. The compare,
+predictor and control logic fill that channel, the gap below it and the strip
+around it. The tag block (45.3 um) is no wider than the two middle data
+macros with their gap (45.4 um), so no stack overhangs the mouth of a lane
+channel, and the strip above the stacks is free across the whole width.
+
+Earlier outlines put the stacks against the spine edge, 20 um apart, where the
+49 um tag block overhung the mouths of lane channels 1 and 2 by 8 um. About 650
+nets a channel turn into the strip there, and the detailed router left most of
+its violations at those two mouths (runs r13 to r19). A taller core (1.70)
+relieved the mouths but left the slice far from twice as wide as high (runs
+r20, design review R3-6 and R4-3). The present outline was judged at global
+route in a probe from the r19 synthesis. Its first global route had no
+overflow, and setup at global route was -83.7 ps at SS against -93.5 ps at
+1.70 (estimates, runs r20 and r21). Its detailed route to the router's own end
+has not been run yet.
 
 The channels are ordered lanes 0, 2, 1, 3. Lanes 0 and 2 both feed bits 0 to
 127 of the 256-bit beat (beat 0 and beat 1), so their beat mux sits between two
@@ -474,29 +481,58 @@ end of its own channel, because M2 and M4, the only horizontal layers in a
 slice, are blocked over the SRAMs, and a register placed across a macro from
 its lane costs a detour on every read.
 
-The slice has 1,144 pins, all on M5 along the spine edge. The data pins are
-grouped by the half of the beat that they carry and stand four tracks apart,
-bits 0 to 127 above channels 0 and 2 and bits 128 to 255 above channels 1
-and 3, with the control pins two tracks apart in the middle. The row spans
-208 um of the 232 um edge. Spreading the pins this way, instead of packing
-them two tracks apart in the middle 110 um, lowered the slice's global-route
-overflow and gives the top room to buffer each pin from the spine (runs r08).
-Slices route on M1 to M5.
+The slice has 1,144 pins, all on M5 along the spine edge. From west to east the
+row holds bits 0 to 127 of the four data buses, the control pins, and bits 128
+to 255. The data buses are interleaved bit by bit (``cl_req_data``,
+``fb_rsp_data``, ``cl_rsp_data``, ``fb_req_data``) with their pins four tracks
+apart, so bits 0 to 127 stand above channels 0 and 2 and bits 128 to 255 above
+channels 1 and 3. The control pins stand two tracks apart in name order, with
+``rst_n``, ``cl_rsp_gnt``, ``clk`` and ``fb_req_gnt`` at the centre, because
+the grants and the reset fan out to whole output registers and to every reset
+flop. The row spans 208 um of the 231.5 um edge. The upper row is mirrored
+about the x axis, so every slice shows the same pin order from west to east.
+Spreading the pins this way, instead of packing them two tracks apart in the
+middle 110 um, lowered the slice's global-route overflow and gives the top room
+to buffer each pin from the spine (runs r08). Slices route on M1 to M5.
 
-The die is 992 um wide, with plain channels of 7.98 um between slices, and
-297 um high with a 50 um spine, as built on the slice of runs r13. The same
-rules give about 955 um by 307 um for the slice of runs r18. The spine height is set by the nets that run
+The die is 992 um wide, with plain channels of 7.98 um between slices, and 297
+um high with a 50 um spine, as built on the slice of runs r13. The same rules
+gave a die 954.7 um wide on the slices of runs r18 and r19 (runs r19), and give
+about 951 um by 308 um with a 50.2 um spine on the present slice outline, on
+which no top has been built yet. The spine height is set by the nets that run
 along it. In the first placements about 2,700 nets crossed the spine's middle.
-Merging the answers of each column of two facing slices beside
-their pins, and then each half, brought that down to about 1,200, and a 45 um
-spine then left 76 global-route overflows and a 55 um one none, so the spine is
-50 um. The cluster port pins are on the west edge and the fabric port pins on
-the east edge, both within the spine's height on M4 and M6, so no port wire
-runs to a die corner. The scan pins of slices 0, 1, 4 and 5 and of the top's
-own two chains are on the west edge, and those of slices 2, 3, 6 and 7 on the
-east edge, so each slice chain stays within its half of the die. The top
-routes on M6 and M7 over the slices and on M1 to M7 in the spine. M8 and M9
-carry power.
+Merging the answers of each column of two facing slices beside their pins, and
+then each half, brought that down to about 1,200, and a 45 um spine then left
+76 global-route overflows and a 55 um one none, so the spine is 50 um.
+
+The cluster port pins are on the west edge and the fabric port pins on the east
+edge, both within the spine's height on M4 and M6, so no port wire runs to a
+die corner. On each edge the pins are centred on the spine and take M4 and M6
+in turn, two tracks apart on each layer. The two data buses of an edge are
+interleaved bit by bit (``cl_req_data`` and ``cl_rsp_data`` on the west,
+``fb_req_data`` and ``fb_rsp_data`` on the east), with bits 0 to 127 at the
+south end, bits 128 to 255 at the north end and the control pins in name order
+between them. ``clk``, ``rst_n`` and ``scan_en`` are on the west edge. The scan
+pins of slices 0, 1, 4 and 5 and of the top's own two chains are on the west
+edge, and those of slices 2, 3, 6 and 7 on the east edge, so each slice chain
+stays within its half of the die. The top routes on M6 and M7 over the slices
+and on M1 to M7 in the spine. M8 and M9 carry power.
+
+The request queue's head and the refill's slice registers are the one top
+register stage between a port and the slices. Each of the two banks is held
+in a band of the spine during global placement and released after it. The
+band is found from the die, so that every register lies within 530 um of the
+farthest slice pin of its bank and within 520 um of the cluster pins (720 um
+of the fabric pins for the refill, whose east register stands at those pins).
+These are the reaches of the long crossings in section Clocks and
+constraints. Within its band each register stands in the order of its slice
+pins along the slice edge, so that every bit's register lies on its way to its
+pins, and the queue's entries are held just west of the head, in the order of
+the head registers that they feed. The earlier anchors, at x = 297 to 457 um
+in name order, left a west column of the head about 650 um from
+``cl_req_data[255]`` of ``u_slice_3`` (runs r20, design review R4-2). The
+bands were tried only on the r19 top's placement (runs r21), and no top has
+been routed with them.
 
 Clocks and constraints
 ----------------------
@@ -533,6 +569,9 @@ Clocks and constraints
    * - fabric port (``fb_*``)
      - 470 ps
      - 470 ps
+   * - top's reset and scan pins (``rst_n``, ``scan_*``)
+     - 380 ps
+     - 380 ps
    * - slice inputs, first budget
      - 707 ps (75%)
      -
@@ -540,14 +579,20 @@ Clocks and constraints
      -
      - 660 ps (70%)
 
-Every slice port is registered right at its pins. One slice constraint set
-serves all eight placements and both orientations. Its first budgets give the
-top 75% of the period at the slice's inputs and 70% at its outputs, so the
-slice keeps 236 ps and 283 ps, from which its own constraints take the 30 ps
-setup uncertainty. The budgets are set again once, from the worst instance at
-each port in the first flat timing with extracted parasitics across both
-levels, and then frozen. The budget table records each port's budget before
-and after, against its worst flat slack in all eight instances.
+Every port delay, at both levels, counts from the mean clock arrival at that
+level's own registers, so the two levels meet as budgeted only where their
+register means agree (section Clock structure). Every slice port is registered
+right at its pins. One slice constraint set serves all eight placements and
+both orientations. Its first budgets give the top 75% of the period at the
+slice's inputs and 70% at its outputs, so the slice keeps 236 ps and 283 ps,
+from which its own constraints take the 30 ps setup uncertainty. The budgets
+are set again once, from the worst instance at each port in the first flat
+timing with extracted parasitics across both levels, and then frozen (runs
+r17). The frozen budgets run from 552 ps to 730 ps at the inputs and from 500
+ps to 725 ps at the outputs, and the ports without a timed path (``scan_en``,
+``scan_in``, ``slice_id``, ``scan_out``) keep their first budgets. The budget
+table records each port's budget before and after, against its worst flat slack
+in all eight instances.
 
 A port's new budget is the top's share that its worst instance used: the old
 budget plus the slice's own slack at the port less the worst flat slack,
@@ -595,24 +640,35 @@ path is estimated at about 720 ps with five hold buffers at each SRAM address
 pin, against 913 ps after uncertainty. The replay feeds the registered hit way
 back into the same pins.
 
+The SRAMs have a typical view only, derated as above, and the top's own runs
+see each slice only through its abstract views. Every timing figure in this
+specification on a path through an SRAM, and every figure of the top that
+takes the slices from their views, is therefore an estimate.
+
 Clock structure
 ---------------
 
 Each slice builds its own clock tree from ``BUFx4``, ``BUFx8`` and ``BUFx12``
 buffers. The SRAM clocks are gated by their access enables (``ICG`` cells with
 the test enable on ``scan_en``). Each SRAM gate is sized up to ``ICGx4`` and
-placed beside its SRAM's clock pin, since the ``ICGx1`` of synthesis took
-190 ps into the 25 fF pin. The tree builder would put the SRAMs' clock pins
-on a macro tree of their own, clocked well ahead of the registers, so the SRAM
-pins are taken off their gates while the tree is built and put back after. The
-tree builder also balances the register clock gates coarsely, so a chain of
-buffers ahead of each late-arriving gate brings its registers to the median
-arrival of the ungated registers. The tree builder also balanced the SRAM
-gates with chains of up to twelve buffers, which made the SRAM clocks up to
-280 ps later than the registers, so after the tree each SRAM gate takes the
-input net of the nearest ungated leaf buffer instead. On estimated parasitics
-that brings the SRAM clocks to 371 to 396 ps at SS, against 339 to 404 ps at
-the registers.
+placed beside its SRAM's clock pin, since the ``ICGx1`` of synthesis took 190
+ps into the 25 fF pin. The tree builder would put the SRAMs' clock pins on a
+macro tree of their own, clocked well ahead of the registers, so the SRAM pins
+are taken off their gates while the tree is built and put back after. Before
+the tree is built, every clock gate of synthesis whose registers lie in more
+than one region is copied once for each region, beside that region's registers.
+The regions are the columns between data SRAMs, the strip above each SRAM pair
+and the tag channel. A subtree that crossed from one lane channel to another
+went round the SRAMs, since M4 is blocked over them, and came over 100 ps late
+(runs r18, r19). The tree builder balances the register clock gates only
+coarsely, so a chain of buffers ahead of each gate whose registers arrive early
+brings them to the median arrival of the ungated registers, and a gate whose
+registers arrive late is left alone. The tree builder also balanced the SRAM
+gates with chains of up to twelve buffers, which made the SRAM clocks up to 280
+ps later than the registers, so after the tree each SRAM gate takes the input
+net of the nearest ungated leaf buffer instead. On estimated parasitics that
+brings the SRAM clocks to 371 to 396 ps at SS, against 339 to 404 ps at the
+registers.
 
 A tag read runs through the compare into the enables of the register clock
 gates, whose clock pins come ahead of their own subtrees (about 260 ps at SS
@@ -625,10 +681,37 @@ paths, and their hold gains what their setup loses. The data SRAMs stay on
 the leaves, since their address pins end the way-prediction path.
 
 The top tree runs along the spine to the eight slice clock pins and the top's
-registers. The tree builder balances the top's registers to the largest
-insertion delay that the slices' Liberty views give (338 ps at SS). A slice's
-port registers must therefore reach the clock near the slice's mean arrival,
-or every crossing loses the difference (runs r11).
+registers. The tree builder takes each slice clock pin as a sink with the
+longest clock tree path of the slice's view, while the slice's port registers
+arrive near the mean of its registers. Left so, every slice's registers were
+clocked 199 to 272 ps before the top's in the flat timing of the r19 pair (runs
+r19). Because the port delays of both levels and the project's clock checks
+count from register means, the top's clock balance stage aligns means, in two
+steps after the tree:
+
+- The top's own registers are brought together first. A subtree that clocks no
+  slice and whose registers are all early gets a chain of ``BUFx4`` at its
+  input until it meets the mean of the top's registers. The buffer's delay is
+  measured after each of three passes and sizes the next. In the r20 top the
+  request queue's head was clocked at 1,045 ps against a mean of 1,169 ps (runs
+  r20).
+- Each slice clock pin then gets a chain of ``BUFx4`` beside it, so that the
+  slice's register mean meets the mean of the top registers that exchange data
+  with the slices. The slice's figure is the mean of its registers at SS and FF
+  on its own routed tree and parasitics, read from the routed slice, since its
+  view gives only the range of its clock tree path, whose middle lies before
+  that mean (301 ps against 326.1 ps at SS for the r19 slice, runs r19 and
+  r20). Each chain is sized at SS from the measured delay of its own buffers
+  and corrected until it lies within half a buffer of the target, and its
+  offset is reported at SS and FF.
+
+The form used in runs r20 aimed the middle of the view's range at the median
+of the top's registers with an assumed 24 ps a buffer, and left the slices'
+register means 28 to 51 ps after the top's (design review R4-1). The present
+form was tried only on the r19 top's placement parasitics, where every
+slice came within 9.8 ps of its partners at SS and 18.5 ps at FF (an
+estimate, runs r21). No top has been routed with it, so
+``make check-clock-skew`` and ``make check-flat-timing`` have not judged it.
 
 In the functional mode ``scan_en`` is held low. The top gates both ends of
 every slice chain with ``scan_en``, so the timer sees constants on the up to
@@ -644,8 +727,10 @@ M4 pins, with its supply pins on M5. The top has M6 and M7 straps over the
 slices and the spine, which step down to the slices' M5 straps, and an M8 and
 M9 mesh above. Power enters through bumps on a 50 um grid for each rail, the
 VSS grid offset from the VDD grid by 25 um each way, and each bump feeds the
-M9 straps under its 16 um pad. The die holds 120 VDD bumps and 95 VSS bumps,
-which sign-off takes as the grid's feed points.
+M9 straps under its 16 um pad. The number of bumps follows the die. The first
+top (992 um wide) held 120 VDD and 95 VSS bumps, and the r19 top (954.7 um
+wide) holds 114 and 90 (runs r19). Sign-off takes the M9 straps under each
+bump as the grid's feed points.
 
 The static IR limit of 2.5% per rail is divided as 2.0% for the top grid and
 0.5% inside a slice, and a script adds the two drops. The top grid carries the
@@ -654,16 +739,18 @@ the current runs only from the M5 straps to the rails below them, so the slice
 needs the small share.
 
 The SRAM clocks are gated because the SRAM views charge 1.345 pJ on every clock
-edge, rising and falling. On a free-running clock that is 1.345 pJ x
-1.0604 GHz = 1.43 mW for each kind of edge, or 2.85 mW per macro. The 16
-macros of a slice would then draw 45.6 mW, more than 1.5 W/mm2 over the slice,
-and the 128 macros of the die 365 mW, from their clocks alone. The top grid
-alone would then drop about 2.8%, more than the whole budget. Gated, a macro is charged only in the cycles it is accessed,
-so a macro accessed in one cycle of two spends 1.43 mW. Sign-off adds the
-full-rate estimates of 2.0 mW for each data macro and 0.4 mW for each tag macro
-to each macro's own power in the workload, which is 8 x 2.0 + 8 x 0.4 =
-19.2 mW per slice. The drop is therefore judged with every macro at least at
-its full access rate.
+edge, rising and falling. On a free-running clock that is
+1.345 pJ x 1.0604 GHz = 1.43 mW for each kind of edge, or 2.85 mW per macro. The 16 macros of a slice
+would then draw 45.6 mW, more than 1.5 W/mm2 over the slice, and the 128 macros
+of the die 365 mW, from their clocks alone. The top grid alone would then drop
+about 2.8%, more than the whole budget. Gated, a macro is charged only in the
+cycles it is accessed, so a macro accessed in one cycle of two spends 1.43 mW.
+Sign-off adds the full-rate estimates of 2.0 mW for each data macro and 0.4 mW
+for each tag macro to each macro's own power in the workload, which is
+8 x 2.0 + 8 x 0.4 = 19.2 mW per slice. The drop is therefore judged with every macro at
+least at its full access rate. Every SRAM power figure here comes from the
+SRAMs' typical view or from the requirements' assumed figures, so it is an
+estimate, and so is every IR drop that includes it.
 
 Size
 ----
@@ -681,11 +768,11 @@ Size
    * - slice standard cells after the flow, with SRAM hold buffers
      - about 4,700 um2
    * - slice core at 56% utilisation
-     - 16,638 / 0.56 = about 29,700 um2, 222.4 um x 131.0 um (core, from runs r20)
+     - 16,638 / 0.56 = about 29,700 um2, 231.0 um x 126.1 um (core, from runs r21)
    * - top cells
      - about 14,000
    * - die
-     - about 1,000 um x 280 um planned, 992 um x 297 um as placed on the first slice
+     - about 1,000 um x 280 um planned, 992 um x 297 um as placed on the first slice, about 951 um x 308 um from the present slice outline (no top built yet)
    * - whole cache
      - 8 x 23,000 + 14,000 = about 198,000 cells, 8 x 16 = 128 macros
 
@@ -693,12 +780,12 @@ The macro areas come from the macros' LEF outlines (16.72 um x 84 um and
 14.63 um x 6 um). With about 4,700 um2 of cells the slice holds 16,638 um2,
 and 244 um x 122 um = 29,768 um2 gives 55.9%. The flow derives the core from
 the synthesised cells, which gave 29,119 um2 (232 um x 125.5 um in runs r18
-and r19, 222.4 um x 131.0 um from runs r20). The cells include the hold
-buffers at the roughly 1,400 SRAM inputs. Without them a 240 um x 120 um slice
-would have reached 56.4%, and with them about 57.8%, which set the present
-size. The top's 14,000 cells take about 2,900 um2 at the slice's average of
-0.2 um2 a cell, under a tenth of the spine, so the spine's height is set by
-its wiring.
+and r19, 222.4 um x 131.0 um in runs r20, 231.0 um x 126.1 um from runs r21).
+The cells include the hold buffers at the roughly 1,400 SRAM inputs. Without
+them a 240 um x 120 um slice would have reached 56.4%, and with them about
+57.8%, which set the present size. The top's 14,000 cells take about 2,900 um2
+at the slice's average of 0.2 um2 a cell, under a tenth of the spine, so the
+spine's height is set by its wiring.
 
 ``FB_LINES`` is the number of fill buffer and eviction buffer lines in a slice.
 It was planned at 2 and may range from 1 to 3. Each extra line in both
