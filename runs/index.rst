@@ -272,3 +272,33 @@ run before routing. Each run has a record of its own beside this table.
      - 0 (first route)
      - 1,771 (router)
      - 34,344 (tree), 34,882 (global route), 55.2% placed
+   * - r21
+     - slice
+     - e91c6f3, flow of 13bc27e with aspect 1.80 (probe v22b, chosen)
+     - global route; detailed route stopped by the machine's loss after 6 rounds
+     - -6.8 (tree), -83.7 (global route)
+     - -0.02, -3.94
+     - -23.3 FF (global route)
+     - 0 (first route)
+     - 1,563 (router, round 6)
+     - 34,798 (tree), 35,822 (global route), 55.3% placed
+   * - r21
+     - slice
+     - e91c6f3, aspect 1.80 with the stacks at the spine edge (probe v22a)
+     - global route
+     - -20.3 (tree), -161.0 (global route)
+     - -0.13, -7.31
+     - -32.3 SS (global route)
+     - 0 (first route)
+     - not routed
+     - 35,122 (tree), 35,528 (global route)
+   * - r21
+     - slice
+     - e91c6f3, v22a with a port-register band (probe v22c)
+     - global route
+     - -17.6 (tree), -220.8 (global route)
+     - -0.23, -47.26
+     - -25.1 FF (global route)
+     - 54 (first route)
+     - not routed
+     - 34,647 (tree), 35,217 (global route)

@@ -96,21 +96,34 @@ foreach orient {R0 MX} {
   if {$slice_bottom eq ""} {
     error "no slice in orientation $orient"
   }
-  set feed [expr {$slice_bottom + $middle}]
-  set below [expr {$feed - $feed_spacing / 2}]
-  set above [expr {$feed + $feed_spacing / 2}]
+  # Where the pins' middle falls on a strap pair of the core grid, the feed
+  # pair moves along the pins to the nearest place that clears it (the 1.80
+  # outline put the mirrored row's middle on a core VDD strap)
+  set shifts {0.0}
+  for {set step 1} {$step <= 50} {incr step} {
+    lappend shifts [expr {$step * 0.054}] [expr {-$step * 0.054}]
+  }
   set best {}
-  foreach {lower upper} {VSS VDD VDD VSS} {
-    set lower_width [feed_room $lower $below -1]
-    set upper_width [feed_room $upper $above 1]
-    if {$best eq "" || min($lower_width, $upper_width) > [lindex $best 0]} {
-      set best [list [expr {min($lower_width, $upper_width)}] $lower $lower_width $upper $upper_width]
+  foreach shift $shifts {
+    set feed [expr {$slice_bottom + $middle + $shift}]
+    set below [expr {$feed - $feed_spacing / 2}]
+    set above [expr {$feed + $feed_spacing / 2}]
+    foreach {lower upper} {VSS VDD VDD VSS} {
+      set lower_width [feed_room $lower $below -1]
+      set upper_width [feed_room $upper $above 1]
+      if {$best eq "" || min($lower_width, $upper_width) > [lindex $best 0]} {
+        set best [list [expr {min($lower_width, $upper_width)}] $lower $lower_width $upper $upper_width $shift]
+      }
     }
+    if {[lindex $best 0] >= $strap_width} break
   }
-  lassign $best narrowest lower lower_width upper upper_width
+  lassign $best narrowest lower lower_width upper upper_width shift
+  set feed [expr {$slice_bottom + $middle + $shift}]
   if {$narrowest < $strap_width} {
-    error [format "no feed strap pair at y = %.3f um clears the core's M6 straps" $feed]
+    error [format "no feed strap pair within 2.7 um of y = %.3f um clears the core's M6 straps" \
+      [expr {$slice_bottom + $middle}]]
   }
+  set middle [expr {$middle + $shift}]
   define_pdn_grid -name slices_$orient -voltage_domains CORE -macro -cells llc_slice -orient $orient \
     -grid_over_boundary
   # One strap of each net a slice, its offset taken to the strap's centre
@@ -125,7 +138,8 @@ foreach orient {R0 MX} {
   }
   add_pdn_connect -grid slices_$orient -layers {M5 M6}
   add_pdn_connect -grid slices_$orient -layers {M6 M7} -cut_pitch {0.34 0.08}
-  puts [format "Slice feed straps in %s at y = %.3f um: %s below, %s above" $orient $feed $lower $upper]
+  puts [format "Slice feed straps in %s at y = %.3f um (%+.3f um from the pins' middle): %s below, %s above" \
+    $orient $feed $shift $lower $upper]
 }
 
 pdngen
