@@ -107,6 +107,12 @@ while {[llength $idle_nets]} {
 }
 puts "SRAM clock gates on the register tree, $removed buffers removed"
 
+set region_roots {}
+foreach inst [$block getInsts] {
+  if {[string match region_clock_* [$inst getName]]} {
+    lappend region_roots $inst
+  }
+}
 set balance_buffer BUFx4_ASAP7_75t_L
 set buffer_step 24.0
 set inserted 0
@@ -114,12 +120,14 @@ foreach pass {1 2 3} {
   estimate_parasitics -placement
   set target [median_arrival $ungated]
   set before $inserted
-  foreach gate $gates {
-    set lag [expr {$target - [median_arrival [clock_sinks [[$gate findITerm GCLK] getNet]]]}]
+  foreach gate [concat $gates $region_roots] {
+    set output [expr {[string match ICG* [[$gate getMaster] getName]] ? "GCLK" : "Y"}]
+    set input [expr {$output eq "GCLK" ? "CLK" : "A"}]
+    set lag [expr {$target - [median_arrival [clock_sinks [[$gate findITerm $output] getNet]]]}]
     set count [expr {$pass == 1 ? int(floor($lag / $buffer_step)) : ($lag > $buffer_step / 2 ? 1 : 0)}]
     lassign [$gate getLocation] x y
     for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$gate getName]/CLK] \
+      insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$gate getName]/$input] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name clock_balance_$inserted -net_name clock_balance_$inserted
       incr inserted

@@ -117,6 +117,46 @@ if {$::env(DESIGN) eq "llc_slice"} {
     }
   }
   puts "Clock gates copied for their regions: $copies"
+
+  # Ungated registers by region
+  # Sink clustering put registers on both sides of a tag stack under one
+  # leaf, whose wire went round the stack: the leaf came 110 ps late at SS
+  # on the router's parasitics and gave the slice's worst setup and hold
+  # paths (u_response_queue.fill_answer_release_entry). Each region's
+  # ungated registers get a root buffer of their own, so that no subtree
+  # crosses a macro.
+  set root [[$block findBTerm clk] getNet]
+  set region_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set groups [dict create]
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]] || ![string match *DF* [$master getName]]} continue
+    dict lappend groups [region_of [$iterm getInst]] $iterm
+  }
+  set region_roots 0
+  dict for {region iterms} $groups {
+    if {[llength $iterms] < 2} continue
+    set buffer [odb::dbInst_create $block $region_master region_clock_$region]
+    [$buffer findITerm A] connect $root
+    set net [odb::dbNet_create $block region_clock_$region]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    incr region_roots
+    puts "Region $region: [llength $iterms] ungated registers"
+  }
+  puts "Region root buffers: $region_roots"
 }
 
 # SRAM clock pins
