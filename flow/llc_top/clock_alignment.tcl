@@ -286,6 +286,10 @@ foreach pass {1 2 3} {
         incr removed
       }
       set count [expr {-$removed}]
+      # A buffer destroyed in the database leaves the estimate stale (EST-0104)
+      if {$removed > 0} {
+        estimate_parasitics $alignment_parasitics
+      }
     }
     dict set previous $slice [list [dict get $arrival slow] $count]
     dict incr counts $slice $count
