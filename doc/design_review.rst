@@ -182,12 +182,12 @@ records.
      - serious
      - The slice clock-pin chains of R3-5 aimed the middle of the view's clock tree path range (301.4 ps for the r19 view) at the median of the top's registers, while the slice's registers have a mean of 326.1 ps, and the port delays and the clock checks count from means. Each ``BUFx4`` added 25.8 to 26.7 ps against the 24 ps assumed (``u_slice_6`` needed 132.9 ps and got 159.1 ps). In r20 the slice means land 28 to 51 ps after the target, and the request queue's head (1,045 ps) launches into them with about 91 to 114 ps of pair skew against the 60 ps bound, which takes the hold margin of the short branches to ``u_slice_1`` and ``u_slice_5``. Only SS was looked at, although in r17 the offset of ``u_slice_0`` grew from +14.4 ps at SS to +35.3 ps at FF (runs r17, r19, r20).
      - The top's clock balance stage first brings the top's own registers together: each early subtree that clocks no slice gets a chain of ``BUFx4`` until it meets the mean of the top's registers, with the buffer's delay measured after each pass. Each slice clock pin then gets a chain beside it, so that the slice's register mean, read at SS and FF from the routed slice's own tree and parasitics, meets the mean of the top registers that exchange data with the slices. Each chain is sized at SS from the measured delay of its own buffers and corrected to within half a buffer, and its offset is reported at SS and FF. The specification's section Clock structure follows.
-     - tried on the r19 top's placement parasitics in a probe: every slice within 9.8 ps of its partners at SS and 18.5 ps at FF, an estimate (runs r21); no top has been routed with this stage, so ``make check-clock-skew check-flat-timing`` at SS and FF on a routed pair has not judged it
+     - tried on placement parasitics in two probes: every slice within 9.8 ps of its partners at SS and 18.5 ps at FF on the r19 top (runs r21), and within 12.5 ps and 11.1 ps on a top of the 1.80 outline with the r22 slice's global-route views (runs r22), both estimates; no top has been routed with this stage, so ``make check-clock-skew check-flat-timing`` at SS and FF on a routed pair has not judged it
    * - R4-2
      - serious
      - The request queue's head bank was anchored at x = 278 to 438 um (297 to 457 um in r20), west of the middle of a 916 um die, in name order over 39 columns. ``cl_req_data[255]`` of ``u_slice_3`` and ``u_slice_7`` stands at about x = 908 um, so a register of a west column is about 650 um from it, which at the r19 rate (958 ps over 900 um) takes 695 to 720 ps of the top's 707 ps share (runs r19 and r20, with the anchors that the script gives on the die of the 1.70 outline).
-     - Each middle bank's band is sized from the die, so that every register lies within about 530 um of the farthest slice pin of its bank and 520 um of the cluster pins, or 720 um of the fabric pins for the refill's bank, whose east register stands at those pins. Within the band the registers are ordered by where their slice pins lie along the slice edge, so that each bit's register lies on its way to its pins. The request queue's entries are held just west of the head, in the order of the head registers that they feed.
-     - tried in the same probe of the r19 top, whose timing report was not kept (runs r21); no top has been routed with these bands, so flat timing of the far slices' request inputs (``make check-flat-timing``) has not judged them
+     - Each middle bank's band was sized from the die, so that every register lies within about 530 um of the farthest slice pin of its bank and 520 um of the cluster pins, or 720 um of the fabric pins for the refill's bank, ordered by where the registers' slice pins lie, with the request queue's entries held just west of the head. On the 1.80 outline this gave the placement's trial global route 5,911 overflows, 4,935 of them at x = 350 to 500 um, against 778 with the anchors of runs r20, and setup -96.3 ps against -82.3 ps, so it was taken out again (runs r22). Open: a fix that shortens the far crossings without crowding the spine's middle.
+     - probes p2 to p4 of runs r22 (entries every fourth row: 6,693 overflows; entries free: 5,382; the r20 anchors: 778), all at placement on the r22 slice's placed views
    * - R4-3
      - serious
      - At a core aspect of 1.70 (R3-6) the slice die is 222.9 by 133.4 um, 1.67 times as wide as high, while the requirements ask for a width about twice the height. The floorplan check did not check the aspect.

@@ -520,19 +520,16 @@ and on M1 to M7 in the spine. M8 and M9 carry power.
 
 The request queue's head and the refill's slice registers are the one top
 register stage between a port and the slices. Each of the two banks is held
-in a band of the spine during global placement and released after it. The
-band is found from the die, so that every register lies within 530 um of the
-farthest slice pin of its bank and within 520 um of the cluster pins (720 um
-of the fabric pins for the refill, whose east register stands at those pins).
-These are the reaches of the long crossings in section Clocks and
-constraints. Within its band each register stands in the order of its slice
-pins along the slice edge, so that every bit's register lies on its way to its
-pins, and the queue's entries are held just west of the head, in the order of
-the head registers that they feed. The earlier anchors, at x = 297 to 457 um
-in name order, left a west column of the head about 650 um from
-``cl_req_data[255]`` of ``u_slice_3`` (runs r20, design review R4-2). The
-bands were tried only on the r19 top's placement (runs r21), and no top has
-been routed with them.
+in a band of the spine during global placement and released after it: the
+request bank at x = 296 to 456 um in ten rows, and the refill bank at
+x = 496 to 656 um in seven rows, each in name order (runs r20). A west column
+of the request bank then stands about 650 um from ``cl_req_data[255]`` of
+``u_slice_3``, which at the r19 rate takes nearly all of the top's share of
+that crossing (design review R4-2). Bands sized from the pins and ordered by
+bit, with the queue's entries held beside the head, were tried and taken
+out again: on the 1.80 outline they gave the placement's trial global route
+5,911 overflows against 778 with the bands above, and setup -96.3 ps against
+-82.3 ps (runs r22). R4-2 is open.
 
 Clocks and constraints
 ----------------------
