@@ -302,3 +302,33 @@ run before routing. Each run has a record of its own beside this table.
      - 54 (first route)
      - not routed
      - 34,647 (tree), 35,217 (global route)
+   * - r22
+     - slice
+     - ee4c734, flow of 165f6fb (r22a, one tree for the ungated registers)
+     - detailed route, stopped after 2 rounds
+     - -9.4 (tree), -113.1 (global route)
+     - -0.02, -19.23
+     - -85.2 FF (global route)
+     - 12 (first route)
+     - 9,198 (router, round 2)
+     - 34,698 (tree), 37,070 (global route)
+   * - r22
+     - slice
+     - ee4c734, flow of 9d39474 (r22b, a clock root for each region)
+     - detailed route, 18 rounds, not ended when recorded
+     - -2.6 (tree), -68.3 (global route)
+     - -0.00, -2.51
+     - +3.3 FF (global route)
+     - 0 (first route)
+     - 2,108 (router, round 18; 733 at round 17)
+     - 33,574 (tree), 34,023 (global route), 55.1% placed
+   * - r22
+     - top
+     - ee4c734, placement of 2dac739, clock of 84c5552, on the r22b slice's global-route views (t1)
+     - global route
+     - -198.1 (tree), -138.6 (global route)
+     - -6.93, -12.24
+     - -10.5 FF (tree), -1.3 FF (global route)
+     - 5,911 (placement), 4,014 (first route)
+     - not routed
+     - 48,091 (tree), 49,465 (global route)

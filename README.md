@@ -5,116 +5,127 @@ mobile application processor share. It has eight 32 KB slices (8 ways, 64
 sets, 64-byte lines) with look-ahead way prediction, and a top that routes
 requests to them over a spine between two rows of four slices. It is built in
 ASAP7 for 1.06 GHz (943 ps) as a partition hand-off: `llc_slice` is hardened
-once and placed eight times, four of them mirrored, and `llc_top` holds the
+once and placed eight times, the upper row mirrored, and `llc_top` holds the
 spine logic. Each slice holds eight 64x28 tag macros and eight 256x128 data
 macros, 128 macros in all.
 
-![Placed slice](doc/pictures/llc_slice_place.png)
+![Routed top](doc/pictures/llc_top_route_r19.png)
 
-The placed slice: eight data macros in four facing pairs along the far edge,
-two stacks of tag macros by the spine edge, where all its pins are.
+The routed r19 top with its eight r19 slices (runs r19), M2 to M7. It is the
+last top that was routed; the slice outline has changed since.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the models and
-both levels through their clock trees are done, both levels have had a first
-routed pass to GDS (the slice in runs/r13, the top in runs/r15) and a whole
-`signoff run` with every miss listed in `signoff/pending` (runs/r16 and r18),
-both routed levels were timed flat on extracted parasitics, the slice port
-budgets were set once from that and frozen, and the RTL is frozen
-(runs/r17). Routing and timing are open at both levels.
+The design is **not signed off**, and release 1.0 has not been made: no
+`make signoff` has yet run from a clean checkout to the end. Every build of
+earlier passes was lost when the machine was replaced, so the routed figures
+below are those of the last routed pair (the r19 slice and the r19 top,
+runs r19 and r20) unless a row names run r22.
 
-The slice has since been rebuilt under the frozen budgets with its tag SRAM
-stacks against the spine edge and two clock-tree fixes (runs/r18), and again
-from that placement with every clock gate copied for each region that it
-clocks (runs/r19). The r19 slice, in `build/v19/llc_slice`, is the one that
-sign-off judged last: setup -182.5 ps at SS, hold -16.9 ps at FF on three
-scan inputs, 5,115 routing violations at the mouths of two lane channels.
-The top was built again on the r18 slice's views, whose LEF is the r19
-slice's (runs/r19), and that top, in `build/llc_top`, had its first whole
-`signoff run` beside the r19 slice (runs/r20): OPEN, 22 checks passed, and
-routing, drc, lvs, slack, clocks, electrical and levels open, each in
-`signoff/pending`.
+This pass built the slice again from the RTL of ee4c734 on the 1.80
+outline, gave each region's ungated registers a clock root of their own
+(setup at global route -113.1 to -68.3 ps, hold at FF -85.2 to +3.3 ps), and
+routed it with the router running to its own end (runs r22). The route had
+not ended when this README was written: after 18 rounds in three hours its
+count stood at 2,108 (733 a round before), so this slice has no routed
+database, ECO or sign-off run yet. A top was built through global route on
+that slice's global-route views, placed with the request queue's bands of
+design review R4-2. With setup -138.6 ps and 4,014 overflows in its first
+route it was not routed, and the bands were taken out again.
 
-Runs r20 also rebuilt the top with the request queue's and the refill's
-middle registers held beside the middle of the spine and each slice clock
-pin balanced against the slices' registers (`build/v20/llc_top`, judged at
-global route: setup -300.0 ps against -530.4 ps), and probed a taller slice
-(aspect 1.70 in place of 1.85, `build/v21s`), whose first global route had
-no overflow. The committed flow builds the slice at aspect 1.70, so a
-release run makes a slice and a top of a new outline; no figure below comes
-from that outline unless it says so.
-
-Each figure below names the run that made it. Bench, coverage and mutant
-figures come from commit 7c456d2 of the bench with the RTL of e91c6f3 (runs
-under `build/verif_top4` and `build/verif_slice4`) and were confirmed by the
-slice's whole sign-off runs of r16 and r19 and the top's of r18. Layout
-figures come from the run records in `runs/` (r13 to r20, made with the flow
-at commits b071147 to 69b26f2, and for the r20 top e392fbb).
+Each figure below names its run record in `runs/` and the commit of the RTL
+and flow that made it. Function figures come from `signoff run --only
+lock,design,bench,coverage,mutants` at both levels on the RTL of ee4c734 and
+the testbench of 16e41f7 (signoff 1.6d).
 
 | target | required | measured | run |
 |---|---|---|---|
-| cluster port throughput | 1000 beats per kcycle each way | 1000 request, 1000 response | bench `workload` |
-| slice request rate | 500 per kcycle | 500 | bench `stream` |
-| predicted hit latency | 9 cycles at most | 8 | bench `latency` |
-| replayed hit latency | 11 cycles at most | 10 | bench `latency` |
-| coverage | 90% of lines and branches | top 99.79% lines, 98.42% branches; slice 100%, 98.35% | `--only coverage`, runs/r16 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `--only mutants` |
-| slice setup at 943 ps, placed (SS, 5% OCV, ideal clock, estimated parasitics) | within 5% (-47 ps) at milestone 1 | +3.7 ps, TNS 0 | runs/r08 |
-| top setup at 943 ps, placed (same, slice view with its tree paths set to 0) | within 5% | +0.1 ps, TNS 0 | runs/r11 |
-| slice setup after the tree (SS, estimated parasitics) | near 0 before routing | -21.6 ps, TNS -0.14 ns (r19 slice) | runs/r19 |
-| slice timing at global route (router's parasitics) | near 0 before routing | setup -129.7 ps (TNS -42.6 ns), hold -11.5 ps FF (r19 slice) | runs/r19 |
-| slice global-route overflow (first route) | 0 | 218 (r13: 3,670) | runs/r19 |
-| slice routing (sign-off) | no violation | 5,115 violations after four rounds, 405 DRC markers in the sampled windows, 191 LVS shorts (r19 slice) | runs/r19 |
-| slice setup, routed (sign-off, SS, extracted) | 0 | -182.5 ps, 1,744 endpoints, TNS -64.5 ns (r19 slice) | runs/r19 |
-| slice hold, routed (sign-off, FF) | 0 | -16.9 ps, 3 scan inputs (r19 slice) | runs/r19 |
-| slice port registers' clock skew (sign-off, SS) | 47.2 ps | 85.6 ps, 11 of 2,024 registers over (r19 slice) | runs/r19 |
-| flat setup across both routed levels (func, SS, extracted parasitics) | WNS 0 at sign-off | -526.0 ps, TNS -2,074 ns (r19 pair) | runs/r19 |
-| flat hold across both routed levels (func, extracted) | 0 | -150.7 ps SS, -108.8 ps FF (r19 pair) | runs/r19 |
-| slice ports, flat, under the frozen budgets | every port non-negative in all eight instances | 29 of 36 ports miss, worst `cl_req_data` -526.0 ps at `u_slice_7` (r19 pair) | runs/r19; budgets in runs/r17, `doc/slice_budgets_table.rst` |
-| slice cells | about 23,000 | 24,501 synthesised, 31,749 placed after the tree (routed) | runs/r16 |
-| top cells | about 14,000 | 11,863 synthesised (r07); 47,837 routed (without taps and fillers) | runs/r07, `make check-cells` in r17 |
-| top routing | no violation | 4,180 router violations after two rounds (r19 top); sign-off: 4,059 violations, 1,317 DRC markers in 596 sampled windows, 378 LVS shorts | runs/r19, r20 |
-| top setup and hold, routed (sign-off, extracted) | 0 | setup -507.2 ps SS (3,092 endpoints), cl_rsp outputs -132.2 ps; hold -55.7 ps FF (r19 top with the r19 slice) | runs/r19 |
-| top timing at global route (router's parasitics) | near 0 before routing | setup -300.0 ps, TNS -81.0 ns, hold -66.5 ps FF (r20 top; r19 top: -530.4 ps, -398.5 ns, -26.8 ps) | runs/r20 |
-| top port registers' clock skew | 5% of the period (47.2 ps) | 161.6 ps, 55 of 2,062 registers over (r19 top) | runs/r19 |
-| power on the workload, whole cache (sign-off, TT) | none given | 334.3 mW (r19 top, each r19 slice counted at the 38.08 mW of its own run) | runs/r20 |
-| slice utilisation | 56% | 57.7% routed (r19 slice) | runs/r19 |
-| SLVT share | 32% of cells at most | slice 7.4%, top 16.0%, 8.9% of the cache's 302,455 cells (routed r19 pair) | `make check-cells`, runs/r20 |
-| static IR drop, slice (sign-off) | 2.5%; 0.5% in the split | 0.484% (3.39 mV, r19 slice) | runs/r19 |
-| static IR drop, top grid (sign-off) | 2.5%; 2.0% in the split | 2.373% (16.6 mV on VSS at `u_slice_3`, r19 top with the slices' power) | runs/r20 |
-| sign-off | SIGNOFF PASS at both levels | slice OPEN under the frozen budgets (r19 slice, whole run); top OPEN (r19 top beside the r19 slice, whole run): routing, drc, lvs, slack, clocks, electrical and levels open; every miss in `signoff/pending` | runs/r19, r20 |
+| cluster port throughput | 1000 beats per kcycle each way | 1000 request, 1000 response | bench `workload`, ee4c734 |
+| slice request rate | 500 per kcycle | 500 | bench `stream`, ee4c734 |
+| predicted hit latency | 9 cycles at most | 8 | bench `latency`, ee4c734 |
+| replayed hit latency | 11 cycles at most | 10 | bench `latency`, ee4c734 |
+| bench at `FB_LINES` 2 and 3 | every run passes | 11 of 11 runs at each size | `make bench-fb-lines`, 16e41f7 |
+| coverage | 90% of lines and branches | top 99.80% lines, 98.48% branches; slice 100%, 98.38% | ee4c734 |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 19 of 20; slice 28 of 30, 20 of 20 | ee4c734 |
+| slice die | about twice as wide as high, at most 30,200 um2 | 231.82 by 128.25 um, aspect 1.81, 29,731 um2 | runs r22, 9d39474 |
+| slice setup after the tree (SS, estimated parasitics) | near 0 before routing | -2.6 ps, TNS -2.8 ps; hold +4.6 ps FF | runs r22, 9d39474 |
+| slice timing at global route (router's parasitics) | near 0 before routing | setup -68.3 ps (TNS -2.51 ns), hold +11.3 ps SS and +3.3 ps FF | runs r22, 9d39474 |
+| slice global-route overflow (first route) | 0 | 0 | runs r22, 9d39474 |
+| slice routing (router's own count) | no violation | 18 rounds, not ended: 19,067 after the first, 733 after the seventeenth, 2,108 after the eighteenth | runs r22, 9d39474 |
+| slice setup, hold and port-register skew, routed (sign-off) | 0, 0, 47.2 ps | setup -182.5 ps SS, hold -16.9 ps FF, skew 85.6 ps (r19 slice, older outline) | runs r19 |
+| slice cells | about 23,000 | 24,303 synthesised, 34,023 at global route | runs r22, ee4c734 |
+| slice utilisation | 56% | 55.1% placed | runs r22, 9d39474 |
+| top setup, placed (SS, ideal clocks, slice views of the placed slice) | near 0 | -82.3 ps, TNS -0.99 ns with the r20 anchors, worst `cl_req_addr` into `u_request_queue.head_load` | runs r22, probe p4 |
+| top global-route overflow at placement | 0 | 778 with the r20 anchors (5,911 with the bands of R4-2, now taken out) | runs r22, probe p4 |
+| top routing (sign-off) | no violation | 4,059 violations after two rounds, 1,317 DRC markers, 378 LVS shorts | runs r19, r20 (r19 top) |
+| top setup and hold, routed (sign-off, extracted) | 0 | setup -507.2 ps SS, hold -55.7 ps FF | runs r19 (r19 top) |
+| top port registers' clock skew | 47.2 ps | 161.6 ps, 55 of 2,062 registers over | runs r19 (r19 top) |
+| flat timing across both routed levels (func, extracted) | 0 | setup -526.0 ps SS, hold -150.7 ps SS and -108.8 ps FF; 29 of 36 slice ports miss | runs r19 (r19 pair) |
+| static IR drop, top grid | 2.0% | 2.373% (r19 top); 1.883% with the slice feed straps (probe) | runs r20, r21 |
+| static IR drop, slice | 0.5% | 0.484% | runs r19 (r19 slice) |
+| SLVT share | 32% of cells at most | slice 7.4%, top 16.0% (routed r19 pair) | runs r20 |
+| power on the workload, whole cache (sign-off) | none given | 334.3 mW (estimate: assumed SRAM power) | runs r20 (r19 pair) |
+| sign-off | SIGNOFF PASS at both levels | slice OPEN (r19 slice, whole run); top OPEN (r19 top, whole run); every miss in `signoff/pending` | runs r19, r20 |
 
-The placed and post-tree figures are the flow's own estimates, before
-extraction. The top's placed figure of r07 (-86.4 ps) and every top figure
-before r09 rested on a slice view whose clock tree path hid about 1.3 ns on
-slice outputs (runs/r09), so they are not comparable with later ones.
+Figures on paths through an SRAM, and every top figure that takes the slices
+from their views, rest on the SRAMs' typical-only timing view or on an
+abstract, so they are estimates. Placed and global-route figures are the
+flow's own, before extraction.
 
-## RTL freeze
+## Open items
 
-The RTL is frozen at commit e91c6f3, the RTL of every run from r10 on.
-Coverage (90% of lines and branches at each level) runs in CI. A later RTL
-change needs a reason from a report, a review or a failing test, named in its
-commit. The runs of this pass call for no RTL change yet: the slice's worst
-paths after routing come from congestion and clock skew, and the top's from
-the placement of its port registers (runs r13 to r15).
+Each miss of the last sign-off runs stands in `signoff/pending` with its
+figure and run. In short:
 
-## What is here
-
-| folder | content |
-|---|---|
-| `rtl/` | SystemVerilog: `common/` (package, SRAM and clock-gate wrappers), `slice/`, `top/` |
-| `sim/` | behavioural models of the two SRAM macros |
-| `tb/` | the self-checking top-level testbench (eleven runs) |
-| `model/` | the Python reference model and two Murphi models (`make model`) |
-| `constraints/` | SDC for each level in the `func` and `shift` modes |
-| `flow/` | ORFS synthesis settings and the project's own OpenROAD stages, from floorplan to GDS and the slice's views |
-| `scripts/` | the project's own checks (`scripts/checks.mk`) |
-| `signoff/` | sign-off configurations, the specification's locked limits and the top's supply bumps |
-| `designs/` | design descriptions for sign-off |
-| `doc/` | specification, interface, design review, models |
-| `runs/` | the table of runs and a record of each run that decided something |
-| `tests/` | tests of the reference model, and the bad inputs of the project's checks (`tests/cases/`) |
+- Slice routing (issue 12 C-1): the r22 slice's detailed route runs to the
+  router's own end, but its count falls by only 4 to 10% a round after the
+  fourth, and the eighteenth round went back from 733 to 2,108. Where the
+  violations lie has not been read, since the router writes its report only
+  at its end (runs r22).
+- Slice timing: at global route the r22 slice reads setup -68.3 ps at SS,
+  worst from the tag SRAMs through the compare into the clock gates'
+  enables (an estimate on the tag SRAM's typical view), and hold is met
+  (runs r22). It has not been extracted or signed off, so the slice's
+  sign-off rows in `signoff/pending` are still those of the r19 slice.
+- Slice port registers (C-3): a band of port registers under the pins
+  overflowed and lost 60 ps at global route and was taken out (runs r21).
+  The r19 skew miss (85.6 ps against 47.2 ps) has not been measured again.
+- The timing ECO (C-8) is a make stage at each level, but it has not run
+  yet in its present form, in which each route attempt has a session of its
+  own and a stop on pin access destroys the named cells' wires and tries
+  again. The earlier form stopped with DRT-1231 on the slice (runs r18).
+- Top: no top has been built on the 1.80 outline beyond global route. On
+  the r22 slice's global-route views the clock alignment (R4-1) brought
+  every slice within 12.5 ps of its partners (an estimate), but setup after
+  the tree is -198.1 ps at SS, all of it on the paths from `cl_req_addr`
+  through the slice hash into the head's load enables and slice registers
+  in the middle of the spine (C-5 moved the miss there). That top was
+  placed with the request queue's bands of design review R4-2, whose trial
+  global route overflowed 5,911 times in the bands; with the anchors of
+  runs r20 restored it is 778, so R4-2 is open again (runs r22). At global route it read -138.6 ps, and its
+  first route overflowed 4,014 times, on M2 and M4, while M6 and M7 over
+  the slices stayed nearly free.
+- Top IR (C-6): the feed straps along the slices' supply pins took the r19
+  top from 2.373% to 1.883% on VSS in a probe (runs r21); a top of the
+  present outline has not been checked.
+- Flat timing and clock skew across the levels, the budget table from a
+  release run, the top's cell count by kind (C-7) and the hand-off views
+  all wait for a routed pair of the present outline.
+- Verification weaknesses: a one-edge `rst_n` pulse right after a read hit
+  gives a stale answer, and the specification sets no minimum reset length.
+  Mutant survivors: top 7 and 24 change only SRAM power (an operation enable
+  of the data pipe held on, a clock gate's test pin inverted), top 18 is a
+  credit comparison in the response scheduler whose arm the bench never
+  uses, and top 92 moves the round-robin pointer in cycles without a grant,
+  which changes only the order of answers across slices, an order the
+  specification leaves free. Slice 6 (the fabric request queue's full
+  condition held off) and slice 30 (the reset of the tag pipe's
+  `read_request` held off) are not told apart by any bench run, and why was
+  not read; they need better tests.
+- The static IR split (2.0% top, 0.5% slice) is in the locked limits, and
+  `make check-ir-split` keeps the sum within 2.5%.
+- The slice's placed utilisation is 55.1% (runs r22) against the specification's
+  56%.
 
 ## Use
 
@@ -124,99 +135,56 @@ KLayout, Python 3 with pytest, rumur for `make model`, and `signoff`, the
 project's sign-off command, which judges every level. Only `SIGNOFF PASS`
 counts as signed off.
 
-    make ci            # the test command: what CI runs
-    make place         # both levels through placement
-    make signoff       # both levels to GDS, sign-off at each, and the checks below (hours)
-    make checks        # the project's own checks on the routed databases
-    make checks-bad    # each of those checks on a bad input, which must fail
-    make model         # the two Murphi models (outside CI, about 5 minutes)
+    make ci              # the test command: what CI runs
+    make place           # both levels through placement
+    make signoff         # both levels to GDS with their ECOs, sign-off at each, the checks and the views (hours)
+    make views           # the hand-off views of the routed levels, after a sign-off run
+    make checks          # the project's own checks on the routed databases
+    make checks-bad      # each of those checks on a bad input, which must fail
+    make bench-fb-lines  # the bench at FB_LINES 2 and 3
+    make model           # the two Murphi models (outside CI, about 5 minutes)
 
 `make ci` runs `signoff run --only lock,design,bench,coverage` at both levels
-with mutants at `llc_top`, the reference model's tests, the slice flow through
-placement with its abstract, the top's synthesis, `signoff run --early` on the
-placed slice and the synthesised top, and the floorplan and scan check on the
-placed slice. It took 18 minutes in a fresh clone at 03823ed on this 15-core
-machine. Every stage is redone when the content of its inputs changes.
+with mutants at `llc_top`, the reference model's tests, the slice flow
+through placement with its abstract, the top's synthesis, `signoff run
+--early` on the placed slice and the synthesised top, and the floorplan and
+scan check on the placed slice and on the top's synthesised netlist. It
+took 12 minutes (710 s) in a fresh clone at 84c5552 with an empty HOME on
+this 15-core machine.
+Every stage is redone when the content of its inputs or its command changes.
 `build/` may be a link to a folder elsewhere. `make model` needs the Debian
-package `rumur`.
+package `rumur`. The integration notes (`doc/integration.rst`) list every
+hand-off view with the target that builds it.
 
 The project's own checks cover what sign-off does not measure:
 
 | check | target | state |
 |---|---|---|
-| scan shift through every chain (Verilator, both levels' netlists) | `make check-scan` | passes on the routed r19 pair (51,503 scan flops in 18 chains, runs/r20) |
+| scan shift through every chain (Verilator, both levels' netlists) | `make check-scan` | passes on the routed r19 pair (51,503 scan flops in 18 chains, runs r20) |
 | no control output unknown after reset (Icarus, four-state, RTL) | `make check-reset-x` | passes |
-| flat timing of both levels, both modes, SS and FF | `make check-flat-timing` | fails on the r19 pair: -526.0 ps at SS, hold -150.7 ps at SS and -108.8 ps at FF (runs/r19) |
-| clock skew and insertion across the levels | `make check-clock-skew` | fails on the r19 pair: slices 199 to 272 ps before the top's mean at SS (bound 30), worst pair 376.4 ps (runs/r19) |
-| slice utilisation and SLVT share | `make check-cells` | passes on the routed r19 pair: slice 57.7%, SLVT 7.4% in the slice, 16.0% at the top, 8.9% over the cache's 302,455 cells (runs/r20) |
-| IR drop split, 2.0% top and 0.5% slice | `make check-ir-split` | fails on the r19 pair: top grid 2.373%, slice 0.484%, 2.857% together (runs/r20) |
+| flat timing of both levels, both modes, SS and FF | `make check-flat-timing` | fails on the r19 pair (runs r19) |
+| clock skew and insertion across the levels | `make check-clock-skew` | fails on the r19 pair: slices 199 to 272 ps before the top's mean (runs r19) |
+| slice utilisation and SLVT share | `make check-cells` | passes on the routed r19 pair (runs r20) |
+| IR drop split, 2.0% top and 0.5% slice | `make check-ir-split` | fails on the r19 pair: 2.857% together (runs r20) |
+| floorplan, scan and aspect | `make check-floorplan` | passes in CI on the placed slice, and on the synthesised top with the 9 items that need a placement skipped (84c5552) |
+| bench at other buffer sizes | `make bench-fb-lines` | passes at 2 and 3 (16e41f7) |
 
 Each one was seen to fail on its bad input in `tests/cases/` (`make
-checks-bad`).
+checks-bad`, `make bench-fb-lines-bad`).
 
-## Open items
+## What is here
 
-- Slice routing is not finished. The tag SRAM stacks stand against the spine
-  edge, which took the first global route's overflow to 218, but the
-  detailed router still leaves about 5,100 violations after four rounds, at
-  the mouths of lane channels 1 and 2 under the stacks, half of them at
-  channel 2 (runs/r18, r19). Every channel takes about 650 nets through its
-  mouth, and those two channels share 17 um of strip below the stacks with
-  every horizontal wire. More M2 reserve and a narrower tag channel each cut
-  the first round's violations by under 10% (runs/r19). Each sign-off miss
-  stands in `signoff/pending`.
-- Slice timing: setup -182.5 ps at SS after routing, worst from
-  `u_config.way_enable` into the eviction buffer; hold is met but for three
-  scan inputs (-16.9 ps at FF). The request queue's clock subtrees crossed a
-  tag stack and came up to 142 ps late; copying each clock gate for each
-  region fixed that (runs/r19).
-- The r19 top's long paths from the request queue and the refill to the far
-  slices are open (setup -507.2 ps at sign-off, -526.0 ps flat), and its
-  port registers' clock skew is 161.6 ps against 47.2 ps. The r20 top holds
-  both banks beside the middle and balances the slice clock pins, which took
-  setup at global route from -530.4 to -300.0 ps; its worst paths are now
-  inside the request queue: from `cl_req_addr` through the slice hash to the
-  head (the head registers clocked 124 ps before the top's mean, and hold
-  buffers on the shared port net), and from the credit flags to the load
-  enables of 300 head registers spread over 160 um. Its hold at FF read
-  -66.5 ps, worst on a scan hop from an entry register to a scheduler
-  register. It was not
-  routed (runs/r20).
-- The committed flow builds the slice at aspect 1.70 (222.4 by 131.0 um of
-  core), from the probe of runs/r20; the slice and the top of that outline
-  have not been built through sign-off, and the top's floorplan and bumps
-  follow the new outline when they are.
-- The top's drc check ran on the r19 top in 110 minutes alone and in 135
-  beside the other checks (596 sampled windows): 1,317 markers in 16 rules, 838 in the spine at its two port ends
-  and its middle, where the router left its violations, and 479 inside the
-  slices' channel mouths (runs/r20).
-- Static IR drop: the r19 top's grid reads 2.373% with the slices' power
-  (VSS, worst under `u_slice_3`) against its 2.0% share, and the r19 slice
-  0.484% against its 0.5%, so `make check-ir-split` fails at 2.857% against
-  2.5% (runs/r20). Sign-off's own IR check passes at each level, since each
-  locked limits file allows 2.5% there.
-- Flat timing of the routed levels misses at 29 slice ports under the frozen
-  budgets (r19 pair, runs/r19), mostly the top's paths from its registers to
-  the far slices and hold across the boundary.
-- The slice's utilisation is 57.7% routed (r19 slice) against the
-  specification's 56%.
-- With `FB_LINES` = 1 no second miss can be outstanding in a slice, so the
-  set hold of the issue stage is masked by the full-buffer hold in every bench
-  run. The Murphi pipeline model, which has two buffer entries, covers that
-  rule.
-- Mutant survivors at the top, three of thirty: an operation enable of the
-  data pipe and a clock gate's test pin, which change only SRAM power, and a
-  credit comparison in the response scheduler whose arm is never used. One of
-  twenty in control logic: the round-robin pointer updated in cycles without a
-  grant, which changes only the order of answers across slices, and the
-  specification leaves that order free.
-- The static IR limit of each locked limits file is 2.5% at each level. The
-  split of 2.0% for the top and 0.5% for a slice is therefore held by the
-  project's own script (`make check-ir-split`), not by sign-off.
-- An ECO round on the routed slice (repair on extracted parasitics, then an
-  incremental route) improved setup from -251.7 ps to -184.6 ps before
-  rerouting, but its detailed route did not converge (runs/r17). The ECO
-  script `flow/scripts/eco.tcl` (hold repair, Vt swaps, one routing round on
-  the changed nets) took that slice to -228.3 ps setup and -2.8 ps hold but
-  left 4,761 router violations against 4,670, and it is not yet a make stage
-  (runs/r18).
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog: `common/` (package, SRAM and clock-gate wrappers), `slice/`, `top/` |
+| `sim/` | behavioural models of the two SRAM macros |
+| `tb/` | the self-checking top-level testbench (eleven runs) and the runs at other buffer sizes |
+| `model/` | the Python reference model and two Murphi models (`make model`) |
+| `constraints/` | SDC for each level in the `func` and `shift` modes |
+| `flow/` | ORFS synthesis settings and the project's own OpenROAD stages, from floorplan to GDS, the ECO and the views |
+| `scripts/` | the project's own checks (`scripts/checks.mk`) |
+| `signoff/` | sign-off configurations, the specification's locked limits, the top's supply bumps and the pending list |
+| `designs/` | design descriptions for sign-off |
+| `doc/` | specification, interface, design review, integration notes, budget table, models |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tests/` | tests of the reference model, and the bad inputs of the project's checks (`tests/cases/`) |
