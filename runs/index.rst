@@ -332,3 +332,13 @@ run before routing. Each run has a record of its own beside this table.
      - 5,911 (placement), 4,014 (first route)
      - not routed
      - 48,091 (tree), 49,465 (global route)
+   * - r22
+     - top
+     - ee4c734, r20 anchors (p4), clock of 84c5552, on the r22b slice's global-route views (t2)
+     - global route
+     - -224.8 (tree), -169.6 (global route)
+     - -4.39, -4.60
+     - +10.0 FF (tree), -13.2 SS (global route)
+     - 778 (placement), 717 (first route)
+     - not routed
+     - 47,349 (tree), 47,890 (global route)

@@ -133,6 +133,15 @@ taken out again and the r20 anchors restored; R4-2 is open. Every probe
 started from the same scan database at 4 threads. The t1 top above was
 placed with the bands of 1d7cb04.
 
+The p4 placement was then taken through the tree and global route on the
+same slice views (t2, excerpt above). Its first route overflowed 717 times
+against t1's 4,014, TNS at global route was -4.60 ns against -12.24 ns, and
+the slices came within 12.7 ps of their partners at SS and 15.2 ps at FF,
+but the worst setup path was 31 ps worse (-169.6 ps, ``cl_req_addr[11]``
+into ``head_load[1]``), and hold at SS read -13.2 ps. The crossing from the
+cluster port through the slice hash into the head's middle registers is
+the top's open timing problem under either anchoring.
+
 .. literalinclude:: excerpts/r22_top_place.txt
    :language: text
 

@@ -31,7 +31,10 @@ count stood at 2,108 (733 a round before), so this slice has no routed
 database, ECO or sign-off run yet. A top was built through global route on
 that slice's global-route views, placed with the request queue's bands of
 design review R4-2. With setup -138.6 ps and 4,014 overflows in its first
-route it was not routed, and the bands were taken out again.
+route it was not routed, and the bands were taken out again. With the
+anchors of runs r20 restored the first route overflowed 717 times, but
+setup at global route read -169.6 ps, on the crossing from `cl_req_addr`
+through the slice hash into the head.
 
 Each figure below names its run record in `runs/` and the commit of the RTL
 and flow that made it. Function figures come from `signoff run --only
