@@ -315,12 +315,12 @@ run before routing. Each run has a record of its own beside this table.
    * - r22
      - slice
      - ee4c734, flow of 9d39474 (r22b, a clock root for each region)
-     - detailed route, 18 rounds, not ended when recorded
+     - detailed route, 23 rounds, not ended when recorded
      - -2.6 (tree), -68.3 (global route)
      - -0.00, -2.51
      - +3.3 FF (global route)
      - 0 (first route)
-     - 2,108 (router, round 18; 733 at round 17)
+     - 429 (router, round 23; 436 and 427 before)
      - 33,574 (tree), 34,023 (global route), 55.1% placed
    * - r22
      - top

@@ -79,18 +79,31 @@ Detailed route
 
 The r22a route was stopped after two rounds (22,569 and 9,198). The r22b
 route runs to the router's own end at 10 threads. Its count after each
-round, as this record was written, three hours in:
+round, as this record was written, four hours and 23 rounds in:
 
 .. code-block:: text
 
-   19,067, 6,964, 6,885, 3,513, 3,028, 2,728, 2,510, 2,349, 2,261, 2,137, 1,620, 1,226, 1,100, 988, 769, 752, 733 and 2,108
+   19,067, 6,964, 6,885, 3,513, 3,028, 2,728, 2,510, 2,349, 2,261, 2,137, 1,620, 1,226, 1,100, 988, 769, 752, 733, 2,108, 698, 491, 436, 427 and 429
 
-After the fourth round each round took 5 to 10 minutes on 1 to 3 threads'
+After the fourth round each round took 5 to 13 minutes on 1 to 3 threads'
 worth of CPU, since the router works only round the violations left. The
-eighteenth round went back from 733 to 2,108. The router writes its report
-only at its end, so where the violations lie has not been read. By layer,
-after the seventh round (2,510), they were spread over M2 to M5, most of them
-end-of-line keep-outs (1,052) and shorts (762).
+eighteenth round went back from 733 to 2,108, and the last three rounds
+stayed near 430, so the count has begun to stall. The router writes its
+report only at its end, so where the violations lie has not been read. By
+type and layer, after round 23:
+
+.. code-block:: text
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0     20      0     11      0
+   EOL                 23      0      9      0     11      0      1
+   Metal Spacing        9      0     24      0     17      0      1
+   Recheck              6      0     12      0      8      0      1
+   Short               29      5     51      0     21      1      7
+   eolKeepOut          70      0     30      0     56      0      6
+
+The route was still running when the session's work landed, and a stop of
+the session ends it, so this slice has no routed database.
 
 A top on the slice's global-route views (t1)
 --------------------------------------------

@@ -26,8 +26,8 @@ This pass built the slice again from the RTL of ee4c734 on the 1.80
 outline, gave each region's ungated registers a clock root of their own
 (setup at global route -113.1 to -68.3 ps, hold at FF -85.2 to +3.3 ps), and
 routed it with the router running to its own end (runs r22). The route had
-not ended when this README was written: after 18 rounds in three hours its
-count stood at 2,108 (733 a round before), so this slice has no routed
+not ended when this README was written: after 23 rounds in four hours its
+count stood at 429, near 430 for three rounds, so this slice has no routed
 database, ECO or sign-off run yet. A top was built through global route on
 that slice's global-route views, placed with the request queue's bands of
 design review R4-2. With setup -138.6 ps and 4,014 overflows in its first
@@ -54,7 +54,7 @@ the testbench of 16e41f7 (signoff 1.6d).
 | slice setup after the tree (SS, estimated parasitics) | near 0 before routing | -2.6 ps, TNS -2.8 ps; hold +4.6 ps FF | runs r22, 9d39474 |
 | slice timing at global route (router's parasitics) | near 0 before routing | setup -68.3 ps (TNS -2.51 ns), hold +11.3 ps SS and +3.3 ps FF | runs r22, 9d39474 |
 | slice global-route overflow (first route) | 0 | 0 | runs r22, 9d39474 |
-| slice routing (router's own count) | no violation | 18 rounds, not ended: 19,067 after the first, 733 after the seventeenth, 2,108 after the eighteenth | runs r22, 9d39474 |
+| slice routing (router's own count) | no violation | 23 rounds, not ended: 19,067 after the first, 429 after the twenty-third, near 430 for three rounds | runs r22, 9d39474 |
 | slice setup, hold and port-register skew, routed (sign-off) | 0, 0, 47.2 ps | setup -182.5 ps SS, hold -16.9 ps FF, skew 85.6 ps (r19 slice, older outline) | runs r19 |
 | slice cells | about 23,000 | 24,303 synthesised, 34,023 at global route | runs r22, ee4c734 |
 | slice utilisation | 56% | 55.1% placed | runs r22, 9d39474 |
@@ -82,9 +82,9 @@ figure and run. In short:
 
 - Slice routing (issue 12 C-1): the r22 slice's detailed route runs to the
   router's own end, but its count falls by only 4 to 10% a round after the
-  fourth, and the eighteenth round went back from 733 to 2,108. Where the
-  violations lie has not been read, since the router writes its report only
-  at its end (runs r22).
+  fourth, and it has stayed near 430 (shorts, end-of-line and spacing on
+  M2 to M4) for three rounds. Where the violations lie has not been read,
+  since the router writes its report only at its end (runs r22).
 - Slice timing: at global route the r22 slice reads setup -68.3 ps at SS,
   worst from the tag SRAMs through the compare into the clock gates'
   enables (an estimate on the tag SRAM's typical view), and hold is met
