@@ -76,7 +76,9 @@ module llc_top_request_queue
   logic [SLICES-1:0] credit_ok;
   logic [SLICES-1:0] credit_ok_next;
   beat_t head_entry;
-  logic head_free_next;
+  logic head_busy_next;
+  logic [GROUPS-1:0][SLICE_W-1:0] head_code;
+  logic [GROUPS-1:0] head_busy;
   logic [GROUPS-1:0] head_load;
   logic [GROUPS-1:0] head_from_entry;
 
@@ -168,34 +170,37 @@ module llc_top_request_queue
 
   // Head load enables
   // The credit flags reached the load enables of all 300 head registers within their cycle, over 160 um of spine
-  // (setup -286.2 ps at global route in the r20 top, runs r20). Each group of head registers therefore loads from
-  // its own registered copy of head_free and waiting, decided a cycle ahead from the same state and the incoming
-  // beat's slice. The keep stops synthesis from merging the copies.
-  always_comb begin
-    if (from_entry) begin
-      head_free_next = credit_ok_next[entry_slice[read_pointer]];
-    end else if (from_cluster) begin
-      head_free_next = credit_ok_next[incoming_slice];
-    end else if (head_free) begin
-      head_free_next = 1'b1;
-    end else begin
-      head_free_next = (head_slice & credit_ok_next) != '0;
-    end
-  end
-
+  // (setup -286.2 ps at global route in the r20 top, runs r20), and once each group loaded from a registered copy
+  // of the next head_free, the port's address came through the slice hash and the credit mux into those copies
+  // (setup -198.1 ps after the tree, runs r22 and r23). Each group therefore keeps its own copy of the head's slice
+  // number and of whether the head holds a beat, and decides head_free itself from them and the registered credit
+  // flags. That is the same head_free as the middle register's, a cycle earlier than the copies could give it. The
+  // keep stops synthesis from merging the copies.
+  assign head_busy_next = from_entry || from_cluster || !head_free;
   assign head_entry = entry[read_pointer];
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_head_load
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        head_load[g] <= 1'b1;
+        head_busy[g] <= 1'b0;
         head_from_entry[g] <= 1'b0;
       end else begin
-        head_load[g] <= head_free_next;
+        head_busy[g] <= head_busy_next;
         head_from_entry[g] <= (count_next != '0);
       end
     end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (from_entry) begin
+        head_code[g] <= entry_slice[read_pointer];
+      end else if (from_cluster) begin
+        head_code[g] <= incoming_slice;
+      end
+    end
+
+    assign head_load[g] = !head_busy[g] || credit_ok[head_code[g]];
   end
 
   // Head registers
