@@ -372,15 +372,19 @@ decoded. Requests go out on one bus common to all slices, with a valid for
 each slice, and the top keeps a credit counter for each slice's request queue.
 
 The head's 300 registers load in nine groups, the data in eight groups of 32
-bits and the other fields in one. Each group has its own registered copy of the
-load enable and of the choice between a waiting entry and the port
-(``u_request_queue.head_load[g]`` and ``u_request_queue.head_from_entry[g]``,
-g = 0 to 7 for ``slice_data[32g+31:32g]`` and 8 for the other fields). The copies
-are decided one cycle ahead from the head's slice, the next credit flags, the
-queue's count and the incoming beat's slice, because the credit flags could not
-reach the enables of the whole head within their own cycle (runs r20). A free
-head with nothing waiting takes the port's fields even when no beat is valid,
-which is harmless because no slice valid is then set.
+bits and the other fields in one. Each group decides its own load enable
+(``u_request_queue.head_load[g]``, g = 0 to 7 for ``slice_data[32g+31:32g]``
+and 8 for the other fields) from registered copies of the head's slice number
+and of whether the head holds a beat (``head_code[g]`` and ``head_busy[g]``)
+and from the registered credit flags. The enable is then the head's own
+``head_free``: the head is empty, or its slice has a credit. The choice between
+a waiting entry and the port (``head_from_entry[g]``) is a registered copy too.
+Two earlier forms missed timing. With one enable computed from the credit flags
+in their own cycle, the flags could not reach all 300 registers (runs r20), and
+with the enable decided a cycle ahead, the port's address passed the slice hash
+and the credit mux in the cycle it arrived (runs r22 and r23). A free head with
+nothing waiting takes the port's fields even when no beat is valid, which is
+harmless because no slice valid is then set.
 
 Response scheduling and merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -488,7 +492,10 @@ horizontal layers in a slice, are blocked over the SRAMs, and a register
 placed across a macro from its lane costs a detour on every read. Above the
 mouth rather than inside the channel, they let the lane's 256 read-data nets
 cross the mouth in place of about 330 register outputs, since about 650 nets
-turn into the strip at each mouth (runs r23).
+turn into the strip at each mouth (runs r23). The clock tree, repair and hold
+buffers made inside a fence join its registers before each legalisation, so
+that they are not pushed out to a column along the fence's edge, and the fence
+is 52 rows high to hold them (runs r24).
 
 The slice has 1,144 pins, all on M5 along the spine edge. From west to east the
 row holds bits 0 to 127 of the four data buses, the control pins, and bits 128

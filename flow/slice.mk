@@ -54,7 +54,7 @@ slice-repair: slice-scan-stitch
 
 slice-detail-place: slice-repair
 	$(call stage,$(SLICE)/3_5_detail_place.odb,$(SLICE)/3_4_repair.odb $(OPEN) $(SCRIPTS)/detail_place.tcl \
-	  $(SCRIPTS)/routing_layers.tcl \
+	  $(SCRIPTS)/routing_layers.tcl $(SCRIPTS)/lane_groups.tcl \
 	  constraints/llc_slice_func.sdc,\
 	  IN=$(SLICE)/3_4_repair.odb OUT=$(SLICE)/3_5_detail_place.odb $(SLICE_RUN) $(SCRIPTS)/detail_place.tcl)
 
@@ -69,12 +69,12 @@ slice-place: slice-detail-place
 
 slice-cts: slice-detail-place
 	$(call stage,$(SLICE)/4_1_cts.odb,$(SLICE)/3_5_detail_place.odb $(OPEN) $(SCRIPTS)/clock_tree.tcl \
-	  $(SCRIPTS)/routing_layers.tcl constraints/llc_slice_func.sdc,\
+	  $(SCRIPTS)/routing_layers.tcl $(SCRIPTS)/lane_groups.tcl constraints/llc_slice_func.sdc,\
 	  IN=$(SLICE)/3_5_detail_place.odb OUT=$(SLICE)/4_1_cts.odb $(SLICE_RUN) $(SCRIPTS)/clock_tree.tcl)
 
 slice-clock-balance: slice-cts
 	$(call stage,$(SLICE)/4_2_clock_balance.odb,$(SLICE)/4_1_cts.odb $(OPEN) $(SCRIPTS)/clock_balance.tcl \
-	  $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl constraints/llc_slice_func.sdc,\
+	  $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl $(SCRIPTS)/lane_groups.tcl constraints/llc_slice_func.sdc,\
 	  IN=$(SLICE)/4_1_cts.odb OUT=$(SLICE)/4_2_clock_balance.odb $(SLICE_RUN) $(SCRIPTS)/clock_balance.tcl)
 
 slice-scan-restitch: slice-clock-balance
@@ -84,14 +84,14 @@ slice-scan-restitch: slice-clock-balance
 
 slice-cts-repair: slice-scan-restitch
 	$(call stage,$(SLICE)/4_4_cts_repair.odb,$(SLICE)/4_3_scan_restitch.odb $(OPEN) $(SCRIPTS)/tree_repair.tcl \
-	  $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl constraints/llc_slice_func.sdc,\
+	  $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl $(SCRIPTS)/lane_groups.tcl constraints/llc_slice_func.sdc,\
 	  IN=$(SLICE)/4_3_scan_restitch.odb OUT=$(SLICE)/4_4_cts_repair.odb REPORT=$(SLICE)/4_cts \
 	  $(SLICE_RUN) $(SCRIPTS)/tree_repair.tcl)
 	@cat $(SLICE)/4_cts.summary.txt
 
 slice-global-route: slice-cts-repair
 	$(call stage,$(SLICE)/5_1_global_route.odb,$(SLICE)/4_4_cts_repair.odb $(OPEN) \
-	  $(SCRIPTS)/global_route.tcl $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl \
+	  $(SCRIPTS)/global_route.tcl $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl $(SCRIPTS)/lane_groups.tcl \
 	  constraints/llc_slice_func.sdc,\
 	  IN=$(SLICE)/4_4_cts_repair.odb OUT=$(SLICE)/5_1_global_route.odb REPORT=$(SLICE)/5_1_global_route \
 	  $(SLICE_RUN) $(SCRIPTS)/global_route.tcl)
@@ -108,7 +108,7 @@ ECO_SCRIPTS := $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_after.tcl $(SCRIPTS)/eco_
 
 slice-eco: slice-detail-route
 	$(call stage,$(SLICE)/5_3_eco.odb,$(SLICE)/5_2_detail_route.odb $(OPEN) $(SCRIPTS)/eco.tcl $(ECO_SCRIPTS) \
-	  $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl constraints/llc_slice_func.sdc,\
+	  $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl $(SCRIPTS)/lane_groups.tcl constraints/llc_slice_func.sdc,\
 	  IN=$(SLICE)/5_2_detail_route.odb OUT=$(SLICE)/5_3_eco.odb REPORT=$(SLICE)/5_3_eco \
 	  $(SLICE_ROUTE_RUN) $(SCRIPTS)/eco.tcl)
 	@cat $(SLICE)/5_3_eco.summary.txt

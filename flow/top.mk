@@ -58,7 +58,7 @@ top-repair: top-scan-stitch
 
 top-detail-place: top-repair
 	$(call stage,$(TOP)/3_5_detail_place.odb,$(TOP)/3_4_repair.odb $(OPEN) $(SCRIPTS)/detail_place.tcl \
-	  $(SCRIPTS)/routing_layers.tcl \
+	  $(SCRIPTS)/routing_layers.tcl $(SCRIPTS)/lane_groups.tcl \
 	  constraints/llc_top_func.sdc,\
 	  IN=$(TOP)/3_4_repair.odb OUT=$(TOP)/3_5_detail_place.odb $(TOP_RUN) $(SCRIPTS)/detail_place.tcl)
 
@@ -77,12 +77,12 @@ top-place: top-detail-place
 
 top-cts: top-detail-place
 	$(call stage,$(TOP)/4_1_cts.odb,$(TOP)/3_5_detail_place.odb $(SLICE_VIEWS) $(OPEN) \
-	  $(SCRIPTS)/clock_tree.tcl $(SCRIPTS)/routing_layers.tcl constraints/llc_top_func.sdc,\
+	  $(SCRIPTS)/clock_tree.tcl $(SCRIPTS)/routing_layers.tcl $(SCRIPTS)/lane_groups.tcl constraints/llc_top_func.sdc,\
 	  IN=$(TOP)/3_5_detail_place.odb OUT=$(TOP)/4_1_cts.odb $(TOP_RUN) $(SCRIPTS)/clock_tree.tcl)
 
 top-clock-balance: top-cts
 	$(call stage,$(TOP)/4_2_clock_balance.odb,$(TOP)/4_1_cts.odb $(SLICE_VIEWS) $(OPEN) $(SCRIPTS)/clock_balance.tcl \
-	  $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl $(TOP_CLOCK_INPUTS) constraints/llc_top_func.sdc,\
+	  $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl $(SCRIPTS)/lane_groups.tcl $(TOP_CLOCK_INPUTS) constraints/llc_top_func.sdc,\
 	  IN=$(TOP)/4_1_cts.odb OUT=$(TOP)/4_2_clock_balance.odb $(TOP_RUN) $(SCRIPTS)/clock_balance.tcl)
 
 top-scan-restitch: top-clock-balance
@@ -92,14 +92,14 @@ top-scan-restitch: top-clock-balance
 
 top-cts-repair: top-scan-restitch
 	$(call stage,$(TOP)/4_4_cts_repair.odb,$(TOP)/4_3_scan_restitch.odb $(OPEN) $(SCRIPTS)/tree_repair.tcl \
-	  $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl constraints/llc_top_func.sdc,\
+	  $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl $(SCRIPTS)/lane_groups.tcl constraints/llc_top_func.sdc,\
 	  IN=$(TOP)/4_3_scan_restitch.odb OUT=$(TOP)/4_4_cts_repair.odb REPORT=$(TOP)/4_cts \
 	  $(TOP_RUN) $(SCRIPTS)/tree_repair.tcl)
 	@cat $(TOP)/4_cts.summary.txt
 
 top-global-route: top-cts-repair
 	$(call stage,$(TOP)/5_1_global_route.odb,$(TOP)/4_4_cts_repair.odb $(OPEN) \
-	  $(SCRIPTS)/global_route.tcl $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl \
+	  $(SCRIPTS)/global_route.tcl $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl $(SCRIPTS)/lane_groups.tcl \
 	  $(SLICE_VIEWS) $(TOP_CLOCK_INPUTS) constraints/llc_top_func.sdc,\
 	  IN=$(TOP)/4_4_cts_repair.odb OUT=$(TOP)/5_1_global_route.odb REPORT=$(TOP)/5_1_global_route \
 	  $(TOP_RUN) $(SCRIPTS)/global_route.tcl)
@@ -114,7 +114,7 @@ top-detail-route: top-global-route
 # Timing ECO on the extracted routing, with an incremental route
 top-eco: top-detail-route
 	$(call stage,$(TOP)/5_3_eco.odb,$(TOP)/5_2_detail_route.odb $(SLICE_VIEWS) $(OPEN) $(SCRIPTS)/eco.tcl $(ECO_SCRIPTS) \
-	  $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl constraints/llc_top_func.sdc,\
+	  $(SCRIPTS)/tree_constraints.tcl $(SCRIPTS)/routing_layers.tcl $(SCRIPTS)/lane_groups.tcl constraints/llc_top_func.sdc,\
 	  IN=$(TOP)/5_2_detail_route.odb OUT=$(TOP)/5_3_eco.odb REPORT=$(TOP)/5_3_eco \
 	  $(TOP_ROUTE_RUN) $(SCRIPTS)/eco.tcl)
 	@cat $(TOP)/5_3_eco.summary.txt

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/routing_layers.tcl
+source [file dirname [info script]]/lane_groups.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file dirname [info script]]/tree_constraints.tcl
@@ -193,6 +194,7 @@ if {$::env(DESIGN) eq "llc_top"} {
 
 # Balance buffers join the supply nets and the rows
 global_connect
+join_lane_groups
 detailed_placement
 check_placement -verbose
 

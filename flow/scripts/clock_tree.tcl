@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/routing_layers.tcl
+source [file dirname [info script]]/lane_groups.tcl
 set block [ord::get_db_block]
 
 # SRAM clock gates
@@ -188,6 +189,7 @@ foreach {pin net} $sram_clocks {
 # Tree buffers join the supply nets and the rows
 global_connect
 estimate_parasitics -placement
+join_lane_groups
 detailed_placement
 check_placement -verbose
 

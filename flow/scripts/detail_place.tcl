@@ -2,7 +2,9 @@
 
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/routing_layers.tcl
+source [file dirname [info script]]/lane_groups.tcl
 
+join_lane_groups
 detailed_placement
 
 # Legalising moved cells by up to 18 um out of the crowded strip along the
@@ -15,6 +17,7 @@ if {$::env(DESIGN) eq "llc_top"} {
 }
 repair_design
 repair_timing -setup {*}$timing_options
+join_lane_groups
 detailed_placement
 
 optimize_mirroring

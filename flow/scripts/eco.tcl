@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/routing_layers.tcl
+source [file dirname [info script]]/lane_groups.tcl
 set block [ord::get_db_block]
 set report $::env(REPORT)
 
@@ -128,6 +129,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+join_lane_groups
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/routing_layers.tcl
+source [file dirname [info script]]/lane_groups.tcl
 set report $::env(REPORT)
 
 # Reserve
@@ -91,6 +92,7 @@ global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -repair_tns 20 -max_iterations 300 -verbose {*}$timing_options
 repair_timing -hold -hold_margin 10 -verbose {*}$hold_options
+join_lane_groups
 detailed_placement
 global_connect
 check_placement -verbose

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/routing_layers.tcl
+source [file dirname [info script]]/lane_groups.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file dirname [info script]]/tree_constraints.tcl
@@ -15,6 +16,7 @@ repair_design
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
 
+join_lane_groups
 detailed_placement
 check_placement -verbose
 global_connect
