@@ -8,19 +8,23 @@ set report $::env(REPORT)
 source [file dirname [info script]]/routing_layers.tcl
 
 # Rounds
-# The router runs to its own end, 64 rounds unless it reaches no violation
-# first. Rounds after the first few rework only the regions round the
-# violations that are left, so they shorten as the count falls. A route cut
-# after a fixed round (the fourth in a slice and the second at the top, up
-# to runs r20) left sign-off an unfinished route to judge. The count after
-# each round is kept in the summary, so that a route whose count has stalled
-# can be seen and stopped. The router's list of violations is written
-# after every round as well (-drc_report_iter_step), since its own list
-# comes only at the end, and the violations that stall a route are read by
-# place and layer while it runs.
+# The router's count falls fast for about 15 rounds and then stalls at the
+# slice's channel mouths. In runs r23 its rounds took 10 to 19 minutes from
+# the eighteenth on, the count went from 301 after 17 rounds to 183 after 23,
+# and the twenty-fourth round took 18 minutes to remove one violation; in
+# runs r24 the count fell by under 10% a round from the seventh on. A route to
+# the router's own end (64 rounds) therefore takes most of a working day,
+# and the route is stopped after 17 rounds (its rounds count from 0). What
+# is left stays for sign-off's routing, DRC and LVS checks to judge. The
+# count after each round is kept in the summary, and the router's list of
+# violations is written after every round as well (-drc_report_iter_step),
+# since its own list comes only at the end, so that the violations that
+# stall a route can be read by place and layer while it runs.
+set last_round 16
 tee -file $report.route.log [list detailed_route \
   -output_drc $report.drc.rpt \
   -drc_report_iter_step 1 \
+  -droute_end_iter $last_round \
   -verbose 1]
 
 # The kit's technology LEF has no antenna rules and the kit no diode cell,

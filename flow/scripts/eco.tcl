@@ -76,15 +76,6 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair
-# Slew, capacitance and fanout first, then setup at the slow corner, then
-# hold. Hold repair may not make a setup miss, but setup repair ignores hold,
-# and run first it took back part of the hold repair (-24.2 to -27.6 ps at
-# FF on the slice). Setup repair removes no buffer: the removal joins the
-# global routes of two nets, which this session holds only as the guides of
-# the database, and it stopped there with GRT-0703.
-global_route -start_incremental -allow_congestion
-
 # Clock gates
 # The resizer leaves the clock gates alone, and synthesis makes them RVT. The
 # slice's worst paths end at their enables (the tag compare, -68.3 ps at
@@ -107,6 +98,23 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gates swapped to SLVT: $gates_swapped"
 lappend summary_lines "clock_gates_slvt $gates_swapped"
+
+# A swap leaves its nets' parasitics marked stale, and the repair below then
+# stops on them (EST-0104, runs r24), so the parasitics are read again. The
+# swapped cells keep their layout and wires.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $report.before.spef
+}
+
+# Repair
+# Slew, capacitance and fanout first, then setup at the slow corner, then
+# hold. Hold repair may not make a setup miss, but setup repair ignores hold,
+# and run first it took back part of the hold repair (-24.2 to -27.6 ps at
+# FF on the slice). Setup repair removes no buffer: the removal joins the
+# global routes of two nets, which this session holds only as the guides of
+# the database, and it stopped there with GRT-0703.
+global_route -start_incremental -allow_congestion
 
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -sequence vt_swap,sizeup,swap,buffer -repair_tns 100 \
@@ -207,7 +215,7 @@ close $summary
 
 # Detailed route
 # The router keeps the wires that are left, routes the nets without wires in
-# their guides, and runs to its own end, as in the routing stage. Each
+# their guides, and stops after eight rounds (eco_route.tcl). Each
 # attempt runs in a session of its own (eco_route.tcl), so that a router that
 # stops leaves this session's database as it was.
 # On the slice an attempt in this session stopped about ten minutes in with
@@ -222,7 +230,9 @@ proc access_pins {log} {
   set channel [open $log]
   foreach line [split [read $channel] "\n"] {
     if {![string match -nocase "*access point*" $line]} continue
-    foreach word [regsub -all {[,;:()]} $line " "] {
+    # Split as text: read as a Tcl list, the escaped brackets of the names
+    # were lost and no cell was found (runs r24)
+    foreach word [split [regsub -all {[,;:()]} $line " "] " "] {
       if {[string first / $word] > 0} {
         lappend pins $word
       }
