@@ -128,10 +128,16 @@ lappend summary_lines {*}[figures repaired]
 proc layout_name {master} {
   return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
 }
+# Cells of a lane's register fence stay free as well. A register that repair
+# sized up found no place among the locked cells of its fence, even with the
+# fence's cells within 5 um of every change left free (DPL-0017), and with
+# the fences' cells kept at their size repair_design could not buffer before
+# their pins (RSZ-3006, runs r24).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $routed_cells $name]} continue
+  if {[$inst getGroup] ne "NULL"} continue
   if {[layout_name [lindex [dict get $routed_cells $name] 0]] eq [layout_name [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
