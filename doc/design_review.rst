@@ -191,8 +191,8 @@ records.
    * - R4-3
      - serious
      - At a core aspect of 1.70 (R3-6) the slice die is 222.9 by 133.4 um, 1.67 times as wide as high, while the requirements ask for a width about twice the height. The floorplan check did not check the aspect.
-     - The die is 1.80 times as wide as high (231.5 by 128.5 um, core 231.0 by 126.1 um), where 1.8 to 2.2 counts as about twice. The lane-channel mouths are relieved by the tag stacks' place instead: the two middle data SRAM pairs stand 12 um apart, and the stacks stand at the bottom of the 42 um strip on the two middle data SRAMs, facing each other across a 16 um channel, so that no stack overhangs a mouth. The lane channels are 21.3 um wide. The detailed route runs to the router's own end, with its count logged per round. The floorplan check bounds the die aspect to 1.8 to 2.2. Commit 13bc27e.
-     - a probe from the r19 synthesis judged at global route: no first global-route overflow, setup -83.7 ps at SS against -93.5 ps at 1.70, both estimates (runs r20, r21); the floorplan check fails on a copy of the placed slice at 1.70 (``make check-floorplan-bad``); the detailed route of this outline stalled near 430 violations at the lane-channel mouths, where about 650 nets turn into the strip, and with the lane registers fenced above the mouths (commit 331d8e1) it fell to about 300 after 20 rounds, still at the mouths, and had not ended when recorded (runs r22, r23)
+     - The die is 1.80 times as wide as high (231.5 by 128.5 um, core 231.0 by 126.1 um), where 1.8 to 2.2 counts as about twice. The lane-channel mouths are relieved by the tag stacks' place instead: the two middle data SRAM pairs stand 12 um apart, and the stacks stand at the bottom of the 42 um strip on the two middle data SRAMs, facing each other across a 16 um channel, so that no stack overhangs a mouth. The lane channels are 21.3 um wide. The detailed route keeps its count per round and stops after 17 rounds, since its later rounds take 10 to 19 minutes each for a few violations (runs r23 and r24). The floorplan check bounds the die aspect to 1.8 to 2.2. Commit 13bc27e.
+     - a probe from the r19 synthesis judged at global route: no first global-route overflow, setup -83.7 ps at SS against -93.5 ps at 1.70, both estimates (runs r20, r21); the floorplan check fails on a copy of the placed slice at 1.70 (``make check-floorplan-bad``); the detailed route of this outline stalled near 430 violations at the lane-channel mouths, where about 650 nets turn into the strip, and with the lane registers fenced above the mouths (commit 331d8e1) it fell to about 300 after 20 rounds, still at the mouths (runs r22, r23); with the lanes' tree and repair buffers inside the fences (88934db) it left 217 after 17 rounds, three quarters of them at two SRAM corners beside the beat mux of bits 0 to 127 (runs r24)
    * - R4-4
      - minor
      - ``llc_top`` ANDs ``scan_en`` into both ends of every slice chain, but the floorplan check traced a scan net back through buffers only, so on a placed top it would have reported every slice chain as off its scan port. CI ran the check on the slice only.

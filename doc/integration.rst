@@ -8,7 +8,10 @@ and scan pins, and feeds its supply bumps. The slice's views come with it,
 so that the partition can be timed level by level against the slice
 budgets, and the flat timing reports show how the two levels meet.
 
-The design is not signed off, and no release run has been made yet. Outlines
+The design is not signed off, and no release run has been made yet. A slice
+of the present outline was routed and signed off whole in runs r24 (it
+fails on routing, DRC, LVS, setup, slew and port skew), but no top has been
+routed on it. Outlines
 and pin positions below follow from the committed floorplan scripts.
 Measured figures come from the last routed pair of levels, which we call the
 r19 pair: the r19 slice (RTL e91c6f3, flow of 67f8597) and the r19 top (flow
@@ -22,7 +25,8 @@ Outline and pins
 
 The committed slice floorplan made a die of 231.50 by 128.52 um from the
 r19 synthesis, 1.80 times as wide as high (specification, section Floorplan,
-and runs r21). It derives the core from the synthesised cells at 56%
+and runs r21), and 231.82 by 128.25 um (29,731 um2, aspect 1.81) from the
+synthesis of the present RTL (runs r23 and r24). It derives the core from the synthesised cells at 56%
 utilisation, so the released slice can differ from this by a fraction of a
 micron, and its LEF is then the reference. The top's floorplan builds its die
 from the slice. On that slice it is about 950.8 by 307.8 um (about

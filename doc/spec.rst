@@ -480,8 +480,8 @@ relieved the mouths but left the slice far from twice as wide as high (runs
 r20, design review R3-6 and R4-3). The present outline was judged at global
 route in a probe from the r19 synthesis. Its first global route had no
 overflow, and setup at global route was -83.7 ps at SS against -93.5 ps at
-1.70 (estimates, runs r20 and r21). Its detailed route to the router's own end
-has not been run yet.
+1.70 (estimates, runs r20 and r21). Its detailed route stops after 17
+rounds, and in runs r24 it left 217 violations at the lane-channel mouths.
 
 The channels are ordered lanes 0, 2, 1, 3. Lanes 0 and 2 both feed bits 0 to
 127 of the 256-bit beat (beat 0 and beat 1), so their beat mux sits between two

@@ -392,3 +392,43 @@ run before routing. Each run has a record of its own beside this table.
      - 745 (first route)
      - not routed
      - 47,540 (tree), 48,002 (global route)
+   * - r24
+     - slice
+     - ee4c734, flow of 88934db (tree and repair buffers join the lane fences) and 401ab4e (route stopped after 17 rounds)
+     - detailed route, 17 rounds
+     - -0.8 (tree), -39.3 (global route)
+     - -0.00, -0.08
+     - -1.3 FF (global route)
+     - 0 (first route)
+     - 217 (router, round 17; 309 after 13 against 392 in r23)
+     - 34,016 (tree), 34,148 (global route)
+   * - r24
+     - slice
+     - ee4c734, probe e24: the ECO stage of 401ab4e on r23new's routed database
+     - ECO with its route (8 rounds)
+     - +0.4 (repaired, estimated), -64.7 (extracted after the route)
+     - -2.44 (after the route)
+     - +1.6 FF (after the route)
+     - not applicable
+     - 414 (router, ECO round 8, from 301)
+     - 50 added, 5 resized, 22 Vt swaps
+   * - r24
+     - top
+     - e2010f9 (head load enables decided in each group), probe t4: tree and global route on the r22 slice's global-route views
+     - global route
+     - -43.7 (placed), -196.1 (tree), -144.9 (global route)
+     - -0.55, -3.87, -5.13
+     - +10.1 FF (tree), -8.3 SS (global route)
+     - 1,545 (placement), 1,214 (first route)
+     - not routed
+     - 41,266 (placed), 47,681 (tree), 48,282 (global route)
+   * - r24
+     - top
+     - e2010f9, probe t5: t4 with each clock gate copied for every 24 of its registers
+     - clock tree (stopped at global route)
+     - -43.5 (placed), -274.8 (tree)
+     - -0.55, -25.84
+     - +8.3 FF (tree)
+     - 1,504 (placement)
+     - not routed
+     - 41,371 (placed), 48,129 (tree)
