@@ -68,6 +68,8 @@ module llc_slice_response_queue
 
   localparam int DEPTH = PENDING_PACKETS;
   localparam int LINE_REGISTERS = 3;
+  localparam int DATA_GROUPS = 8;
+  localparam int GROUP_W = DATA_W / DATA_GROUPS;
 
   // Source of an answer's data
   localparam logic [1:0] FROM_NONE = 2'd0;
@@ -110,8 +112,10 @@ module llc_slice_response_queue
   logic [DATA_W-1:0] head_fill_beat;
   logic [DATA_W-1:0] head_beat;
   logic second_pending;
-  logic [DATA_W-1:0] second_register_beat;
-  logic [DATA_W-1:0] second_fill_beat;
+  logic [1:0] register_choice;
+  logic [1:0] fill_choice;
+  logic [DATA_GROUPS-1:0][LINE_REGISTERS-1:0] second_register_select;
+  logic [DATA_GROUPS-1:0][FB_LINES-1:0] second_fill_select;
   logic [DATA_W-1:0] second_beat;
 
   // Answer places
@@ -275,29 +279,73 @@ module llc_slice_response_queue
 
   always_comb begin
     head_register_beat = register_first_beat[0];
-    second_register_beat = register_second_beat[0];
     head_fill_beat = fill_first_beat[0];
-    second_fill_beat = fill_second_beat[0];
     for (int i = 1; i < LINE_REGISTERS; i++) begin
       if (head_index == 2'(i)) begin
         head_register_beat = register_first_beat[i];
-      end
-      if (granted_index == 2'(i)) begin
-        second_register_beat = register_second_beat[i];
       end
     end
     for (int e = 1; e < FB_LINES; e++) begin
       if (head_index == 2'(e)) begin
         head_fill_beat = fill_first_beat[e];
       end
-      if (granted_index == 2'(e)) begin
-        second_fill_beat = fill_second_beat[e];
-      end
     end
   end
 
   assign head_beat = (head_from == FROM_NONE) ? '0 : (head_from == FROM_FILL) ? head_fill_beat : head_register_beat;
-  assign second_beat = (granted_from == FROM_FILL) ? second_fill_beat : second_register_beat;
+
+  // Second beat
+  // The registered grant's index selected the second beat of all 256 bits through one buffer tree of about 770
+  // loads, and that path missed setup by 64.7 ps after the ECO (runs r24). The sources of the second beat are
+  // therefore chosen a cycle ahead, with the head's index, and each group of 32 data bits has its own registered
+  // one-hot copy of the choice. The keep stops synthesis from merging the copies.
+  always_comb begin
+    register_choice = '0;
+    fill_choice = '0;
+    for (int i = 1; i < LINE_REGISTERS; i++) begin
+      if (head_index == 2'(i)) begin
+        register_choice = 2'(i);
+      end
+    end
+    for (int e = 1; e < FB_LINES; e++) begin
+      if (head_index == 2'(e)) begin
+        fill_choice = 2'(e);
+      end
+    end
+  end
+
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_second_beat
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < LINE_REGISTERS; i++) begin
+        second_register_select[g][i] <= (head_from != FROM_FILL) && (register_choice == 2'(i));
+      end
+      for (int e = 0; e < FB_LINES; e++) begin
+        second_fill_select[g][e] <= (head_from == FROM_FILL) && (fill_choice == 2'(e));
+      end
+    end
+
+    logic [LINE_REGISTERS-1:0][GROUP_W-1:0] register_part;
+    logic [FB_LINES-1:0][GROUP_W-1:0] fill_part;
+
+    for (genvar i = 0; i < LINE_REGISTERS; i++) begin : g_register
+      assign register_part[i] = second_register_select[g][i] ? register_second_beat[i][GROUP_W*g +: GROUP_W] : '0;
+    end
+
+    for (genvar e = 0; e < FB_LINES; e++) begin : g_fill
+      assign fill_part[e] = second_fill_select[g][e] ? fill_second_beat[e][GROUP_W*g +: GROUP_W] : '0;
+    end
+
+    always_comb begin
+      second_beat[GROUP_W*g +: GROUP_W] = '0;
+      for (int i = 0; i < LINE_REGISTERS; i++) begin
+        second_beat[GROUP_W*g +: GROUP_W] = second_beat[GROUP_W*g +: GROUP_W] | register_part[i];
+      end
+      for (int e = 0; e < FB_LINES; e++) begin
+        second_beat[GROUP_W*g +: GROUP_W] = second_beat[GROUP_W*g +: GROUP_W] | fill_part[e];
+      end
+    end
+  end
 
   // Output register
   // The head packet's first beat waits in the output register before its grant, so the grant pin drives only valid
