@@ -432,3 +432,23 @@ run before routing. Each run has a record of its own beside this table.
      - 1,504 (placement)
      - not routed
      - 41,371 (placed), 48,129 (tree)
+   * - r24
+     - slice
+     - ee4c734 (slice RTL), flow of 6987bb6: ECO with the fences' cells free, fill, GDS, views and a whole sign-off
+     - sign-off
+     - -59.3 (sign-off, SS)
+     - -0.79
+     - +0.6 FF (sign-off)
+     - 0 (first route)
+     - 905 in sign-off's list (router 914 after the ECO), 7 DRC markers, 28 LVS shorts
+     - 24,287 synthesised; 55.3% placed, 57.2% routed
+   * - r24
+     - top
+     - e2010f9, committed flow on the r24 slice's routed views
+     - global route
+     - -43.7 (placed), -225.4 (tree), -200.7 (global route)
+     - -0.55, -10.77, -21.61
+     - +9.9 FF (tree), +4.1 FF (global route)
+     - 1,223 (first route)
+     - not routed
+     - 48,349 (tree), 49,033 (global route)

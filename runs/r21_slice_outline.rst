@@ -28,7 +28,7 @@ v22b
 
 v22c
    v22a with a band of port registers held under the pins (a first try at
-   issue 12 C-3). It crowded the strip, gave the first global route
+   holding the port registers under their pins). It crowded the strip, gave the first global route
    overflow again and lost 60 ps against v22a, so the band was taken out.
 
 .. list-table::
@@ -71,7 +71,7 @@ Detailed route
 --------------
 
 The v22b detailed route was started with the router running to its own end
-(issue 12 C-1) at 10 threads. Its count per round read 20,017, 6,759,
+at 10 threads. Its count per round read 20,017, 6,759,
 6,365, 2,844, 1,920 and 1,563 when the machine was replaced and the run was
 lost, so whether this outline routes clean is still open. It is being
 rebuilt from the RTL of ee4c734 (runs r22).

@@ -7,7 +7,7 @@ was written. Only the excerpts below were kept, so the probes' conditions
 beyond what they print were not recorded. No top has been built through
 routing with either change.
 
-Clock alignment (design review R4-1, issue 12 C-4)
+Clock alignment (design review R4-1)
 --------------------------------------------------
 
 ``flow/llc_top/clock_alignment.tcl`` first brings the top's own registers
@@ -28,7 +28,7 @@ These figures rest on placement parasitics and the r19 slice's view. The
 check that decides (``make check-clock-skew`` on a routed pair) has not run
 on a top built this way.
 
-Slice feed straps (issue 12 C-6)
+Slice feed straps
 --------------------------------
 
 Sign-off feeds each slice's current at the middle of its M5 supply pins,

@@ -3,7 +3,7 @@ r22: the slice of ee4c734, its register tree by region, and a top on its views
 
 The machine that held every earlier build was replaced before this pass, so
 the slice was built again from its sources with the committed flow, on the
-RTL of ee4c734 (issue 12 C-2 and C-5), in ``build/llc_slice`` at the
+RTL of ee4c734 (the way-enable copies and the head's load enable copies), in ``build/llc_slice`` at the
 flow's own thread counts (6, and 10 for detailed routing). Synthesis gave
 24,303 cells and the floorplan a die of 231.82 by 128.25 um (aspect 1.81,
 29,731 um2).
@@ -125,7 +125,7 @@ The top's worst paths all run from ``cl_req_addr`` through the slice hash
 into the request queue's head, in the middle of the spine. After the tree
 ``head_load[2]`` missed by 198.1 ps at SS: 602.6 ps from the port to its D
 pin, where the 380 ps input delay leaves about 508 ps, and its leaf clocked
-it 60 ps before the top's mean. These registers, added by C-5, are not in
+it 60 ps before the top's mean. These registers, the head's load enable copies, are not in
 the head's alignment group. At global route setup read -138.6 ps at SS (TNS
 -12.24 ns, worst ``cl_req_addr[33]`` into ``head_load[0]``), hold -1.3 ps at
 FF, and the first route overflowed 4,014 times (1,177 for the r20 top), 1,981

@@ -192,10 +192,16 @@ registers of the response queue. IR drop (0.441%), power (37.2 mW, an
 estimate with assumed SRAM power), the die area goal, equivalence,
 crossings and the gate-level bench pass. The record check failed because
 ``runs/signoff.csv`` held the r19 slice's figures. It was written again by
-a run with ``--record`` (``build/so_r24rec``).
+a run with ``--record`` (``build/so_r24rec``), and the port skew got its
+pending row. A last run on the same databases at 8639f04 (``build/so_r24b``)
+passed the record and read every miss as open except ``rtl``, which now
+compares the r24 netlist with the RTL of 5f1b89c, which it predates:
 
-The top's request queue head (C-5)
-----------------------------------
+.. literalinclude:: excerpts/r24_slice_signoff_after_record.txt
+   :language: text
+
+The top's request queue head
+----------------------------
 
 The head's load enables are decided in each group from registered copies of
 the head's slice number and busy flag and the registered credit flags
@@ -244,6 +250,23 @@ builder put the copies on the ungated tree at about 720 ps while the
 register tree, balanced to the slices, grew 15 delay buffers to 1,074 ps,
 so the gating checks lost more. It was stopped at global route and not
 committed. The gates on port-driven enables remain open.
+
+The committed top on the r24 slice
+----------------------------------
+
+Once the r24 slice's routed views were written, the committed top flow ran
+from synthesis to global route on them (``make top-global-route``, RTL of
+e2010f9):
+
+.. literalinclude:: excerpts/r24_top_global_route.txt
+   :language: text
+
+After the tree the worst paths were the gating checks again (-225.4 ps on
+``fb_rsp_valid``), with setup at FF missing by 69.3 ps as well. At global
+route the worst are the address paths into the head's slice number copies
+(``head_code``, -200.7 ps), and TNS grew to -21.6 ns (-5.13 ns in t4 on the
+r22 views). The first route overflowed 1,223 times, on M4 (749), M2 (305)
+and M6 (169), while M7 stayed at 1.2%. This top was not routed.
 
 What was not run
 ----------------
