@@ -175,8 +175,8 @@ with mutants at `llc_top`, the reference model's tests, the slice flow
 through placement with its abstract, the top's synthesis, `signoff run
 --early` on the placed slice and the synthesised top, and the floorplan and
 scan check on the placed slice and on the top's synthesised netlist. It
-took 10 minutes (605 s) in a fresh clone of 401ab4e with the change of 5f1b89c, with an empty HOME, on
-this 15-core machine, beside a slice route.
+took 8 minutes (454 s) in a fresh clone of a1b012d with an empty HOME on
+this 15-core machine.
 Every stage is redone when the content of its inputs or its command changes.
 `build/` may be a link to a folder elsewhere. `make model` needs the Debian
 package `rumur`. The integration notes (`doc/integration.rst`) list every
@@ -192,7 +192,7 @@ The project's own checks cover what sign-off does not measure:
 | clock skew and insertion across the levels | `make check-clock-skew` | fails on the r19 pair: slices 199 to 272 ps before the top's mean (runs r19) |
 | slice utilisation and SLVT share | `make check-cells` | passes on the routed r19 pair (runs r20) |
 | IR drop split, 2.0% top and 0.5% slice | `make check-ir-split` | fails on the r19 pair: 2.857% together (runs r20) |
-| floorplan, scan and aspect | `make check-floorplan` | passes in CI on the placed slice, and on the synthesised top with the 9 items that need a placement skipped (CI of 401ab4e with 5f1b89c) |
+| floorplan, scan and aspect | `make check-floorplan` | passes in CI on the placed slice, and on the synthesised top with the 9 items that need a placement skipped (CI of a1b012d) |
 | bench at other buffer sizes | `make bench-fb-lines` | passes at 2 and 3 (RTL of e2010f9 and of 5f1b89c) |
 
 Each one was seen to fail on its bad input in `tests/cases/` (`make
