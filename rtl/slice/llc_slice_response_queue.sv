@@ -108,15 +108,24 @@ module llc_slice_response_queue
   logic [LINE_REGISTERS-1:0][DATA_W-1:0] register_second_beat;
   logic [FB_LINES-1:0][DATA_W-1:0] fill_first_beat;
   logic [FB_LINES-1:0][DATA_W-1:0] fill_second_beat;
-  logic [DATA_W-1:0] head_register_beat;
-  logic [DATA_W-1:0] head_fill_beat;
-  logic [DATA_W-1:0] head_beat;
   logic second_pending;
-  logic [1:0] register_choice;
-  logic [1:0] fill_choice;
+  logic second_next;
+  logic grant_next;
+  logic [1:0] head_base;
+  logic [1:0][1:0] head_candidate;
+  logic [1:0][1:0] from_candidate;
+  logic [1:0][1:0] index_candidate;
+  logic [1:0] next_from;
+  logic [1:0] next_index;
+  logic [LINE_REGISTERS-1:0] first_register_next;
+  logic [FB_LINES-1:0] first_fill_next;
+  logic [LINE_REGISTERS-1:0] second_register_next;
+  logic [FB_LINES-1:0] second_fill_next;
+  logic [DATA_GROUPS-1:0][LINE_REGISTERS-1:0] first_register_select;
+  logic [DATA_GROUPS-1:0][FB_LINES-1:0] first_fill_select;
   logic [DATA_GROUPS-1:0][LINE_REGISTERS-1:0] second_register_select;
   logic [DATA_GROUPS-1:0][FB_LINES-1:0] second_fill_select;
-  logic [DATA_W-1:0] second_beat;
+  logic [DATA_W-1:0] beat;
 
   // Answer places
   assign answer_room = places_used != 3'(DEPTH);
@@ -263,7 +272,7 @@ module llc_slice_response_queue
   assign fill_answer_release = granted & (granted_from == FROM_FILL);
   assign fill_answer_release_entry = ENTRY_W'(granted_index);
 
-  // First beat of the head packet and second beat of the packet being sent
+  // Source of the head packet
   assign head_from = queue_from[head];
   assign head_index = queue_index[head];
 
@@ -277,72 +286,79 @@ module llc_slice_response_queue
     assign fill_second_beat[e] = fill_data[e][LINE_W-1:DATA_W];
   end
 
+  // Beat selects
+  // The output register takes, at every edge, the second beat of the packet being sent while second_pending is set,
+  // and else the first beat of the head packet. The head's source and index, read through the head pointer and the
+  // registered grant, selected the first beat of all 256 bits through one buffer tree of 113 loads, and that path
+  // missed setup by 59.3 ps at SS after the ECO (runs r24); the second beat's select, chosen from the registered
+  // grant's index, had missed by 64.7 ps (probe e24). Both selects are therefore decided a cycle ahead, and each
+  // group of 32 data bits has its own registered one-hot copy of them, so that the output register's input is an
+  // AND-OR of the sources under registered selects.
+  // Next cycle: second_pending becomes second_next, and the head becomes head_base plus grant_next, whose entry's
+  // source is the one pushed at this edge if the push writes that entry. The reset holds the head pointer and the
+  // registered grant at zero.
+  assign grant_next = rst_n & cl_rsp_gnt;
+  assign second_next = grant_next & queue_len[head];
+  assign head_base = rst_n ? head : 2'd0;
+
+  for (genvar c = 0; c < 2; c++) begin : g_head_candidate
+    assign head_candidate[c] = head_base + 2'(c);
+    assign from_candidate[c] = (push && write_pointer == head_candidate[c]) ? push_from : queue_from[head_candidate[c]];
+    assign index_candidate[c] = (push && write_pointer == head_candidate[c]) ? push_index : queue_index[head_candidate[c]];
+  end
+
+  assign next_from = grant_next ? from_candidate[1] : from_candidate[0];
+  assign next_index = grant_next ? index_candidate[1] : index_candidate[0];
+
+  // As before, line register 0 and fill entry 0 also serve an index out of their range, and a source other than none
+  // or a fill entry reads a line register
   always_comb begin
-    head_register_beat = register_first_beat[0];
-    head_fill_beat = fill_first_beat[0];
-    for (int i = 1; i < LINE_REGISTERS; i++) begin
-      if (head_index == 2'(i)) begin
-        head_register_beat = register_first_beat[i];
-      end
+    for (int i = 0; i < LINE_REGISTERS; i++) begin
+      first_register_next[i] = !second_next && (next_from != FROM_NONE) && (next_from != FROM_FILL) &&
+        ((i == 0) ? (next_index == 2'd0 || int'(next_index) >= LINE_REGISTERS) : (next_index == 2'(i)));
+      second_register_next[i] = second_next && (head_from != FROM_FILL) &&
+        ((i == 0) ? (head_index == 2'd0 || int'(head_index) >= LINE_REGISTERS) : (head_index == 2'(i)));
     end
-    for (int e = 1; e < FB_LINES; e++) begin
-      if (head_index == 2'(e)) begin
-        head_fill_beat = fill_first_beat[e];
-      end
+    for (int e = 0; e < FB_LINES; e++) begin
+      first_fill_next[e] = !second_next && (next_from == FROM_FILL) &&
+        ((e == 0) ? (next_index == 2'd0 || int'(next_index) >= FB_LINES) : (next_index == 2'(e)));
+      second_fill_next[e] = second_next && (head_from == FROM_FILL) &&
+        ((e == 0) ? (head_index == 2'd0 || int'(head_index) >= FB_LINES) : (head_index == 2'(e)));
     end
   end
 
-  assign head_beat = (head_from == FROM_NONE) ? '0 : (head_from == FROM_FILL) ? head_fill_beat : head_register_beat;
-
-  // Second beat
-  // The registered grant's index selected the second beat of all 256 bits through one buffer tree of about 770
-  // loads, and that path missed setup by 64.7 ps after the ECO (runs r24). The sources of the second beat are
-  // therefore chosen a cycle ahead, with the head's index, and each group of 32 data bits has its own registered
-  // one-hot copy of the choice. The keep stops synthesis from merging the copies.
-  always_comb begin
-    register_choice = '0;
-    fill_choice = '0;
-    for (int i = 1; i < LINE_REGISTERS; i++) begin
-      if (head_index == 2'(i)) begin
-        register_choice = 2'(i);
-      end
-    end
-    for (int e = 1; e < FB_LINES; e++) begin
-      if (head_index == 2'(e)) begin
-        fill_choice = 2'(e);
-      end
-    end
-  end
-
-  for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_second_beat
+  // The keep stops synthesis from merging the copies
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_beat
     (* keep *)
     always_ff @(posedge clk) begin
-      for (int i = 0; i < LINE_REGISTERS; i++) begin
-        second_register_select[g][i] <= (head_from != FROM_FILL) && (register_choice == 2'(i));
-      end
-      for (int e = 0; e < FB_LINES; e++) begin
-        second_fill_select[g][e] <= (head_from == FROM_FILL) && (fill_choice == 2'(e));
-      end
+      first_register_select[g] <= first_register_next;
+      first_fill_select[g] <= first_fill_next;
+      second_register_select[g] <= second_register_next;
+      second_fill_select[g] <= second_fill_next;
     end
 
     logic [LINE_REGISTERS-1:0][GROUP_W-1:0] register_part;
     logic [FB_LINES-1:0][GROUP_W-1:0] fill_part;
 
     for (genvar i = 0; i < LINE_REGISTERS; i++) begin : g_register
-      assign register_part[i] = second_register_select[g][i] ? register_second_beat[i][GROUP_W*g +: GROUP_W] : '0;
+      assign register_part[i] =
+        (first_register_select[g][i] ? register_first_beat[i][GROUP_W*g +: GROUP_W] : '0) |
+        (second_register_select[g][i] ? register_second_beat[i][GROUP_W*g +: GROUP_W] : '0);
     end
 
     for (genvar e = 0; e < FB_LINES; e++) begin : g_fill
-      assign fill_part[e] = second_fill_select[g][e] ? fill_second_beat[e][GROUP_W*g +: GROUP_W] : '0;
+      assign fill_part[e] =
+        (first_fill_select[g][e] ? fill_first_beat[e][GROUP_W*g +: GROUP_W] : '0) |
+        (second_fill_select[g][e] ? fill_second_beat[e][GROUP_W*g +: GROUP_W] : '0);
     end
 
     always_comb begin
-      second_beat[GROUP_W*g +: GROUP_W] = '0;
+      beat[GROUP_W*g +: GROUP_W] = '0;
       for (int i = 0; i < LINE_REGISTERS; i++) begin
-        second_beat[GROUP_W*g +: GROUP_W] = second_beat[GROUP_W*g +: GROUP_W] | register_part[i];
+        beat[GROUP_W*g +: GROUP_W] = beat[GROUP_W*g +: GROUP_W] | register_part[i];
       end
       for (int e = 0; e < FB_LINES; e++) begin
-        second_beat[GROUP_W*g +: GROUP_W] = second_beat[GROUP_W*g +: GROUP_W] | fill_part[e];
+        beat[GROUP_W*g +: GROUP_W] = beat[GROUP_W*g +: GROUP_W] | fill_part[e];
       end
     end
   end
@@ -361,14 +377,13 @@ module llc_slice_response_queue
   end
 
   always_ff @(posedge clk) begin
+    cl_rsp_data <= beat;
     if (second_pending) begin
-      cl_rsp_data <= second_beat;
       cl_rsp_last <= 1'b1;
     end else begin
       cl_rsp_opcode <= queue_opcode[head];
       cl_rsp_src <= queue_src[head];
       cl_rsp_id <= queue_id[head];
-      cl_rsp_data <= head_beat;
       cl_rsp_last <= ~queue_len[head];
     end
   end
