@@ -109,22 +109,12 @@ module llc_slice_response_queue
   logic [FB_LINES-1:0][DATA_W-1:0] fill_first_beat;
   logic [FB_LINES-1:0][DATA_W-1:0] fill_second_beat;
   logic second_pending;
-  logic second_next;
-  logic grant_next;
-  logic [1:0] head_base;
+  localparam int SELECTS = 2 * (LINE_REGISTERS + FB_LINES);
   logic [1:0][1:0] head_candidate;
   logic [1:0][1:0] from_candidate;
   logic [1:0][1:0] index_candidate;
-  logic [1:0] next_from;
-  logic [1:0] next_index;
-  logic [LINE_REGISTERS-1:0] first_register_next;
-  logic [FB_LINES-1:0] first_fill_next;
-  logic [LINE_REGISTERS-1:0] second_register_next;
-  logic [FB_LINES-1:0] second_fill_next;
-  logic [DATA_GROUPS-1:0][LINE_REGISTERS-1:0] first_register_select;
-  logic [DATA_GROUPS-1:0][FB_LINES-1:0] first_fill_select;
-  logic [DATA_GROUPS-1:0][LINE_REGISTERS-1:0] second_register_select;
-  logic [DATA_GROUPS-1:0][FB_LINES-1:0] second_fill_select;
+  logic [SELECTS-1:0] select_idle;
+  logic [SELECTS-1:0] select_granted;
   logic [DATA_W-1:0] beat;
 
   // Answer places
@@ -294,62 +284,79 @@ module llc_slice_response_queue
   // grant's index, had missed by 64.7 ps (probe e24). Both selects are therefore decided a cycle ahead, and each
   // group of 32 data bits has its own registered one-hot copy of them, so that the output register's input is an
   // AND-OR of the sources under registered selects.
-  // Next cycle: second_pending becomes second_next, and the head becomes head_base plus grant_next, whose entry's
-  // source is the one pushed at this edge if the push writes that entry. The reset holds the head pointer and the
-  // registered grant at zero.
-  assign grant_next = rst_n & cl_rsp_gnt;
-  assign second_next = grant_next & queue_len[head];
-  assign head_base = rst_n ? head : 2'd0;
-
+  // Next cycle: second_pending becomes the grant and the head's length, and the head moves on by the grant. The
+  // entry at the next head reads the source pushed at this edge if the push writes that entry. The grant port
+  // arrives late (644 ps of budget). Taken in front of the select registers it crossed the strip to them, and
+  // missed setup by 52.4 ps at global route (r25), so the selects are registered for both values of the grant, and
+  // each group's registered copy of the grant picks one set beside its data bits. The reset does not enter the
+  // selects, since its port is later still (707 ps), and in the cycle after the reset cl_rsp_valid is low, so the
+  // output register's data is not used.
   for (genvar c = 0; c < 2; c++) begin : g_head_candidate
-    assign head_candidate[c] = head_base + 2'(c);
+    assign head_candidate[c] = head + 2'(c);
     assign from_candidate[c] = (push && write_pointer == head_candidate[c]) ? push_from : queue_from[head_candidate[c]];
     assign index_candidate[c] = (push && write_pointer == head_candidate[c]) ? push_index : queue_index[head_candidate[c]];
   end
 
-  assign next_from = grant_next ? from_candidate[1] : from_candidate[0];
-  assign next_index = grant_next ? index_candidate[1] : index_candidate[0];
-
   // As before, line register 0 and fill entry 0 also serve an index out of their range, and a source other than none
   // or a fill entry reads a line register
-  always_comb begin
+  function automatic logic [SELECTS-1:0] selects(logic [1:0] first_from, logic [1:0] first_index, logic second,
+                                                 logic [1:0] second_from, logic [1:0] second_index);
+    logic [LINE_REGISTERS-1:0] first_register;
+    logic [FB_LINES-1:0] first_fill;
+    logic [LINE_REGISTERS-1:0] second_register;
+    logic [FB_LINES-1:0] second_fill;
     for (int i = 0; i < LINE_REGISTERS; i++) begin
-      first_register_next[i] = !second_next && (next_from != FROM_NONE) && (next_from != FROM_FILL) &&
-        ((i == 0) ? (next_index == 2'd0 || int'(next_index) >= LINE_REGISTERS) : (next_index == 2'(i)));
-      second_register_next[i] = second_next && (head_from != FROM_FILL) &&
-        ((i == 0) ? (head_index == 2'd0 || int'(head_index) >= LINE_REGISTERS) : (head_index == 2'(i)));
+      first_register[i] = !second && (first_from != FROM_NONE) && (first_from != FROM_FILL) &&
+        ((i == 0) ? (first_index == 2'd0 || int'(first_index) >= LINE_REGISTERS) : (first_index == 2'(i)));
+      second_register[i] = second && (second_from != FROM_FILL) &&
+        ((i == 0) ? (second_index == 2'd0 || int'(second_index) >= LINE_REGISTERS) : (second_index == 2'(i)));
     end
     for (int e = 0; e < FB_LINES; e++) begin
-      first_fill_next[e] = !second_next && (next_from == FROM_FILL) &&
-        ((e == 0) ? (next_index == 2'd0 || int'(next_index) >= FB_LINES) : (next_index == 2'(e)));
-      second_fill_next[e] = second_next && (head_from == FROM_FILL) &&
-        ((e == 0) ? (head_index == 2'd0 || int'(head_index) >= FB_LINES) : (head_index == 2'(e)));
+      first_fill[e] = !second && (first_from == FROM_FILL) &&
+        ((e == 0) ? (first_index == 2'd0 || int'(first_index) >= FB_LINES) : (first_index == 2'(e)));
+      second_fill[e] = second && (second_from == FROM_FILL) &&
+        ((e == 0) ? (second_index == 2'd0 || int'(second_index) >= FB_LINES) : (second_index == 2'(e)));
     end
-  end
+    return {second_fill, second_register, first_fill, first_register};
+  endfunction
+
+  assign select_idle = selects(from_candidate[0], index_candidate[0], 1'b0, head_from, head_index);
+  assign select_granted = selects(from_candidate[1], index_candidate[1], queue_len[head], head_from, head_index);
 
   // The keep stops synthesis from merging the copies
   for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_beat
+    logic [SELECTS-1:0] idle_select;
+    logic [SELECTS-1:0] granted_select;
+    logic grant_copy;
+    logic [SELECTS-1:0] group_select;
+    logic [LINE_REGISTERS-1:0] first_register_select;
+    logic [FB_LINES-1:0] first_fill_select;
+    logic [LINE_REGISTERS-1:0] second_register_select;
+    logic [FB_LINES-1:0] second_fill_select;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      first_register_select[g] <= first_register_next;
-      first_fill_select[g] <= first_fill_next;
-      second_register_select[g] <= second_register_next;
-      second_fill_select[g] <= second_fill_next;
+      idle_select <= select_idle;
+      granted_select <= select_granted;
+      grant_copy <= cl_rsp_gnt;
     end
+
+    assign group_select = grant_copy ? granted_select : idle_select;
+    assign {second_fill_select, second_register_select, first_fill_select, first_register_select} = group_select;
 
     logic [LINE_REGISTERS-1:0][GROUP_W-1:0] register_part;
     logic [FB_LINES-1:0][GROUP_W-1:0] fill_part;
 
     for (genvar i = 0; i < LINE_REGISTERS; i++) begin : g_register
       assign register_part[i] =
-        (first_register_select[g][i] ? register_first_beat[i][GROUP_W*g +: GROUP_W] : '0) |
-        (second_register_select[g][i] ? register_second_beat[i][GROUP_W*g +: GROUP_W] : '0);
+        (first_register_select[i] ? register_first_beat[i][GROUP_W*g +: GROUP_W] : '0) |
+        (second_register_select[i] ? register_second_beat[i][GROUP_W*g +: GROUP_W] : '0);
     end
 
     for (genvar e = 0; e < FB_LINES; e++) begin : g_fill
       assign fill_part[e] =
-        (first_fill_select[g][e] ? fill_first_beat[e][GROUP_W*g +: GROUP_W] : '0) |
-        (second_fill_select[g][e] ? fill_second_beat[e][GROUP_W*g +: GROUP_W] : '0);
+        (first_fill_select[e] ? fill_first_beat[e][GROUP_W*g +: GROUP_W] : '0) |
+        (second_fill_select[e] ? fill_second_beat[e][GROUP_W*g +: GROUP_W] : '0);
     end
 
     always_comb begin
