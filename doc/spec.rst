@@ -399,6 +399,16 @@ which drives ``cl_rsp`` on the west edge, takes one beat every cycle from one
 slice or from several. No combinational path crosses the spine twice. The
 handshake is given in the interface specification, section Slice ports.
 
+Inside the slice, the output register's data input is an AND-OR of the line
+registers' and fill entries' beats under registered one-hot selects. The
+selects of the next cycle are decided for both values of the grant, from the
+next head entry (with the entry pushed at the same edge) and its length, and
+the grant pin only picks one of the two sets in front of the select
+registers. Each group of 32 data bits has its own copy of the selects. With
+the selects decoded in the output cycle from the head pointer, the first
+beat's select missed setup by 59.3 ps after the ECO, through one buffer tree
+of 113 loads (runs r24).
+
 Fabric side
 ~~~~~~~~~~~
 
@@ -494,8 +504,10 @@ mouth rather than inside the channel, they let the lane's 256 read-data nets
 cross the mouth in place of about 330 register outputs, since about 650 nets
 turn into the strip at each mouth (runs r23). The clock tree, repair and hold
 buffers made inside a fence join its registers before each legalisation, so
-that they are not pushed out to a column along the fence's edge, and the fence
-is 52 rows high to hold them (runs r24).
+that they are not pushed out to a column along the fence's edge (runs r24).
+The fence is 64 rows high. At 52 rows the routed fences were 85 to 90% full,
+and the ECO's legalisation of one new buffer in lane 3's fence moved 747 of
+its cells (runs r24).
 
 The slice has 1,144 pins, all on M5 along the spine edge. From west to east the
 row holds bits 0 to 127 of the four data buses, the control pins, and bits 128

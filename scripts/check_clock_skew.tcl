@@ -22,8 +22,8 @@ proc fail {message} {
 # uncertainty that the budgets carry.
 set level_bound 30.0
 # A launching and a capturing register on opposite sides of the boundary may
-# each lie off their level's mean by the 30 ps that sign-off allows port
-# registers on ASAP7, so a pair may differ by 60 ps and no more.
+# each lie off their level's mean by up to the same 30 ps, so a pair may
+# differ by 60 ps and no more.
 set pair_bound 60.0
 
 proc read_rows {path columns} {

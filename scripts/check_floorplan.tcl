@@ -158,7 +158,7 @@ if {$macros_placed} {
       if {$west eq "" || $east eq ""} continue
       set channel [um [expr {[[[lindex $east 3] getBBox] xMin] - [[[lindex $west 3] getBBox] xMax]}]]
       if {$channel < 20.0 || $channel > 32.0} {
-        fail [format "lane %d channel %.2f um, planned about 26 um" $lane $channel]
+        fail [format "lane %d channel %.2f um, outside 20 to 32 um" $lane $channel]
       }
     }
     set data_top [[[lindex $data_order 0 3] getBBox] yMax]

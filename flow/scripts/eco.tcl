@@ -128,24 +128,39 @@ lappend summary_lines {*}[figures repaired]
 proc layout_name {master} {
   return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
 }
-# Cells of a lane's register fence stay free as well. A register that repair
-# sized up found no place among the locked cells of its fence, even with the
-# fence's cells within 5 um of every change left free (DPL-0017), and with
-# the fences' cells kept at their size repair_design could not buffer before
-# their pins (RSZ-3006, runs r24).
+# The fences' unchanged cells are locked as well, and left free only if
+# legalisation then stops. In the r24 fences, 85 to 90% full, a register
+# that repair sized up found no place among its fence's locked cells
+# (DPL-0017), so the fences' cells were left free, and one new BUFx16f in
+# lane 3's fence then moved 747 of its cells (runs r24). With the fences
+# made taller the first attempt should find room.
 set locked {}
+set fence_locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $routed_cells $name]} continue
-  if {[$inst getGroup] ne "NULL"} continue
   if {[layout_name [lindex [dict get $routed_cells $name] 0]] eq [layout_name [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    if {[$inst getGroup] eq "NULL"} {
+      lappend locked $inst
+    } else {
+      lappend fence_locked $inst
+    }
   }
 }
 join_lane_groups
-detailed_placement
-foreach inst $locked {
+if {[catch {detailed_placement} message]} {
+  puts "Legalisation with the fences locked stopped: $message"
+  foreach inst $fence_locked {
+    $inst setPlacementStatus PLACED
+  }
+  set fence_locked {}
+  detailed_placement
+  lappend summary_lines "legalisation fences_free"
+} else {
+  lappend summary_lines "legalisation fences_locked"
+}
+foreach inst [concat $locked $fence_locked] {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose

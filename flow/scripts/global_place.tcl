@@ -43,9 +43,12 @@ if {$::env(DESIGN) eq "llc_top"} {
 # 256 read-data nets cross in their place. At the router's second round the
 # count fell from 6,964 to 4,326, and at the two worst mouths from 1,155 and
 # 1,092 to 209 and 390 (probe p7, runs r23).
-# The fence is 52 rows high, not 45: its registers fill 80% of 45 rows, and
-# the lanes' clock tree, repair and hold buffers (about 25 um2 a lane) join
-# it before each legalisation (lane_groups.tcl).
+# The fence is 64 rows high. Its registers fill 80% of 45 rows, and the
+# lanes' clock tree, repair and hold buffers join it before each
+# legalisation (lane_groups.tcl). At 52 rows the routed fences were 85 to 90%
+# full (runs r24), the router's last violations lay at their lower corners
+# beside the SRAMs, and the ECO's legalisation, placing one new BUFx16f in
+# lane 3's fence, moved 747 of its cells by up to 4.3 um.
 if {$::env(DESIGN) eq "llc_slice"} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -67,7 +70,7 @@ if {$::env(DESIGN) eq "llc_slice"} {
     set top [expr {$core_bottom + ([$left yMax] - $core_bottom) / $row_height * $row_height}]
     set region [odb::dbRegion_create $block lane_$lane]
     odb::dbBox_create $region [expr {[$left xMax] + $keep_out}] [expr {$top + 2 * $row_height}] \
-      [expr {[$right xMin] - $keep_out}] [expr {$top + 54 * $row_height}]
+      [expr {[$right xMin] - $keep_out}] [expr {$top + 66 * $row_height}]
     dict set lane_groups $lane [odb::dbGroup_create $region lane_$lane]
   }
   foreach inst [$block getInsts] {

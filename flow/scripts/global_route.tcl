@@ -88,6 +88,24 @@ if {$::env(DESIGN) eq "llc_top"} {
 } else {
   lappend hold_options -max_iterations 300
 }
+# The router's parasitics read slews low: the r24 slice had no pin over the
+# 320 ps limit at global route and 633 once extracted after detailed
+# routing, up to 413 ps on the data selects (fanout 25 to 56), and the
+# ECO's repair of them changed cells inside the lane fences. So slew and
+# capacitance are repaired with margins of 30% and 20%, on the first route's
+# parasitics, and the block is routed again. Done inside the incremental
+# route, the 634 buffers of that repair stopped it twice with an underflowed
+# edge usage ([ERROR GRT-0229] ... usage=65535, r25).
+# The top is left as it was until it has been measured there.
+if {$::env(DESIGN) eq "llc_slice"} {
+  repair_design -slew_margin 30 -cap_margin 20
+  join_lane_groups
+  detailed_placement
+  global_connect
+  tee -file $report.congestion_second.rpt -quiet \
+    "global_route -congestion_iterations $rounds -allow_congestion -verbose $route_options"
+  estimate_parasitics -global_routing
+}
 global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -repair_tns 20 -max_iterations 300 -verbose {*}$timing_options
@@ -114,6 +132,9 @@ foreach corner {slow fast} {
 }
 puts $summary "cells [llength [get_cells *]]"
 puts $summary "overflow_first [overflow $report.congestion.rpt]"
+if {$::env(DESIGN) eq "llc_slice"} {
+  puts $summary "overflow_second [overflow $report.congestion_second.rpt]"
+}
 # An incremental route prints no congestion table
 puts $summary "overflow not reported by the incremental route"
 close $summary
