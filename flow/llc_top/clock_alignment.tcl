@@ -311,3 +311,33 @@ foreach slice $slices {
   puts [format "Slice clock %s: %d buffers, pin SS %.1f ps FF %.1f ps, registers against the top's: SS %+.1f ps, FF %+.1f ps" \
     [$slice getName] [dict get $counts $slice] [dict get $arrival slow] [dict get $arrival fast] {*}$offsets]
 }
+
+# Balanced tree kept from repair
+# The input delays count from one register's clock. The critical Vt swap of
+# the tree repair's repair_timing swapped 23 of the tree's buffers to SLVT:
+# those ahead of that register, whose clock it times as part of the input
+# paths, and those ahead of the head's clock gate. The head's registers then
+# clocked 80 ps earlier, and at global route, where the constraints are read
+# again, the reference was a register of the ungated tree (probe tb1, runs
+# r25). The balanced tree's buffers are therefore kept from every later
+# repair. The clock gates stay free, since hold repair buffers their enables.
+set nets [list [[$block findBTerm clk] getNet]]
+set kept 0
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|ICG)} $master]} continue
+    if {![string match ICG* $master]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend nets [$output getNet]
+    }
+  }
+}
+puts "Clock tree buffers kept from repair: $kept"
