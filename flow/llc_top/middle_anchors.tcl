@@ -72,3 +72,42 @@ dict for {bank entry} $middle_banks {
   puts [format "Middle registers of the %s bank anchored in x %.1f-%.1f um, %d rows: %d" $bank \
     [expr {double($west) / $dbu}] [expr {double($west + $span) / $dbu}] $rows [llength $registers]]
 }
+
+# East register of the refill beside its pins
+# Its wires cost the placer the same anywhere between the fabric pins and
+# the refill's middle bank, and it put 188 of its 265 registers at x = 547
+# to 686 um beside that bank, where the first global route overflowed most
+# (about 600 of 1,174, at x = 580 to 700 um). Its gate stood with them, so
+# fb_rsp_valid crossed 330 um of spine to the enable (-160.8 ps at SS). Each
+# register is held at the height of the pin that feeds it, in four columns
+# 20 to 32 um from the east edge, and is released with the other anchors.
+set east_registers {}
+foreach inst [$block getInsts] {
+  if {[string match u_refill.east_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend east_registers $inst
+  }
+}
+if {[llength $east_registers] < 256} {
+  error "refill east register has [llength $east_registers] registers"
+}
+set east_column [expr {[$core xMax] - 20 * $dbu}]
+set east_middle [expr {[$core yMin] + ($first_row + $last_row) / 2 * $row_height}]
+set slot 0
+foreach pair [lsort -dictionary -index 0 [lmap inst $east_registers {list [$inst getName] $inst}]] {
+  set inst [lindex $pair 1]
+  set y $east_middle
+  set data [$inst findITerm D]
+  if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+    foreach bterm [[$data getNet] getBTerms] {
+      set box [$bterm getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set row [expr {max($first_row, min($last_row, ($y - [$core yMin]) / $row_height))}]
+  set x [expr {$east_column - ($slot % 4) * $column_pitch}]
+  set x [expr {$x - ($x - [$core xMin]) % $site_width}]
+  $inst setLocation $x [expr {[$core yMin] + $row * $row_height}]
+  $inst setPlacementStatus FIRM
+  incr slot
+}
+puts "Refill east registers anchored beside the east pins: $slot"

@@ -13,6 +13,13 @@ set report $::env(REPORT)
 if {$::env(DESIGN) eq "llc_slice"} {
   set_global_routing_layer_adjustment M2-M5 0.10
 }
+# The top's M6 carries no cell or slice pin, only the long buses and the
+# port pins at the die edges, and with 25% in reserve it was full in the spine
+# while M2 and M4 overflowed there. With 10% the first route overflowed 202
+# times instead of 1,174.
+if {$::env(DESIGN) eq "llc_top"} {
+  set_global_routing_layer_adjustment M6 0.10
+}
 
 # The router's total overflow, from its final congestion table
 proc overflow {log} {
