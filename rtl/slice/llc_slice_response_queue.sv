@@ -344,30 +344,43 @@ module llc_slice_response_queue
     assign group_select = grant_copy ? granted_select : idle_select;
     assign {second_fill_select, second_register_select, first_fill_select, first_register_select} = group_select;
 
-    logic [LINE_REGISTERS-1:0][GROUP_W-1:0] register_part;
-    logic [FB_LINES-1:0][GROUP_W-1:0] fill_part;
+    // Sources by beat
+    // The first beat's bits come from the line registers' bits in lanes 0 and 1, the second beat's from lanes 2 and
+    // 3. Each bit's terms are gathered by beat, and so by lane, so that one lane's register outputs meet in gates
+    // beside their fence and one net a bit leaves it. Paired with the other beat's bit in each term, lane 2's
+    // register outputs ran to 421 gates west of its fence, and the router's last violations gathered at that corner
+    // of the channel's mouth (260 of 479 after nine rounds, probe r25a).
+    logic [LINE_REGISTERS-1:0][GROUP_W-1:0] first_term;
+    logic [LINE_REGISTERS-1:0][GROUP_W-1:0] second_term;
+    logic [FB_LINES-1:0][GROUP_W-1:0] fill_term;
+    logic [GROUP_W-1:0] first_part;
+    logic [GROUP_W-1:0] second_part;
+    logic [GROUP_W-1:0] fill_part;
 
     for (genvar i = 0; i < LINE_REGISTERS; i++) begin : g_register
-      assign register_part[i] =
-        (first_register_select[i] ? register_first_beat[i][GROUP_W*g +: GROUP_W] : '0) |
-        (second_register_select[i] ? register_second_beat[i][GROUP_W*g +: GROUP_W] : '0);
+      assign first_term[i] = first_register_select[i] ? register_first_beat[i][GROUP_W*g +: GROUP_W] : '0;
+      assign second_term[i] = second_register_select[i] ? register_second_beat[i][GROUP_W*g +: GROUP_W] : '0;
     end
 
     for (genvar e = 0; e < FB_LINES; e++) begin : g_fill
-      assign fill_part[e] =
-        (first_fill_select[e] ? fill_first_beat[e][GROUP_W*g +: GROUP_W] : '0) |
+      assign fill_term[e] = (first_fill_select[e] ? fill_first_beat[e][GROUP_W*g +: GROUP_W] : '0) |
         (second_fill_select[e] ? fill_second_beat[e][GROUP_W*g +: GROUP_W] : '0);
     end
 
     always_comb begin
-      beat[GROUP_W*g +: GROUP_W] = '0;
+      first_part = '0;
+      second_part = '0;
+      fill_part = '0;
       for (int i = 0; i < LINE_REGISTERS; i++) begin
-        beat[GROUP_W*g +: GROUP_W] = beat[GROUP_W*g +: GROUP_W] | register_part[i];
+        first_part = first_part | first_term[i];
+        second_part = second_part | second_term[i];
       end
       for (int e = 0; e < FB_LINES; e++) begin
-        beat[GROUP_W*g +: GROUP_W] = beat[GROUP_W*g +: GROUP_W] | fill_part[e];
+        fill_part = fill_part | fill_term[e];
       end
     end
+
+    assign beat[GROUP_W*g +: GROUP_W] = first_part | second_part | fill_part;
   end
 
   // Output register
