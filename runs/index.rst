@@ -452,3 +452,33 @@ run before routing. Each run has a record of its own beside this table.
      - 1,223 (first route)
      - not routed
      - 48,349 (tree), 49,033 (global route)
+   * - r25b
+     - slice
+     - d6fcd58, flow of 6d2b10f
+     - sign-off (``build/so_r25brec``)
+     - -9.8 (tree), -22.2 (global route), -18.6 (sign-off)
+     - -0.08, -5.64, -0.12
+     - -41.4 FF (global route), -9.7 FF (sign-off)
+     - 0 (both routes)
+     - 158 in sign-off's list (router 149, 158 after the ECO), DRC passes, 12 LVS shorts
+     - 23,404 synthesised; 34,002 at global route
+   * - r26
+     - slice
+     - 233fc2c's gathering by lane (first text) with column clock roots, probe
+     - sign-off (``build/so_r26``, fails on six unclocked gate copies)
+     - -7.8 (tree), -17.3 (global route)
+     - -0.05, -1.89
+     - -39.9 FF (global route)
+     - 0 (both routes)
+     - router 28 after 17 rounds, 26 after the ECO
+     - 23,519 synthesised; 34,322 at global route
+   * - r25
+     - top
+     - e2010f9 on the r24 slice's views, probe tb2 (tree kept, M6 reserve, east register)
+     - global route
+     - -173.7 (tree), -197.1 (global route)
+     - -4.01, -4.75
+     - -3.1 FF (global route)
+     - 162 (first route)
+     - not routed
+     - 49,675 (global route)

@@ -22,41 +22,37 @@ The design is **not signed off**, and release 1.0 has not been made: no
 passes sign-off. Each open item stands in `signoff/pending` with its best
 figure and its run.
 
-The slice was routed and signed off whole on the flow of 6987bb6 (RTL of
-e2010f9, signoff 1.6d, runs r24). It fails. 22 checks pass, among them the
-function checks, equivalence, crossings, gate-level simulation, IR drop
-(0.441% against 0.5%), power (37.2 mW on the workload, an estimate with
-assumed SRAM power) and the die area goal (29,731 um2). Routing (905
-violations in sign-off's list, 356 of them shorts), DRC (7 markers beyond a
-stock block's), LVS (28 shorts), setup (-59.3 ps at SS), slew (51 pins) and
-port-register skew (10 of 2,023 registers over 47.15 ps) are open, each in
-`signoff/pending`. Judged again at 8639f04, the same databases also fail
-`rtl`, because the netlist predates the RTL change of 5f1b89c.
+The slice was last routed and signed off whole on the RTL of d6fcd58 with
+the flow of 6d2b10f (signoff 1.6d, runs r25, run r25b). The verdict is
+SIGNOFF OPEN: 23 checks pass, among them the function checks, equivalence,
+crossings, the gate-level bench, DRC, port-register skew, power (37.7 mW on
+the workload, an estimate with assumed SRAM power) and the die area goal
+(29,613 um2), and every miss stands in `signoff/pending`: routing (158
+violations in sign-off's list, 54 shorts), LVS (12 shorts), setup (-18.6 ps
+at SS), hold (-9.7 ps at FF on the input registers of `cl_req_data` and
+`fb_rsp_data`), slew (2 pins) and static IR drop (0.993% against 0.5%, at a
+cluster of clock buffers in the middle channel).
 
-Routing, DRC and LVS lie at the mouths of the lane channels, where about 650
-nets turn from each channel into the strip above the data SRAMs, and the
-setup miss is on the response queue's data selects, which fan out to all
-256 output bits. The router's count after its 17 rounds fell from 301 to
-217 with the lanes' clock tree and repair buffers held inside their
-register fences, but the ECO's legalisation moved fence cells that changed
-1,033 nets, and its route left 914. The second beat's select is registered
-by group in 5f1b89c, which the flow has not run yet. The first beat's
-select, the worst path now, is not.
+The remaining routing violations lie at the corners of the lane-channel
+mouths. At HEAD the response queue gathers each data bit's terms by lane
+(233fc2c), which in probe r26 brought the router's count after 17 rounds
+from 149 to 28; that probe also moved the column clock roots, which left six
+gate copies unclocked, so it is not a sign-off candidate. The committed flow
+has not yet run to sign-off on the RTL of 233fc2c (run r27 was started).
 
 The top has not been built past global route on the present slice outline.
-There, on the r24 slice's routed views, setup reads -200.7 ps at SS and the
-first route overflows 1,223 times. Its request queue was changed so that
-the port's address no longer passes the credit mux (e2010f9), which gained
-about 60 ps on those paths in a probe. After the tree the worst paths are
-the clock gating checks of the request queue's and the refill's entry
-gates, whose enables come from the ports, and at global route the address
-paths into the head's copies of the slice number (runs r24).
+On the r24 slice's views, keeping the balanced tree's buffers from repair
+(e3e8f29) and halving the router's M6 reserve with the refill's east
+register held beside its pins (e0d5c7e) took the first route's overflow
+from 1,223 to 162 and TNS from -21.6 to -4.75 ns; setup at global route is
+-197.1 ps, on the clock gating checks of the request queue's entry gates
+(runs r25, probes tb1 and tb2).
 
 ## Targets and measured figures
 
 Function figures come from `signoff run --only design,bench,coverage,mutants`
-at both levels on the RTL of e2010f9 and again on that of 5f1b89c, which gave
-the same figures (signoff 1.6d). Each other figure names its run record in
+at both levels on the RTL of 233fc2c (signoff 1.6d; the slice's mutants
+were 28 of 30 before the response queue's changes of this session). Each other figure names its run record in
 `runs/`; the routed top and flat figures are those of the r19 pair (the
 older slice outline), since no top of the present outline has been routed.
 
@@ -68,27 +64,27 @@ older slice outline), since no top of the present outline has been routed.
 | replayed hit latency | 11 cycles at most | 10 | bench `latency` |
 | bench at `FB_LINES` 2 and 3 | every run passes | 11 of 11 runs at each size | `make bench-fb-lines` |
 | coverage | 90% of lines and branches | top 99.8% lines, 98.47% branches; slice 100%, 98.38% | signoff `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 19 of 20; slice 28 of 30, 20 of 20 | signoff `mutants` |
-| slice die | about twice as wide as high, at most 30,200 um2 | 231.82 by 128.25 um, aspect 1.81, 29,731 um2 | runs r24, 6987bb6 |
-| slice utilisation | 56% | 55.3% placed, 57.2% routed (sign-off) | runs r24 |
-| slice cells | about 23,000 | 24,287 synthesised, 22,572 without buffers and ties (sign-off) | runs r24 |
-| slice setup at global route (router's parasitics) | near 0 before routing | -39.3 ps at SS, TNS -0.08 ns; hold -1.3 ps at FF; no overflow | runs r24, 88934db |
-| slice routing | no violation | 905 in sign-off's list (356 shorts); the router left 217 after 17 rounds and 914 after the ECO's route | runs r24, 6987bb6 |
-| slice DRC and LVS | no class beyond a stock block's, no short | 7 DRC markers, 28 shorts | runs r24, 6987bb6 |
-| slice setup and hold, routed (sign-off, extracted) | 0 | setup -59.3 ps at SS (47 endpoints), hold +0.6 ps | runs r24, 6987bb6 |
-| slice port registers' clock skew | 47.15 ps | 50.5 ps, 10 of 2,023 registers over | runs r24, 6987bb6 |
-| slice slew | 320 ps | 51 pins over, worst 422 ps | runs r24, 6987bb6 |
-| static IR drop, slice | 0.5% | 0.441% | runs r24, 6987bb6 |
-| power of one slice on the workload (sign-off) | none given | 37.2 mW (estimate: assumed SRAM power) | runs r24 |
-| SLVT share | 32% of cells at most | slice 7.5% (r24), top 16.0% (r19) | runs r24, r20 |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 19 of 20; slice 29 of 30, 20 of 20 (RTL of 233fc2c) | signoff `mutants` |
+| slice die | about twice as wide as high, at most 30,200 um2 | aspect 1.81, 29,613 um2 (sign-off) | runs r25, r25b |
+| slice utilisation | 56% | 55.3% placed, 57.2% routed (sign-off, r24); not read for r25b | runs r24 |
+| slice cells | about 23,000 | 23,404 synthesised (sign-off) | runs r25, r25b |
+| slice setup at global route (router's parasitics) | near 0 before routing | -22.2 ps at SS; hold -41.4 ps at FF; no overflow | runs r25, r25b |
+| slice routing | no violation | 158 in sign-off's list (54 shorts); the router left 149 after 17 rounds and 158 after the ECO's route | runs r25, r25b |
+| slice DRC and LVS | no class beyond a stock block's, no short | DRC passes, 12 shorts | runs r25, r25b |
+| slice setup and hold, routed (sign-off, extracted) | 0 | setup -18.6 ps at SS (66 endpoints), hold -9.7 ps at FF (193 endpoints) | runs r25, r25b |
+| slice port registers' clock skew | 47.15 ps | passes | runs r25, r25b |
+| slice slew | 320 ps | 2 pins over, worst 331 ps | runs r25, r25b |
+| static IR drop, slice | 0.5% | 0.993% VDD, 0.706% VSS | runs r25, r25b |
+| power of one slice on the workload (sign-off) | none given | 37.7 mW (estimate: assumed SRAM power) | runs r25, r25b |
+| SLVT share | 32% of cells at most | slice 6.4% before the ECO, 7.0% after (r25b), top 16.0% (r19) | runs r25, r20 |
 | top setup, placed (SS, ideal clocks) | near 0 | -43.7 ps, TNS -0.55 ns | runs r24, e2010f9 |
 | top setup after the tree and at global route (slice views of r22) | near 0 | -196.1 ps and -144.9 ps, on the clock gating checks of the port-driven entry gates | runs r24, probe t4 |
-| top setup after the tree and at global route (the r24 slice's routed views) | near 0 | -225.4 ps and -200.7 ps (TNS -21.6 ns), hold +4.1 ps at FF; first route overflow 1,223 | runs r24, e2010f9 |
+| top setup after the tree and at global route (the r24 slice's routed views) | near 0 | -173.7 ps and -197.1 ps (TNS -4.75 ns), hold -3.1 ps at FF; first route overflow 162 | runs r25, probe tb2 (e0d5c7e) |
 | top routing (sign-off) | no violation | 4,059 violations after two rounds, 1,317 DRC markers, 378 LVS shorts | runs r19, r20 (r19 top) |
 | top setup and hold, routed (sign-off, extracted) | 0 | setup -507.2 ps SS, hold -55.7 ps FF | runs r19 (r19 top) |
 | flat timing across both routed levels (func, extracted) | 0 | setup -526.0 ps SS, hold -150.7 ps SS and -108.8 ps FF | runs r19 (r19 pair) |
 | static IR drop, top grid | 2.0% | 2.373% (r19 top); 1.883% with the slice feed straps (probe) | runs r20, r21 |
-| sign-off | SIGNOFF PASS at both levels | slice FAIL: routing, DRC, LVS, setup, slew and port skew open (r24, 6987bb6), and at 8639f04 `rtl` as well, since the r24 netlist predates 5f1b89c; top not run on the present outline | runs r24, r19 |
+| sign-off | SIGNOFF PASS at both levels | slice OPEN: routing, LVS, setup, hold, slew and IR open (r25b, RTL of d6fcd58); top not run on the present outline | runs r25, r19 |
 
 Figures on paths through an SRAM, and every top figure that takes the slices
 from their views, rest on the SRAMs' typical-only timing view or on an
@@ -99,28 +95,22 @@ flow's own, before extraction.
 
 Each miss stands in `signoff/pending` with its figure and run. In short:
 
-- Slice routing, DRC and LVS (design review R4-3). The violations lie at
-  the mouths of the lane channels. Three different fixes
-  were tried there: padding the cells at the mouths (no gain), fencing each
-  lane's line and eviction registers above its mouth (331d8e1), and holding
-  the lanes' clock tree and repair buffers inside those fences (88934db).
-  The router's count after 17 rounds fell from 301 to 217, three quarters of
-  it at two SRAM corners beside the beat mux of bits 0 to 127, where that
-  mux's logic in the top rows of channels 0 and 2 is joined along the SRAMs'
-  top edges. The route stops after 17 rounds, and the ECO's after 8, since
-  their later rounds took 10 to 19 minutes each for a few violations and the
-  router writes nothing until its own end, so neither runs to the router's
-  own end. The ECO's legalisation now leaves the fences' cells free (a
-  locked fence could not take a register that repair sized up), and it
-  changed 1,033 nets, after which its route left 914 (runs r24).
-- Slice setup -59.3 ps at SS, on the response queue's first-beat select
-  (`head_pointer` through the head entry's index to all 256 bits of
-  `cl_rsp_data`). The second beat's select, which missed by 64.7 ps after
-  the ECO on r23new, is registered by group of 32 bits in 5f1b89c; the
-  flow has not run on that RTL yet.
-- Slice slew (51 pins, the worst on clock gates' scan enable pins) and
-  port-register skew (10 registers of the response queue up to 50.5 ps from
-  the mean against 47.15 ps), both after the ECO (runs r24).
+- Slice routing and LVS (design review R4-3). The violations lie at the
+  corners of the lane-channel mouths. Fixes tried there: padding the cells
+  at the mouths (no gain), fencing each lane's registers above its mouth
+  (331d8e1), holding the lanes' tree and repair buffers in those fences
+  (88934db), taller fences with the ECO's legalisation locking them
+  (6d2b10f: the ECO changed 211 nets instead of 1,033, and sign-off's list
+  fell from 905 to 158), and gathering the response terms by lane (233fc2c,
+  28 after 17 rounds in probe r26, not yet run through the committed flow).
+  The route stops after 17 rounds and the ECO's after 8 (runs r24, r25).
+- Slice setup -18.6 ps at SS on the request queue's address inputs, and hold
+  -9.7 ps at FF on the input registers of `cl_req_data` and `fb_rsp_data`,
+  whose gated clock branches come up to 45 ps after the mean at FF, so hold
+  repair cannot add delay there without breaking their input budgets at SS.
+- Slice static IR drop 0.993% against 0.5%, at 83 clock buffers of the
+  gated subtrees in the middle channel (0.441% in r24); not yet worked on.
+- Slice slew, 2 pins over 320 ps (runs r25).
 - Top: no top of the present slice outline has been routed. With the head's
   load enables decided in each group (e2010f9) the port's address paths
   gained about 60 ps, and the worst paths after the tree are the clock
@@ -187,13 +177,13 @@ The project's own checks cover what sign-off does not measure:
 | check | target | state |
 |---|---|---|
 | scan shift through every chain (Verilator, both levels' netlists) | `make check-scan` | passes on the routed r19 pair (51,503 scan flops in 18 chains, runs r20) |
-| no control output unknown after reset (Icarus, four-state, RTL) | `make check-reset-x` | passes on the RTL of e2010f9 and of 5f1b89c |
+| no control output unknown after reset (Icarus, four-state, RTL) | `make check-reset-x` | passes on the RTL of 233fc2c (it failed to elaborate in Icarus on the first text of the gathering by lane, which was rewritten) |
 | flat timing of both levels, both modes, SS and FF | `make check-flat-timing` | fails on the r19 pair (runs r19) |
 | clock skew and insertion across the levels | `make check-clock-skew` | fails on the r19 pair: slices 199 to 272 ps before the top's mean (runs r19) |
 | slice utilisation and SLVT share | `make check-cells` | passes on the routed r19 pair (runs r20) |
 | IR drop split, 2.0% top and 0.5% slice | `make check-ir-split` | fails on the r19 pair: 2.857% together (runs r20) |
 | floorplan, scan and aspect | `make check-floorplan` | passes in CI on the placed slice, and on the synthesised top with the 9 items that need a placement skipped (CI of a1b012d) |
-| bench at other buffer sizes | `make bench-fb-lines` | passes at 2 and 3 (RTL of e2010f9 and of 5f1b89c) |
+| bench at other buffer sizes | `make bench-fb-lines` | passes at 2 and 3 (RTL of 233fc2c) |
 
 Each one was seen to fail on its bad input in `tests/cases/` (`make
 checks-bad`, `make bench-fb-lines-bad`).
