@@ -482,3 +482,13 @@ run before routing. Each run has a record of its own beside this table.
      - 162 (first route)
      - not routed
      - 49,675 (global route)
+   * - r27
+     - slice
+     - 233fc2c, committed flow at 7ae3055
+     - sign-off (``build/so_r27rec``)
+     - -7.0 (global route), -21.0 (sign-off)
+     - -0.11 (global route), -0.18 (sign-off)
+     - -4.9 FF (global route), -3.2 FF (sign-off)
+     - 2 (first route), 0 (second)
+     - 135 in sign-off's list (router 178, 135 after the ECO), 4 DRC markers, 20 LVS shorts
+     - 22,862 synthesised; 33,743 at global route

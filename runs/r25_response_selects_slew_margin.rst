@@ -258,6 +258,35 @@ d6fcd58 by a yosys equivalence probe (which fails when a term is dropped);
 that text synthesises to 22,878 cells against r26's 23,519, and run r27
 takes the committed flow on it.
 
+The committed slice at 7ae3055 (r27)
+------------------------------------
+
+Run r27 took the committed flow from synthesis on the RTL of 233fc2c (the
+gathering by lane without the column roots) to sign-off. Its tree now read
+hold -4.9 ps at FF at global route (-41.4 ps in r25b), and the ECO changed
+19 nets. The route left 178 violations after 17 rounds, more than r25b's
+149, so the gathering by lane alone did not give r26's 28; the column roots
+of r26 (or its unclocked copies) must account for most of that gain:
+
+.. literalinclude:: excerpts/r27_eco.txt
+   :language: text
+
+Its whole sign-off (``build/so_r27``, then ``build/so_r27rec`` with
+``--record`` and the pending rows renewed):
+
+.. literalinclude:: excerpts/r27_slice_signoff.txt
+   :language: text
+
+Against r25b, IR drop passes again (the cluster of clock buffers in the
+middle channel is gone), hold at FF fell to -3.2 ps on 8 endpoints, and
+sign-off's routing list to 135 (47 shorts), while DRC shows 4 markers at
+the mouths of lanes 0 and 2, LVS 20 shorts, setup -21.0 ps
+(``head_pointer`` into the data pipe's ``data_row``) and slew 15 pins. The
+routed slice, M2 to M5:
+
+.. image:: ../doc/pictures/llc_slice_route_r27.png
+   :width: 700
+
 What was not run
 ----------------
 

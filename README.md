@@ -22,23 +22,20 @@ The design is **not signed off**, and release 1.0 has not been made: no
 passes sign-off. Each open item stands in `signoff/pending` with its best
 figure and its run.
 
-The slice was last routed and signed off whole on the RTL of d6fcd58 with
-the flow of 6d2b10f (signoff 1.6d, runs r25, run r25b). The verdict is
-SIGNOFF OPEN: 23 checks pass, among them the function checks, equivalence,
-crossings, the gate-level bench, DRC, port-register skew, power (37.7 mW on
-the workload, an estimate with assumed SRAM power) and the die area goal
-(29,613 um2), and every miss stands in `signoff/pending`: routing (158
-violations in sign-off's list, 54 shorts), LVS (12 shorts), setup (-18.6 ps
-at SS), hold (-9.7 ps at FF on the input registers of `cl_req_data` and
-`fb_rsp_data`), slew (2 pins) and static IR drop (0.993% against 0.5%, at a
-cluster of clock buffers in the middle channel).
+The slice was last routed and signed off whole at 7ae3055 (RTL of 233fc2c,
+signoff 1.6d, runs r25, run r27). It is not signed off: 23 checks pass (SIGNOFF OPEN, every miss on the pending list),
+among them the function checks, equivalence, crossings, the gate-level
+bench, port-register skew, static IR drop, power (37.5 mW on the workload,
+an estimate with assumed SRAM power) and the die area goal (29,593 um2).
+Open, each in `signoff/pending`: routing (135 violations in sign-off's list,
+47 shorts), DRC (4 markers), LVS (20 shorts), setup (-21.0 ps at SS), hold
+(-3.2 ps at FF on 8 input registers of `cl_req_data`) and slew (15 pins).
+Run r25b, on the RTL of d6fcd58, had passed DRC and missed IR drop instead.
 
 The remaining routing violations lie at the corners of the lane-channel
-mouths. At HEAD the response queue gathers each data bit's terms by lane
-(233fc2c), which in probe r26 brought the router's count after 17 rounds
-from 149 to 28; that probe also moved the column clock roots, which left six
-gate copies unclocked, so it is not a sign-off candidate. The committed flow
-has not yet run to sign-off on the RTL of 233fc2c (run r27 was started).
+mouths. Probe r26, which also stood the column regions' clock roots at the
+columns' tops, routed to 28, but it left six gate copies unclocked and is
+not committed.
 
 The top has not been built past global route on the present slice outline.
 On the r24 slice's views, keeping the balanced tree's buffers from repair
@@ -65,18 +62,18 @@ older slice outline), since no top of the present outline has been routed.
 | bench at `FB_LINES` 2 and 3 | every run passes | 11 of 11 runs at each size | `make bench-fb-lines` |
 | coverage | 90% of lines and branches | top 99.8% lines, 98.47% branches; slice 100%, 98.38% | signoff `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 19 of 20; slice 29 of 30, 20 of 20 (RTL of 233fc2c) | signoff `mutants` |
-| slice die | about twice as wide as high, at most 30,200 um2 | aspect 1.81, 29,613 um2 (sign-off) | runs r25, r25b |
-| slice utilisation | 56% | 55.3% placed, 57.2% routed (sign-off, r24); not read for r25b | runs r24 |
-| slice cells | about 23,000 | 23,404 synthesised (sign-off) | runs r25, r25b |
-| slice setup at global route (router's parasitics) | near 0 before routing | -22.2 ps at SS; hold -41.4 ps at FF; no overflow | runs r25, r25b |
-| slice routing | no violation | 158 in sign-off's list (54 shorts); the router left 149 after 17 rounds and 158 after the ECO's route | runs r25, r25b |
-| slice DRC and LVS | no class beyond a stock block's, no short | DRC passes, 12 shorts | runs r25, r25b |
-| slice setup and hold, routed (sign-off, extracted) | 0 | setup -18.6 ps at SS (66 endpoints), hold -9.7 ps at FF (193 endpoints) | runs r25, r25b |
-| slice port registers' clock skew | 47.15 ps | passes | runs r25, r25b |
-| slice slew | 320 ps | 2 pins over, worst 331 ps | runs r25, r25b |
-| static IR drop, slice | 0.5% | 0.993% VDD, 0.706% VSS | runs r25, r25b |
-| power of one slice on the workload (sign-off) | none given | 37.7 mW (estimate: assumed SRAM power) | runs r25, r25b |
-| SLVT share | 32% of cells at most | slice 6.4% before the ECO, 7.0% after (r25b), top 16.0% (r19) | runs r25, r20 |
+| slice die | about twice as wide as high, at most 30,200 um2 | aspect 1.81, 29,593 um2 (sign-off) | runs r25, r27 |
+| slice utilisation | 56% | 55.3% placed, 57.2% routed (sign-off, r24); not read for r25b or r27 | runs r24 |
+| slice cells | about 23,000 | 22,862 synthesised (sign-off) | runs r25, r27 |
+| slice setup at global route (router's parasitics) | near 0 before routing | -7.0 ps at SS; hold -4.9 ps at FF; 2 overflows in the first route, none in the second | runs r25, r27 |
+| slice routing | no violation | 135 in sign-off's list (47 shorts); the router left 178 after 17 rounds and 135 after the ECO's route | runs r25, r27 |
+| slice DRC and LVS | no class beyond a stock block's, no short | 4 DRC markers, 20 shorts (r25b: DRC passed, 12 shorts) | runs r25, r27 |
+| slice setup and hold, routed (sign-off, extracted) | 0 | setup -21.0 ps at SS (81 endpoints), hold -3.2 ps at FF (8 endpoints) | runs r25, r27 |
+| slice port registers' clock skew | 47.15 ps | passes | runs r25, r27 |
+| slice slew | 320 ps | 15 pins over, worst 365 ps at SS | runs r25, r27 |
+| static IR drop, slice | 0.5% | passes (r25b: 0.993% VDD) | runs r25, r27 |
+| power of one slice on the workload (sign-off) | none given | 37.5 mW (estimate: assumed SRAM power) | runs r25, r27 |
+| SLVT share | 32% of cells at most | slice 7.7% after the ECO (r27), top 16.0% (r19) | runs r25, r20 |
 | top setup, placed (SS, ideal clocks) | near 0 | -43.7 ps, TNS -0.55 ns | runs r24, e2010f9 |
 | top setup after the tree and at global route (slice views of r22) | near 0 | -196.1 ps and -144.9 ps, on the clock gating checks of the port-driven entry gates | runs r24, probe t4 |
 | top setup after the tree and at global route (the r24 slice's routed views) | near 0 | -173.7 ps and -197.1 ps (TNS -4.75 ns), hold -3.1 ps at FF; first route overflow 162 | runs r25, probe tb2 (e0d5c7e) |
@@ -84,7 +81,7 @@ older slice outline), since no top of the present outline has been routed.
 | top setup and hold, routed (sign-off, extracted) | 0 | setup -507.2 ps SS, hold -55.7 ps FF | runs r19 (r19 top) |
 | flat timing across both routed levels (func, extracted) | 0 | setup -526.0 ps SS, hold -150.7 ps SS and -108.8 ps FF | runs r19 (r19 pair) |
 | static IR drop, top grid | 2.0% | 2.373% (r19 top); 1.883% with the slice feed straps (probe) | runs r20, r21 |
-| sign-off | SIGNOFF PASS at both levels | slice OPEN: routing, LVS, setup, hold, slew and IR open (r25b, RTL of d6fcd58); top not run on the present outline | runs r25, r19 |
+| sign-off | SIGNOFF PASS at both levels | slice not signed off: routing, DRC, LVS, setup, hold and slew open (r27, 7ae3055); top not run on the present outline | runs r25, r19 |
 
 Figures on paths through an SRAM, and every top figure that takes the slices
 from their views, rest on the SRAMs' typical-only timing view or on an
@@ -95,22 +92,18 @@ flow's own, before extraction.
 
 Each miss stands in `signoff/pending` with its figure and run. In short:
 
-- Slice routing and LVS (design review R4-3). The violations lie at the
-  corners of the lane-channel mouths. Fixes tried there: padding the cells
-  at the mouths (no gain), fencing each lane's registers above its mouth
-  (331d8e1), holding the lanes' tree and repair buffers in those fences
-  (88934db), taller fences with the ECO's legalisation locking them
+- Slice routing, DRC and LVS (design review R4-3). The violations lie at
+  the corners of the lane-channel mouths. Fixes tried there: padding the
+  cells at the mouths (no gain), fencing each lane's registers above its
+  mouth (331d8e1), holding the lanes' tree and repair buffers in those
+  fences (88934db), taller fences with the ECO's legalisation locking them
   (6d2b10f: the ECO changed 211 nets instead of 1,033, and sign-off's list
   fell from 905 to 158), and gathering the response terms by lane (233fc2c,
-  28 after 17 rounds in probe r26, not yet run through the committed flow).
-  The route stops after 17 rounds and the ECO's after 8 (runs r24, r25).
-- Slice setup -18.6 ps at SS on the request queue's address inputs, and hold
-  -9.7 ps at FF on the input registers of `cl_req_data` and `fb_rsp_data`,
-  whose gated clock branches come up to 45 ps after the mean at FF, so hold
-  repair cannot add delay there without breaking their input budgets at SS.
-- Slice static IR drop 0.993% against 0.5%, at 83 clock buffers of the
-  gated subtrees in the middle channel (0.441% in r24); not yet worked on.
-- Slice slew, 2 pins over 320 ps (runs r25).
+  135 in sign-off's list in r27). The route stops after 17 rounds and the
+  ECO's after 8 (runs r24, r25).
+- Slice setup -21.0 ps at SS (81 endpoints), hold -3.2 ps at FF on 8 input
+  registers of `cl_req_data`, whose gated clock branches come after the
+  mean at FF, and slew on 15 pins (runs r25, r27).
 - Top: no top of the present slice outline has been routed. With the head's
   load enables decided in each group (e2010f9) the port's address paths
   gained about 60 ps, and the worst paths after the tree are the clock
@@ -165,7 +158,7 @@ with mutants at `llc_top`, the reference model's tests, the slice flow
 through placement with its abstract, the top's synthesis, `signoff run
 --early` on the placed slice and the synthesised top, and the floorplan and
 scan check on the placed slice and on the top's synthesised netlist. It
-took 8 minutes (454 s) in a fresh clone of a1b012d with an empty HOME on
+took 9 minutes (555 s) in a fresh clone of 7ae3055 with an empty HOME on
 this 15-core machine.
 Every stage is redone when the content of its inputs or its command changes.
 `build/` may be a link to a folder elsewhere. `make model` needs the Debian
@@ -182,7 +175,7 @@ The project's own checks cover what sign-off does not measure:
 | clock skew and insertion across the levels | `make check-clock-skew` | fails on the r19 pair: slices 199 to 272 ps before the top's mean (runs r19) |
 | slice utilisation and SLVT share | `make check-cells` | passes on the routed r19 pair (runs r20) |
 | IR drop split, 2.0% top and 0.5% slice | `make check-ir-split` | fails on the r19 pair: 2.857% together (runs r20) |
-| floorplan, scan and aspect | `make check-floorplan` | passes in CI on the placed slice, and on the synthesised top with the 9 items that need a placement skipped (CI of a1b012d) |
+| floorplan, scan and aspect | `make check-floorplan` | passes in CI on the placed slice, and on the synthesised top with the 9 items that need a placement skipped (CI of 7ae3055) |
 | bench at other buffer sizes | `make bench-fb-lines` | passes at 2 and 3 (RTL of 233fc2c) |
 
 Each one was seen to fail on its bad input in `tests/cases/` (`make
