@@ -162,6 +162,7 @@ ci-flow:
 	@tail -3 $(CI)/llc_top_early.log
 	DESIGN=llc_slice IN=$(SLICE)/3_5_detail_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 	STAGE=synth DESIGN=llc_top IN=$(TOP)/1_synth.odb $(OPENROAD) scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory check-clock-sinks check-clock-sinks-bad
 
 # Testbench at the other buffer sizes
 # Sign-off runs the bench at the slice's default FB_LINES of 1, where a full

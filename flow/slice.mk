@@ -104,7 +104,8 @@ slice-detail-route: slice-global-route
 	  $(SLICE_ROUTE_RUN) $(SCRIPTS)/detail_route.tcl)
 
 # Timing ECO on the extracted routing, with an incremental route
-ECO_SCRIPTS := $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_after.tcl $(SCRIPTS)/eco_figures.tcl
+ECO_SCRIPTS := $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_after.tcl $(SCRIPTS)/eco_figures.tcl $(SCRIPTS)/eco_vt.tcl \
+  $(SCRIPTS)/clock_sinks.tcl
 
 slice-eco: slice-detail-route
 	$(call stage,$(SLICE)/5_3_eco.odb,$(SLICE)/5_2_detail_route.odb $(OPEN) $(SCRIPTS)/eco.tcl $(ECO_SCRIPTS) \

@@ -17,7 +17,7 @@ CHECK_OPENROAD := openroad -threads 2 -no_init -no_splash -exit
   budget-table check-cells check-cells-bad check-ir-split check-ir-split-bad
 
 checks: check-scan check-reset-x check-flat-timing check-clock-skew check-cells check-ir-split
-checks-bad: check-floorplan-bad check-scan-bad check-reset-x-bad check-flat-timing-bad check-clock-skew-bad check-cells-bad \
+checks-bad: check-clock-sinks-bad check-floorplan-bad check-scan-bad check-reset-x-bad check-flat-timing-bad check-clock-skew-bad check-cells-bad \
   check-ir-split-bad
 
 # Runs a check on a bad input. It passes only when the check fails with the
@@ -61,7 +61,23 @@ check-cells-bad:
 # Floorplan and scan targets (make check-floorplan) on bad copies of the
 # placed levels: a slice die at aspect 1.70, and a top whose AND in front of
 # a slice chain takes rst_n in place of scan_en
-.PHONY: check-floorplan-bad
+.PHONY: check-clock-sinks check-clock-sinks-bad check-floorplan-bad
+
+# Every clock pin on a driven net, on the placed slice (CI) or any database
+# named by CLOCK_SINKS_DB
+CLOCK_SINKS_DB ?= $(SLICE)/3_5_detail_place.odb
+check-clock-sinks:
+	IN=$(CLOCK_SINKS_DB) timeout 600 $(CHECK_OPENROAD) scripts/check_clock_sinks.tcl
+
+check-clock-sinks-bad:
+	@mkdir -p $(CHECKS)/cases
+	IN=$(SLICE)/3_5_detail_place.odb OUT=$(CHECKS)/cases/clock_sinks_open.odb timeout 600 $(CHECK_OPENROAD) \
+	  tests/cases/clock_sinks_open.tcl > $(CHECKS)/cases/clock_sinks_open_db.log 2>&1 || \
+	  { tail -n 20 $(CHECKS)/cases/clock_sinks_open_db.log; exit 1; }
+	$(call expect_failure,clock_sinks_open,\
+	  IN=$(CHECKS)/cases/clock_sinks_open.odb timeout 600 $(CHECK_OPENROAD) scripts/check_clock_sinks.tcl,\
+	  1 clock pins have no driven net)
+
 
 check-floorplan-bad:
 	@mkdir -p $(CHECKS)/cases

@@ -40,6 +40,10 @@ source [file dirname [info script]]/tree_constraints.tcl
 source [file dirname [info script]]/eco_figures.tcl
 set summary_lines [figures before]
 
+# Every clock pin on a driven net (clock_sinks.tcl)
+source [file dirname [info script]]/clock_sinks.tcl
+check_clock_sinks
+
 # Cells and connections as routed
 proc terminals {net} {
   set names {}
@@ -116,10 +120,97 @@ foreach corner {slow fast} {
 # the database, and it stopped there with GRT-0703.
 global_route -start_incremental -allow_congestion
 
+# Slew on the extracted parasitics
+# repair_design judges a net on its own wire estimate, so a net whose routed
+# wire detours round the SRAMs keeps its slew miss: in run r27 net817, one
+# buffer's 66 loads spread over 70 um, read 383 ps at SS against 320 ps after
+# the ECO, and repair_design found it but left it. The loads that miss on the
+# extracted parasitics get a buffer of their own at their centroid.
+set slew_report $report.slew_before.rpt
+report_check_types -max_slew -violators > $slew_report
+set slew_pins [dict create]
+set violated 0
+set channel [open $slew_report]
+foreach line [split [read $channel] "\n"] {
+  if {![string match "*(VIOLATED)*" $line]} continue
+  incr violated
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} {
+    error "slew report line not read: $line"
+  }
+  # A port cannot be buffered here
+  if {[string first / $name] < 0} continue
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "slew report pin $name not found"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+  set net [$iterm getNet]
+  if {[$net getSigType] eq "CLOCK"} continue
+  dict set slew_pins [$net getName] $name $iterm
+}
+close $channel
+set slew_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {net_name pins} $slew_pins {
+  set sum_x 0
+  set sum_y 0
+  set sta_pins {}
+  foreach {name iterm} $pins {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend sta_pins [sta::find_pin $name]
+  }
+  set count [dict size $pins]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets -of_objects [lindex $sta_pins 0]] \
+    -load_pins $sta_pins \
+    -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+    -buffer_name eco_slew -net_name eco_slew_net
+  incr slew_buffers
+  puts "Net $net_name: $count loads over the slew limit moved to a buffer of their own"
+}
+puts "Slew report: $violated pins over the limit, [dict size $slew_pins] nets split"
+lappend summary_lines "slew_buffers $slew_buffers"
+
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -sequence vt_swap,sizeup,swap,buffer -repair_tns 100 \
   -max_iterations 1000 -verbose
 repair_timing -hold -hold_margin 5 -verbose
+
+# Hold left by repair_timing
+# repair_timing -hold left four input registers of cl_req_data at -2.3 ps at
+# FF in run r27 (RSZ-0064), with 37 to 41 ps of setup slack at SS. An
+# endpoint that still has under 4 ps of hold slack at FF, with at least 25 ps
+# of setup slack at SS, gets an LVT BUFx2 on its data pin. In a probe on r27
+# an RVT BUFx2 took entry_data[4] from -2.3 to +11.3 ps at FF, and its setup
+# slack at SS from 40.8 to 7.2 ps, on estimated wires. The margin covers a
+# port's other loads, which the buffer leaves faster: with buffers on the
+# misses alone, entry_data[772], on the port of entry_data[4], read -0.3 ps
+# after the route (probe of this stage on the r27 route).
+set hold_buffers 0
+set hold_names {}
+foreach path_end [find_timing_paths -path_delay min -scenes fast -slack_max 4 \
+    -group_path_count 200 -endpoint_path_count 1] {
+  lappend hold_names [get_full_name [$path_end pin]]
+}
+# The path ends are read before any query, which makes them stale
+foreach name $hold_names {
+  set pin [sta::find_pin $name]
+  set setup [get_property $pin slack_max]
+  if {$setup eq "" || $setup < 25} {
+    puts "Hold endpoint $name left: setup slack $setup ps at SS"
+    continue
+  }
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_hold -net_name eco_hold_net
+  incr hold_buffers
+  puts [format "Hold endpoint %s: buffered, hold %.1f ps at FF, setup %.1f ps at SS" $name \
+    [get_property $pin slack_min] [get_property $pin slack_max]]
+}
+lappend summary_lines "hold_buffers_direct $hold_buffers"
 lappend summary_lines {*}[figures repaired]
 
 # Legalisation
@@ -342,6 +433,26 @@ exec env IN=$::env(OUT) REPORT=$report openroad -threads $::env(NUM_CORES) -no_i
   [file dirname [info script]]/eco_after.tcl > $report.after.log 2>@1
 set channel [open $report.after.txt]
 lappend summary_lines {*}[split [string trim [read $channel]] "\n"]
+close $channel
+set summary [open $report.summary.txt w]
+puts $summary [join $summary_lines "\n"]
+close $summary
+
+# Threshold voltage pass on the routed parasitics
+# The repair above times changed nets on estimated wires. In run r27 it
+# ended at +0.1 ps at SS, and the routed result read -21.0 ps. A last pass
+# swaps only threshold voltages on the extracted parasitics of the routed
+# database; a swap keeps every cell's layout and wires, so no routing
+# follows (eco_vt.tcl). The routed figures are then taken again.
+exec env IN=$::env(OUT) OUT=$::env(OUT) REPORT=$report openroad -threads $::env(NUM_CORES) -no_init -no_splash -exit \
+  [file dirname [info script]]/eco_vt.tcl > $report.vt.log 2>@1
+set channel [open $report.vt.txt]
+lappend summary_lines {*}[split [string trim [read $channel]] "\n"]
+close $channel
+exec env IN=$::env(OUT) REPORT=$report openroad -threads $::env(NUM_CORES) -no_init -no_splash -exit \
+  [file dirname [info script]]/eco_after.tcl > $report.after_vt.log 2>@1
+set channel [open $report.after.txt]
+lappend summary_lines {*}[lmap line [split [string trim [read $channel]] "\n"] {regsub {_after} $line {_final}}]
 close $channel
 set summary [open $report.summary.txt w]
 puts $summary [join $summary_lines "\n"]
