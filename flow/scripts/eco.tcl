@@ -120,6 +120,16 @@ foreach corner {slow fast} {
 # the database, and it stopped there with GRT-0703.
 global_route -start_incremental -allow_congestion
 
+# Place of a load pin for a new buffer: a cell's origin, or the pin itself on
+# a block (a slice at the top), whose origin is its corner
+proc pin_place {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+  }
+  return [[$iterm getInst] getLocation]
+}
+
 # Slew on the extracted parasitics
 # repair_design judges a net on its own wire estimate, so a net whose routed
 # wire detours round the SRAMs keeps its slew miss: in run r27 net817, one
@@ -157,7 +167,7 @@ dict for {net_name pins} $slew_pins {
   set sum_y 0
   set sta_pins {}
   foreach {name iterm} $pins {
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [pin_place $iterm] x y
     incr sum_x $x
     incr sum_y $y
     lappend sta_pins [sta::find_pin $name]
@@ -202,7 +212,7 @@ foreach name $hold_names {
     puts "Hold endpoint $name left: setup slack $setup ps at SS"
     continue
   }
-  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  lassign [pin_place [sta::sta_to_db_pin $pin]] x y
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name eco_hold -net_name eco_hold_net
@@ -444,7 +454,7 @@ close $summary
 # swaps only threshold voltages on the extracted parasitics of the routed
 # database; a swap keeps every cell's layout and wires, so no routing
 # follows (eco_vt.tcl). The routed figures are then taken again.
-exec env IN=$::env(OUT) OUT=$::env(OUT) REPORT=$report openroad -threads $::env(NUM_CORES) -no_init -no_splash -exit \
+exec env IN=$::env(OUT) OUT=$::env(OUT) REPORT=$report SPEF=$report.spef openroad -threads $::env(NUM_CORES) -no_init -no_splash -exit \
   [file dirname [info script]]/eco_vt.tcl > $report.vt.log 2>@1
 set channel [open $report.vt.txt]
 lappend summary_lines {*}[split [string trim [read $channel]] "\n"]
