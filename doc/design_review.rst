@@ -198,3 +198,34 @@ records.
      - ``llc_top`` ANDs ``scan_en`` into both ends of every slice chain, but the floorplan check traced a scan net back through buffers only, so on a placed top it would have reported every slice chain as off its scan port. CI ran the check on the slice only.
      - The trace passes an AND whose other inputs come from ``scan_en`` through buffers alone (commit 13bc27e). ``make check-floorplan`` runs the check on the placed top as well. CI places only the slice, so it runs the check on the top's synthesised netlist, where the links of the slice chains to the scan ports are traced.
      - ``make check-floorplan-bad``: the check fails on a copy of the placed top whose AND in front of slice 0's ``scan_in[0]`` takes ``rst_n`` in place of ``scan_en``
+
+Changes of the closure runs
+---------------------------
+
+The closure runs of the slice and the top (runs r25 to r28) found the
+following cases in the flow. Each row gives the case as a run showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R5-1
+     - serious
+     - Probe r26 stood the clock gate copies and root buffers of the slice's column regions at the columns' tops. Several copies of one column then stood at one place, and the tree builder left six of them with no net on their clock pins; nothing in the flow stopped, and only sign-off's function checks found it (runs r25).
+     - Every clock pin must be on a driven net: the ECO stage of each level runs the check (``flow/scripts/clock_sinks.tcl``), and ``make check-clock-sinks`` runs it on any database. The column roots were not taken: with the gates legalised before the tree, so that no two sinks share a place, run r28 read setup -31.4 ps at global route (TNS -1.74 ns) against r27's -7.0 ps, and its route kept more violations (753 after ten rounds against r27's 593), so it was stopped (runs r28).
+     - ``make check-clock-sinks-bad`` in CI (a placed slice with one register's clock pin taken off its net); the check fails on probe r26's tree database with its six copies (runs r28)
+   * - R5-2
+     - serious
+     - The ECO's repair timed the nets that it changed on estimated wires. In run r27 it read +0.1 ps at SS, and the routed result -21.0 ps; repair_design found the slew miss of a net with 66 loads (383 ps at SS on its routed wire) and left it; repair_timing left four input registers of ``cl_req_data`` at -2.3 ps of hold at FF (RSZ-0064); sign-off then listed setup, hold and slew open (runs r25, r27).
+     - The ECO splits each net whose loads miss the slew limit on the extracted parasitics, with a buffer at the missing loads' centroid; gives each endpoint that keeps under 4 ps of hold at FF, with at least 25 ps of setup at SS, a buffer on its data pin; and after the route swaps threshold voltages only on the routed database's extracted parasitics, with a margin of 5 ps and with swaps undone on paths that then miss hold at FF, which needs no new routing (``flow/scripts/eco_vt.tcl``).
+     - run r27f of runs r28, the r27 route with this ECO: setup +2.1 ps at SS against -21.0 ps, no pin over the slew limit against 15, hold -0.5 ps at FF on one input register against -3.2 ps on 8 (sign-off, ``build/so_r27frec``)
+   * - R5-3
+     - serious
+     - In the top, ``cl_req_valid`` enables the request queue's entry registers through four clock gates, whose clock pins come about 180 ps before their registers'. On the r27 slice's views their clock gating checks missed by up to 125 ps after the tree, and the head registers, clocked about 100 ps before the input delays' reference register, missed by 156.6 ps at global route (probe tc1, runs r28).
+     - Open. Leaving the registers enabled from the port ungated (their enables on multiplexers instead) removed the gating checks but put the enable's fanout of about 950 loads on their data paths: after the tree setup read -136.6 ps with TNS -20.6 ns (against -125.0 ps and -3.7 ns), and the repair at global route stood at -172.0 ps with 1,054 failing endpoints when the probe was stopped (probe tc2), so it was not taken. A second alignment of the top's register clocks on the router's parasitics was probed (runs r28).
+     - probes tc1 and tc2 of runs r28

@@ -492,3 +492,63 @@ run before routing. Each run has a record of its own beside this table.
      - 2 (first route), 0 (second)
      - 135 in sign-off's list (router 178, 135 after the ECO), 4 DRC markers, 20 LVS shorts
      - 22,862 synthesised; 33,743 at global route
+   * - r28
+     - slice
+     - 233fc2c, column clock roots legalised before the tree (stopped, not committed)
+     - detailed route, stopped after 10 rounds
+     - -4.5 (tree), -31.4 (global route)
+     - -0.02, -1.74
+     - -7.3 FF (global route)
+     - 0 (both routes)
+     - router 753 after 10 rounds (r27: 593)
+     - 32,789 after the tree; 33,637 at global route
+   * - r27e
+     - slice
+     - 233fc2c, the r27 route with the ECO of c751b5c
+     - sign-off (``build/so_r27e``)
+     - +0.1 (ECO), -2.6 (sign-off)
+     - -0.05 (sign-off)
+     - +3.1 FF (ECO), +2.2 FF (sign-off)
+     - as r27
+     - 153 in sign-off's list, 4 DRC markers, 22 LVS shorts
+     - 22,862 synthesised
+   * - r27f
+     - slice
+     - 233fc2c, the r27 route with the ECO of 7649ff0
+     - sign-off (``build/so_r27frec``)
+     - +3.0 (ECO), +2.1 (sign-off)
+     - 0
+     - +0.4 FF (ECO), -0.5 FF (sign-off, one endpoint)
+     - as r27
+     - 153 in sign-off's list (56 shorts), 4 DRC markers, 22 LVS shorts
+     - 22,862 synthesised
+   * - tc1
+     - top
+     - 233fc2c, flow of 03b882a on the r27 slice's views, probe
+     - global route
+     - -125.0 (tree), -156.6 (global route)
+     - -3.67, -4.48
+     - +10.1 FF (global route)
+     - 92 (first route)
+     - not routed
+     - 49,551 (global route)
+   * - tc2
+     - top
+     - as tc1, with the registers enabled from ``cl_req_valid`` ungated in synthesis, probe
+     - global route repair, stopped
+     - -136.6 (tree), -172.0 (repair, stopped)
+     - -20.6 (tree)
+     - +10.0 FF (tree)
+     - not read
+     - not routed
+     - 51,217 after the tree
+   * - tc3
+     - top
+     - 233fc2c, committed flow of c751b5c on the r27e slice's views
+     - ECO (its route not ended in the session)
+     - -151.4 (tree), -100.5 (global route), -182.6 (routed, extracted)
+     - -5.51, -2.89, -13.39
+     - +9.4 FF (global route), -30.6 FF (routed)
+     - 51 (first route)
+     - router 0 after 6 rounds (before the ECO)
+     - 49,799 (global route)

@@ -4,18 +4,18 @@ llc_slice,bench_replay_latency_cycles,10
 llc_slice,bench_req_beats_per_kcycle,1000
 llc_slice,bench_rsp_beats_per_kcycle,1000
 llc_slice,bench_slice_req_per_kcycle,500
-llc_slice,cell_area_um2,4634.63
+llc_slice,cell_area_um2,4640.8
 llc_slice,core_area_um2,28962.9
 llc_slice,die_area_um2,29592.6
 llc_slice,excepted_endpoints,0
 llc_slice,exceptions,2
-llc_slice,hold_slack_ns,-0.003244
+llc_slice,hold_slack_ns,-0.000465
 llc_slice,period_ns,0.943
-llc_slice,power_mw,37.5014
-llc_slice,setup_slack_ns,-0.020952
+llc_slice,power_mw,37.5208
+llc_slice,setup_slack_ns,0.00211
 llc_slice,synth_cells,22862
 llc_slice,timed_endpoints,28970
-llc_slice,wire_length_um,340191
+llc_slice,wire_length_um,340285
 llc_top,bench_hit_latency_cycles,8
 llc_top,bench_replay_latency_cycles,10
 llc_top,bench_req_beats_per_kcycle,1000

@@ -11,39 +11,54 @@ macros, 128 macros in all.
 
 ![Routed top](doc/pictures/llc_top_route_r19.png)
 
-The routed r19 top with its eight r19 slices (runs r19), M2 to M7. It is the
-last top that was routed. The slice outline has changed since, and no top of
-the present outline has been routed.
+The routed r19 top with its eight r19 slices (runs r19), M2 to M7, the last
+top with a picture; its slices have the older outline. The top of the
+present outline has been detail-routed (run tc3, runs r28), but its ECO,
+GDS and picture were not finished when this was written.
 
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been made: no
 `make signoff` has run from a clean checkout to its end, and neither level
 passes sign-off. Each open item stands in `signoff/pending` with its best
-figure and its run.
+figure and its run. The figures below come from the runs of commit 7649ff0
+(runs r28) unless a row names another.
 
-The slice was last routed and signed off whole at 7ae3055 (RTL of 233fc2c,
-signoff 1.6d, runs r25, run r27). It is not signed off: 23 checks pass (SIGNOFF OPEN, every miss on the pending list),
-among them the function checks, equivalence, crossings, the gate-level
-bench, port-register skew, static IR drop, power (37.5 mW on the workload,
-an estimate with assumed SRAM power) and the die area goal (29,593 um2).
-Open, each in `signoff/pending`: routing (135 violations in sign-off's list,
-47 shorts), DRC (4 markers), LVS (20 shorts), setup (-21.0 ps at SS), hold
-(-3.2 ps at FF on 8 input registers of `cl_req_data`) and slew (15 pins).
-Run r25b, on the RTL of d6fcd58, had passed DRC and missed IR drop instead.
+The slice was last signed off whole as run r27f: the r27 route (flow of
+7ae3055, RTL of 233fc2c) with the ECO of 7649ff0 (signoff 1.6d,
+`build/so_r27frec`). It is not signed off: 24 checks pass (SIGNOFF OPEN,
+every miss on the pending list), among them the
+function checks, equivalence, crossings, the gate-level bench, setup at SS
+(+2.1 ps), slew, port-register skew, static IR drop, power (37.5 mW on the
+workload, an estimate with assumed SRAM power) and the die area goal
+(29,593 um2). Open, each in `signoff/pending`: routing (153 violations in
+sign-off's list, 56 shorts), DRC (4 markers), LVS (22 shorts), all at the
+corners of three lane-channel mouths, and hold at FF (-0.5 ps on one input
+register of `cl_req_data`).
 
-The remaining routing violations lie at the corners of the lane-channel
-mouths. Probe r26, which also stood the column regions' clock roots at the
-columns' tops, routed to 28, but it left six gate copies unclocked and is
-not committed.
+The ECO now repairs slew and hold on the extracted parasitics and, after its
+route, swaps threshold voltages on the routed parasitics (c751b5c, 7649ff0):
+against r27, setup at sign-off went from -21.0 to +2.1 ps and slew from 15
+pins to none (runs r28). Standing the column regions' clock roots at the
+columns' tops (probe r26) was tried again with the copies legalised before
+the tree (run r28): it cost setup at global route (-31.4 against -7.0 ps)
+and did not route better, so it is not taken. Its six unclocked copies gave
+the clock sink check (`make check-clock-sinks`, also run by each level's
+ECO stage).
 
-The top has not been built past global route on the present slice outline.
-On the r24 slice's views, keeping the balanced tree's buffers from repair
-(e3e8f29) and halving the router's M6 reserve with the refill's east
-register held beside its pins (e0d5c7e) took the first route's overflow
-from 1,223 to 162 and TNS from -21.6 to -4.75 ns; setup at global route is
--197.1 ps, on the clock gating checks of the request queue's entry gates
-(runs r25, probes tb1 and tb2).
+The top of the present slice outline has been taken to detailed routing
+for the first time (run tc3: the committed flow of c751b5c, on the views of
+the r27e slice, which differ from r27f's only in the threshold voltages
+that the two ECOs' last passes chose). Its router converged to no violation
+after 6 rounds (19,365, 2,662, 1,342, 109, 6, 0), from 51 first-route
+overflows. On the extracted routing it reads setup -182.6 ps at SS (TNS
+-13.4 ns, 399 endpoints), hold -30.6 ps at FF (178 endpoints) and 362 pins
+over the top's slew limit, the worst setup paths from `cl_req_addr` into
+the request queue's head registers, which the tree clocked about 110 ps
+before the input delays' reference register at global route (runs r28). Its ECO was still
+routing when these figures were written, so the top has no sign-off run of
+the present outline; the top's rows in `signoff/pending` still give the
+r19 top's figures.
 
 ## Targets and measured figures
 
@@ -66,22 +81,24 @@ older slice outline), since no top of the present outline has been routed.
 | slice utilisation | 56% | 55.3% placed, 57.2% routed (sign-off, r24); not read for r25b or r27 | runs r24 |
 | slice cells | about 23,000 | 22,862 synthesised (sign-off) | runs r25, r27 |
 | slice setup at global route (router's parasitics) | near 0 before routing | -7.0 ps at SS; hold -4.9 ps at FF; 2 overflows in the first route, none in the second | runs r25, r27 |
-| slice routing | no violation | 135 in sign-off's list (47 shorts); the router left 178 after 17 rounds and 135 after the ECO's route | runs r25, r27 |
-| slice DRC and LVS | no class beyond a stock block's, no short | 4 DRC markers, 20 shorts (r25b: DRC passed, 12 shorts) | runs r25, r27 |
-| slice setup and hold, routed (sign-off, extracted) | 0 | setup -21.0 ps at SS (81 endpoints), hold -3.2 ps at FF (8 endpoints) | runs r25, r27 |
-| slice port registers' clock skew | 47.15 ps | passes | runs r25, r27 |
-| slice slew | 320 ps | 15 pins over, worst 365 ps at SS | runs r25, r27 |
-| static IR drop, slice | 0.5% | passes (r25b: 0.993% VDD) | runs r25, r27 |
-| power of one slice on the workload (sign-off) | none given | 37.5 mW (estimate: assumed SRAM power) | runs r25, r27 |
-| SLVT share | 32% of cells at most | slice 7.7% after the ECO (r27), top 16.0% (r19) | runs r25, r20 |
+| slice routing | no violation | 153 in sign-off's list (56 shorts); the router left 178 after 17 rounds and 153 after the ECO's route (r27f) | runs r25, r28 |
+| slice DRC and LVS | no class beyond a stock block's, no short | 4 DRC markers, 22 shorts (r27f; r25b: DRC passed, 12 shorts) | runs r25, r28 |
+| slice setup and hold, routed (sign-off, extracted) | 0 | setup +2.1 ps at SS, hold -0.5 ps at FF (1 endpoint) (r27f; r27: -21.0 ps and -3.2 ps) | runs r28 |
+| slice port registers' clock skew | 47.15 ps | passes (r27f) | runs r28 |
+| slice slew | 320 ps | passes (r27f; r27: 15 pins over) | runs r28 |
+| static IR drop, slice | 0.5% | passes (r27f; r25b: 0.993% VDD) | runs r25, r28 |
+| power of one slice on the workload (sign-off) | none given | 37.5 mW (r27f; estimate: assumed SRAM power) | runs r28 |
+| SLVT share | 32% of cells at most | slice 8.0% after the ECO (r27f), top 16.0% (r19) | runs r28, r20 |
 | top setup, placed (SS, ideal clocks) | near 0 | -43.7 ps, TNS -0.55 ns | runs r24, e2010f9 |
 | top setup after the tree and at global route (slice views of r22) | near 0 | -196.1 ps and -144.9 ps, on the clock gating checks of the port-driven entry gates | runs r24, probe t4 |
 | top setup after the tree and at global route (the r24 slice's routed views) | near 0 | -173.7 ps and -197.1 ps (TNS -4.75 ns), hold -3.1 ps at FF; first route overflow 162 | runs r25, probe tb2 (e0d5c7e) |
 | top routing (sign-off) | no violation | 4,059 violations after two rounds, 1,317 DRC markers, 378 LVS shorts | runs r19, r20 (r19 top) |
 | top setup and hold, routed (sign-off, extracted) | 0 | setup -507.2 ps SS, hold -55.7 ps FF | runs r19 (r19 top) |
-| flat timing across both routed levels (func, extracted) | 0 | setup -526.0 ps SS, hold -150.7 ps SS and -108.8 ps FF | runs r19 (r19 pair) |
+| flat timing across both routed levels (func, extracted) | 0 | setup -157.1 ps SS, hold -32.2 ps SS and -30.6 ps FF (r27f slice, tc3 top before its ECO) | runs r28 |
 | static IR drop, top grid | 2.0% | 2.373% (r19 top); 1.883% with the slice feed straps (probe) | runs r20, r21 |
-| sign-off | SIGNOFF PASS at both levels | slice not signed off: routing, DRC, LVS, setup, hold and slew open (r27, 7ae3055); top not run on the present outline | runs r25, r19 |
+| top routing, present outline (router's count) | no violation | 0 after 6 rounds before the ECO (tc3) | runs r28 |
+| top setup and hold, present outline, routed before the ECO (extracted) | 0 | setup -182.6 ps at SS (TNS -13.4 ns), hold -30.6 ps at FF | runs r28 (tc3) |
+| sign-off | SIGNOFF PASS at both levels | slice not signed off: routing, DRC, LVS and hold open (r27f, 7649ff0); top not signed off on the present outline | runs r28, r19 |
 
 Figures on paths through an SRAM, and every top figure that takes the slices
 from their views, rest on the SRAMs' typical-only timing view or on an
@@ -99,20 +116,25 @@ Each miss stands in `signoff/pending` with its figure and run. In short:
   fences (88934db), taller fences with the ECO's legalisation locking them
   (6d2b10f: the ECO changed 211 nets instead of 1,033, and sign-off's list
   fell from 905 to 158), and gathering the response terms by lane (233fc2c,
-  135 in sign-off's list in r27). The route stops after 17 rounds and the
-  ECO's after 8 (runs r24, r25).
-- Slice setup -21.0 ps at SS (81 endpoints), hold -3.2 ps at FF on 8 input
-  registers of `cl_req_data`, whose gated clock branches come after the
-  mean at FF, and slew on 15 pins (runs r25, r27).
-- Top: no top of the present slice outline has been routed. With the head's
-  load enables decided in each group (e2010f9) the port's address paths
-  gained about 60 ps, and the worst paths after the tree are the clock
-  gating checks of the request queue's entry gates and the refill's east
-  gates, whose enables come from the ports while their clock pins stand
-  about 300 ps before their registers'. Copying each gate for every 24
-  registers made them worse (probe t5, runs r24), so it is not committed.
-  The R4-2 bands, the top's tree balance against the slices (R4-1), the
-  top's IR drop and its cell count by kind remain open.
+  135 in sign-off's list in r27), and column clock roots (probe r26, run
+  r28: not taken). The route stops after 17 rounds and the ECO's after 8;
+  in r27f the ECO's 81 hold buffers left 153 (runs r24, r25, r28).
+- Slice hold -0.5 ps at FF on one input register of `cl_req_data` (r27f),
+  where setup and hold of the input registers lie a few picoseconds apart
+  and sign-off picks its own reference register for the port delays (runs
+  r28).
+- Top (design review R4-1, R4-2, R5-3): the routed top of run tc3 misses
+  setup by 182.6 ps at SS before its ECO, on the paths from the cluster
+  port into the request queue's head and entries, whose registers and gates
+  the tree clocks early, and on the entry gates' clock gating checks. Leaving
+  the port-enabled registers ungated made it worse (probe tc2), and a second
+  clock alignment at global route stopped in the tool (runs r28). The R4-2
+  bands, the top's IR drop, its cell count by kind and its sign-off remain
+  open.
+- Flat timing and clock skew across the levels: see run tc3 in runs r28
+  for the first pair of the present outline (the routed top before its ECO
+  with the r27f slice); the budget table from a release run and the hand-off
+  views of a signed-off pair remain open.
 - Flat timing and clock skew across the levels, the budget table from a
   release run and the hand-off views of a routed pair wait for a routed top
   of the present outline.
@@ -157,9 +179,10 @@ counts as signed off.
 with mutants at `llc_top`, the reference model's tests, the slice flow
 through placement with its abstract, the top's synthesis, `signoff run
 --early` on the placed slice and the synthesised top, and the floorplan and
-scan check on the placed slice and on the top's synthesised netlist. It
-took 9 minutes (555 s) in a fresh clone of 7ae3055 with an empty HOME on
-this 15-core machine.
+scan check on the placed slice and on the top's synthesised netlist, and
+the clock sink check with its bad case. It took 10 minutes (621 s) in a
+fresh clone of c751b5c with an empty HOME on this 15-core machine, beside
+other runs.
 Every stage is redone when the content of its inputs or its command changes.
 `build/` may be a link to a folder elsewhere. `make model` needs the Debian
 package `rumur`. The integration notes (`doc/integration.rst`) list every
@@ -171,12 +194,13 @@ The project's own checks cover what sign-off does not measure:
 |---|---|---|
 | scan shift through every chain (Verilator, both levels' netlists) | `make check-scan` | passes on the routed r19 pair (51,503 scan flops in 18 chains, runs r20) |
 | no control output unknown after reset (Icarus, four-state, RTL) | `make check-reset-x` | passes on the RTL of 233fc2c (it failed to elaborate in Icarus on the first text of the gathering by lane, which was rewritten) |
-| flat timing of both levels, both modes, SS and FF | `make check-flat-timing` | fails on the r19 pair (runs r19) |
-| clock skew and insertion across the levels | `make check-clock-skew` | fails on the r19 pair: slices 199 to 272 ps before the top's mean (runs r19) |
+| flat timing of both levels, both modes, SS and FF | `make check-flat-timing` | fails on the r27f slice with the routed tc3 top before its ECO: setup -157.1 ps at SS, hold -32.2 ps (r19 pair: -526.0 and -150.7 ps) (runs r28) |
+| clock skew and insertion across the levels | `make check-clock-skew` | fails on the same pair: slices 50.0 ps before to 14.0 ps after the top's mean against 30 ps (r19 pair: 199 to 272 ps before) (runs r28) |
 | slice utilisation and SLVT share | `make check-cells` | passes on the routed r19 pair (runs r20) |
 | IR drop split, 2.0% top and 0.5% slice | `make check-ir-split` | fails on the r19 pair: 2.857% together (runs r20) |
 | floorplan, scan and aspect | `make check-floorplan` | passes in CI on the placed slice, and on the synthesised top with the 9 items that need a placement skipped (CI of 7ae3055) |
 | bench at other buffer sizes | `make bench-fb-lines` | passes at 2 and 3 (RTL of 233fc2c) |
+| every clock pin on a driven net | `make check-clock-sinks` (also run by each level's ECO stage) | passes in CI on the placed slice and in the ECO stages of r27f and tc3; fails on probe r26's tree database (runs r28) |
 
 Each one was seen to fail on its bad input in `tests/cases/` (`make
 checks-bad`, `make bench-fb-lines-bad`).
