@@ -545,10 +545,10 @@ run before routing. Each run has a record of its own beside this table.
    * - tc3
      - top
      - 233fc2c, committed flow of c751b5c on the r27e slice's views
-     - ECO (its route not ended in the session)
-     - -151.4 (tree), -100.5 (global route), -182.6 (routed, extracted)
+     - sign-off without DRC and function checks, not ended (``build/so_tc3``)
+     - -151.4 (tree), -100.5 (global route), -182.6 (routed), -201.8 (sign-off)
      - -5.51, -2.89, -13.39
      - +9.4 FF (global route), -30.6 FF (routed)
      - 51 (first route)
-     - router 0 after 6 rounds (before the ECO)
+     - router 0 after 6 rounds, 7 after the ECO's route; 3 LVS shorts
      - 49,799 (global route)

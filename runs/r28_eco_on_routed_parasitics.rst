@@ -197,10 +197,32 @@ changed:
 On the extracted routing the top missed setup by 182.6 ps at SS (TNS
 -13.4 ns) against -100.5 ps at global route, hold by 30.6 ps at FF, and
 the top's 150 ps slew limit on 362 pins. The ECO split 215 nets for slew,
-added 843 cells and changed 1,886 nets (1,043 wires destroyed), and its
-route began with 12,223 violations; its second round took over 30 minutes
-with the machine shared, and the ECO, the GDS and the top's sign-off had
-not ended when this record was written. The top's flat timing with the
+added 843 cells and changed 1,886 nets (1,043 wires destroyed); its route
+went from 12,223 violations to 7 in its eight rounds, and the threshold
+voltage pass swapped 330 cells. The routed top after the ECO reads setup
+-199.8 ps at SS (TNS -7.26 ns, 137 endpoints), hold +3.8 ps at FF and 181
+pins over the slew limit (the ECO's own figures). Its worst path runs from
+``cl_req_addr[25]`` into ``head_code[10]``, whose gate ``_17727_`` clocks
+it at 846 ps, while the input delays' reference register
+(``u_fabric_scheduler.select[5]``, picked by the mean arrival) is clocked at
+986 ps. The routed top with its eight r27f slices, M2 to M7:
+
+.. image:: ../doc/pictures/llc_top_route_tc3.png
+   :width: 700
+
+The top's sign-off (``build/so_tc3``) was started without its DRC and
+function checks under a 45-minute time-out; by the time this record was
+written it had passed lock, size, structure, placement, macros, parasitics
+and corners, found 3 shorts in LVS (378 on the r19 top), with the slices
+traced to their pins only, read setup -201.8 ps at SS (132 endpoints,
+-7.35 ns) and output setup -9.7 ps on ``cl_rsp_data``, with hold met at both
+corners, and left the electrical checks open; its routing, power and IR
+checks had not ended:
+
+.. literalinclude:: excerpts/r28_top_signoff_tc3.txt
+   :language: text
+
+The top's flat timing with the
 r27f slice was taken on the routed top before its ECO (``make
 check-flat-db FLAT_RC=extract``):
 
@@ -222,9 +244,12 @@ the top's ECO, and the budget table was not generated from them.
 What was not run
 ----------------
 
-The top's ECO, GDS, picture and sign-off did not end within the session, so
-the top has no sign-off figure of the present outline, and its pending rows
-still give the r19 top's. The slice's routing was not worked on beyond
+The top's sign-off ran without its DRC, gate-level, bench, coverage,
+mutant, equivalence and RTL checks (the function checks pass in CI on the
+same RTL), and its routing, power and IR checks had not ended at the
+session's landing, so the top's DRC, routing list and IR on the present
+outline were not read. Flat timing after the top's
+ECO was not run. The slice's routing was not worked on beyond
 reading the violations' places; the hold miss of r27f was left, since
 keeping the swap that gives it back would cost the setup of the same input
 path. The top's IR drop, its cell count by kind, the R4-2 bands and the

@@ -9,12 +9,9 @@ once and placed eight times, the upper row mirrored, and `llc_top` holds the
 spine logic. Each slice holds eight 64x28 tag macros and eight 256x128 data
 macros, 128 macros in all.
 
-![Routed top](doc/pictures/llc_top_route_r19.png)
+![Routed top](doc/pictures/llc_top_route_tc3.png)
 
-The routed r19 top with its eight r19 slices (runs r19), M2 to M7, the last
-top with a picture; its slices have the older outline. The top of the
-present outline has been detail-routed (run tc3, runs r28), but its ECO,
-GDS and picture were not finished when this was written.
+The routed top of run tc3 with its eight r27f slices (runs r28), M2 to M7.
 
 ## Status
 
@@ -46,19 +43,22 @@ and did not route better, so it is not taken. Its six unclocked copies gave
 the clock sink check (`make check-clock-sinks`, also run by each level's
 ECO stage).
 
-The top of the present slice outline has been taken to detailed routing
-for the first time (run tc3: the committed flow of c751b5c, on the views of
-the r27e slice, which differ from r27f's only in the threshold voltages
-that the two ECOs' last passes chose). Its router converged to no violation
-after 6 rounds (19,365, 2,662, 1,342, 109, 6, 0), from 51 first-route
-overflows. On the extracted routing it reads setup -182.6 ps at SS (TNS
--13.4 ns, 399 endpoints), hold -30.6 ps at FF (178 endpoints) and 362 pins
-over the top's slew limit, the worst setup paths from `cl_req_addr` into
-the request queue's head registers, which the tree clocked about 110 ps
-before the input delays' reference register at global route (runs r28). Its ECO was still
-routing when these figures were written, so the top has no sign-off run of
-the present outline; the top's rows in `signoff/pending` still give the
-r19 top's figures.
+The top of the present slice outline has been routed for the first time
+(run tc3: the committed flow of c751b5c to the detailed route and the ECO
+of 7649ff0, on the views of the r27e slice, which differ from r27f's only in
+the threshold voltages that the two ECOs' last passes chose). Its router
+converged to no violation after 6 rounds from 51 first-route overflows. On
+the extracted routing it read setup -182.6 ps at SS, hold -30.6 ps at FF
+and 362 pins over the top's slew limit; after its ECO (7 router violations
+left) it reads setup -199.8 ps at SS (TNS -7.26 ns, 137 endpoints), hold
++3.8 ps at FF and 181 slew pins. The worst paths run from `cl_req_addr`
+into the request queue's head registers, which their gate clocks about
+140 ps before the input delays' reference register (runs r28).
+Its sign-off, started without DRC and the function checks, read setup
+-201.8 ps at SS (132 endpoints), hold met at SS and FF, and 3 LVS shorts
+(378 on the r19 top) when this was written; its routing, power and IR
+checks had not ended, so the top's rows in `signoff/pending` other than
+LVS and slack still give the r19 top's figures.
 
 ## Targets and measured figures
 
@@ -96,8 +96,8 @@ older slice outline), since no top of the present outline has been routed.
 | top setup and hold, routed (sign-off, extracted) | 0 | setup -507.2 ps SS, hold -55.7 ps FF | runs r19 (r19 top) |
 | flat timing across both routed levels (func, extracted) | 0 | setup -157.1 ps SS, hold -32.2 ps SS and -30.6 ps FF (r27f slice, tc3 top before its ECO) | runs r28 |
 | static IR drop, top grid | 2.0% | 2.373% (r19 top); 1.883% with the slice feed straps (probe) | runs r20, r21 |
-| top routing, present outline (router's count) | no violation | 0 after 6 rounds before the ECO (tc3) | runs r28 |
-| top setup and hold, present outline, routed before the ECO (extracted) | 0 | setup -182.6 ps at SS (TNS -13.4 ns), hold -30.6 ps at FF | runs r28 (tc3) |
+| top routing, present outline (router's count) | no violation | 0 after 6 rounds, 7 after the ECO's route (tc3) | runs r28 |
+| top setup and hold, present outline, routed (ECO's extracted figures) | 0 | setup -199.8 ps at SS (TNS -7.26 ns), hold +3.8 ps at FF; before the ECO -182.6 and -30.6 ps | runs r28 (tc3) |
 | sign-off | SIGNOFF PASS at both levels | slice not signed off: routing, DRC, LVS and hold open (r27f, 7649ff0); top not signed off on the present outline | runs r28, r19 |
 
 Figures on paths through an SRAM, and every top figure that takes the slices
@@ -124,7 +124,7 @@ Each miss stands in `signoff/pending` with its figure and run. In short:
   and sign-off picks its own reference register for the port delays (runs
   r28).
 - Top (design review R4-1, R4-2, R5-3): the routed top of run tc3 misses
-  setup by 182.6 ps at SS before its ECO, on the paths from the cluster
+  setup by 199.8 ps at SS after its ECO, on the paths from the cluster
   port into the request queue's head and entries, whose registers and gates
   the tree clocks early, and on the entry gates' clock gating checks. Leaving
   the port-enabled registers ungated made it worse (probe tc2), and a second
@@ -133,7 +133,7 @@ Each miss stands in `signoff/pending` with its figure and run. In short:
   open.
 - Flat timing and clock skew across the levels: see run tc3 in runs r28
   for the first pair of the present outline (the routed top before its ECO
-  with the r27f slice); the budget table from a release run and the hand-off
+  with the r27f slice); flat timing after the top's ECO and the budget table from a release run and the hand-off
   views of a signed-off pair remain open.
 - Flat timing and clock skew across the levels, the budget table from a
   release run and the hand-off views of a routed pair wait for a routed top
@@ -180,9 +180,9 @@ with mutants at `llc_top`, the reference model's tests, the slice flow
 through placement with its abstract, the top's synthesis, `signoff run
 --early` on the placed slice and the synthesised top, and the floorplan and
 scan check on the placed slice and on the top's synthesised netlist, and
-the clock sink check with its bad case. It took 10 minutes (621 s) in a
-fresh clone of c751b5c with an empty HOME on this 15-core machine, beside
-other runs.
+the clock sink check with its bad case. It took 15 minutes (888 s) in a
+fresh clone of de28a45 with an empty HOME on this 15-core machine, beside
+other runs (10 minutes for c751b5c).
 Every stage is redone when the content of its inputs or its command changes.
 `build/` may be a link to a folder elsewhere. `make model` needs the Debian
 package `rumur`. The integration notes (`doc/integration.rst`) list every
