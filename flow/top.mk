@@ -76,9 +76,12 @@ top-place: top-detail-place
 # a sink with the insertion delay of its view.
 
 top-cts: top-detail-place
-	$(call stage,$(TOP)/4_1_cts.odb,$(TOP)/3_5_detail_place.odb $(SLICE_VIEWS) $(OPEN) \
+	$(call stage,$(TOP)/4_0_clock_bands.odb,$(TOP)/3_5_detail_place.odb $(SLICE_VIEWS) $(OPEN) \
+	  flow/llc_top/clock_bands.tcl constraints/llc_top_func.sdc,\
+	  IN=$(TOP)/3_5_detail_place.odb OUT=$(TOP)/4_0_clock_bands.odb $(TOP_RUN) flow/llc_top/clock_bands.tcl)
+	$(call stage,$(TOP)/4_1_cts.odb,$(TOP)/4_0_clock_bands.odb $(SLICE_VIEWS) $(OPEN) \
 	  $(SCRIPTS)/clock_tree.tcl $(SCRIPTS)/routing_layers.tcl $(SCRIPTS)/lane_groups.tcl constraints/llc_top_func.sdc,\
-	  IN=$(TOP)/3_5_detail_place.odb OUT=$(TOP)/4_1_cts.odb $(TOP_RUN) $(SCRIPTS)/clock_tree.tcl)
+	  IN=$(TOP)/4_0_clock_bands.odb OUT=$(TOP)/4_1_cts.odb $(TOP_RUN) $(SCRIPTS)/clock_tree.tcl)
 
 top-clock-balance: top-cts
 	$(call stage,$(TOP)/4_2_clock_balance.odb,$(TOP)/4_1_cts.odb $(SLICE_VIEWS) $(OPEN) $(SCRIPTS)/clock_balance.tcl \
