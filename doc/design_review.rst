@@ -229,3 +229,13 @@ following cases in the flow. Each row gives the case as a run showed it.
      - In the top, ``cl_req_valid`` enables the request queue's entry registers through four clock gates, whose clock pins come about 180 ps before their registers'. On the r27 slice's views their clock gating checks missed by up to 125 ps after the tree, and the head registers, clocked about 100 ps before the input delays' reference register, missed by 156.6 ps at global route (probe tc1, runs r28).
      - Open. Leaving the registers enabled from the port ungated (their enables on multiplexers instead) removed the gating checks but put the enable's fanout of about 950 loads on their data paths: after the tree setup read -136.6 ps with TNS -20.6 ns (against -125.0 ps and -3.7 ns), and the repair at global route stood at -172.0 ps with 1,054 failing endpoints when the probe was stopped (probe tc2), so it was not taken. A second alignment of the top's register clocks on the router's parasitics was probed (runs r28).
      - probes tc1 and tc2 of runs r28
+   * - R5-4
+     - serious
+     - The top's tree builder took registers into leaves up to 476 um from their branch point (a leaf at x = 156 um fed from a branch at x = 632 um through four wire buffers), so that after the clock balance stage the top's registers spread over 235 ps at SS (824.2 to 1059.1 ps), and a request queue pointer register clocked 243 ps after the mean launched into a head register clocked early (-143.0 ps after the tree, probe A of runs r29).
+     - Before the tree, the spine's ungated registers are split into eight bands across the die, each on a root buffer of its own at its registers' centre (``flow/llc_top/clock_bands.tcl``, stage ``4_0_clock_bands``), so that no subtree leaves its band. The balance stage treats the band roots as it treats the slice's region roots. Copying the clock gates by band as well (probe E) and splitting them into groups of 24 registers (probe B) did worse at global route and were not taken.
+     - probes A, B, C and E of runs r29 on the same top placement: the registers' spread at SS 235 ps to 58 ps; setup at global route -203.4 to -109.1 ps at SS, TNS -13.7 to -2.65 ns, first overflow 81 to 54 (estimates on early slice views); the release run's top is the first built with it
+   * - R5-5
+     - serious
+     - The port budgets count from a reference register's clock pin (sign-off's ``at_mean_arrival``), so an input path launches on that register's late clock and is captured on the early clock of its own register, with no common-path credit. With the top's insertion delay of about 880 ps at SS, the 5% derate then takes about 90 ps from every cluster and fabric port path: in probe C the worst path (``cl_req_addr[7]`` into ``head_slice[7]``) meets its capture register's clock at the registers' mean, and misses by 109.1 ps, most of it this derate (runs r29).
+     - Open. The top's insertion follows the slices' own (about 310 ps) plus the path from the ``clk`` pin on the west edge to the farthest slice pin, about 530 ps through the tree's delay buffers. A trunk of its own from the pin along the spine, balanced to the slice pins, would by estimate take about 250 ps from the insertion and about 25 ps from the derate on each port path; the rest needs a shorter path to the slices' registers.
+     - runs r29 (the path of probe C at global route)

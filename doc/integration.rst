@@ -8,33 +8,25 @@ and scan pins, and feeds its supply bumps. The slice's views come with it,
 so that the partition can be timed level by level against the slice
 budgets, and the flat timing reports show how the two levels meet.
 
-The design is not signed off, and no release run has been made yet. A slice
-of the present outline was routed and signed off whole in runs r24 (it
-fails on routing, DRC, LVS, setup, slew and port skew), but no top has been
-routed on it. Outlines
-and pin positions below follow from the committed floorplan scripts.
-Measured figures come from the last routed pair of levels, which we call the
-r19 pair: the r19 slice (RTL e91c6f3, flow of 67f8597) and the r19 top (flow
-of 69b26f2), which was built on the r18 slice's views, whose LEF is the r19
-slice's, and judged beside the r19 slice (runs r19 and r20). The r19 pair
-has the older slice outline of 232.47 by 127.98 um. The release run's
-insertion delay, skew and IR drop are not yet measured.
+The design is not signed off. Outlines, pin positions and measured figures
+below come from the release run of runs r29 (``make signoff`` from a clean
+checkout, with the top's stages at 40af71f), unless a figure names another
+run. Figures that rest on the slices' views or on the SRAMs' typical-only
+timing are estimates (see Estimates).
 
 Outline and pins
 ----------------
 
-The committed slice floorplan made a die of 231.50 by 128.52 um from the
-r19 synthesis, 1.80 times as wide as high (specification, section Floorplan,
-and runs r21), and 231.82 by 128.25 um (29,731 um2, aspect 1.81) from the
-synthesis of the present RTL (runs r23 and r24). It derives the core from the synthesised cells at 56%
-utilisation, so the released slice can differ from this by a fraction of a
-micron, and its LEF is then the reference. The top's floorplan builds its die
-from the slice. On that slice it is about 950.8 by 307.8 um (about
-292,650 um2, against the die-area goal of 300,000 um2). The r19 top was
-954.666 by 306.720 um.
+The released slice is 231.228 by 127.980 um (29,593 um2 against the goal of
+30,200 um2), 1.81 times as wide as high (specification, section Floorplan).
+Its floorplan derives the core from the synthesised cells at 56%
+utilisation, and the routed slice fills 57.7% of its core. The top's
+floorplan builds its die from the slice: 949.644 by 306.720 um (291,275 um2
+against the goal of 300,000 um2). The LEFs of the two levels are the
+reference for both outlines.
 
 The signal pins stand on the two short edges only, within the height of the
-spine and centred on its middle (y = 153.90 um on the committed outline), so
+spine and centred on its middle (y = 153.36 um), so
 no port wire runs to a corner of the partition. Each pin is 0.192 um deep,
 on M4 or M6 in turn, two tracks apart on each layer. The data bits of the two
 directions of a port are interleaved, with the control pins between the two
@@ -76,7 +68,7 @@ axis (MX), so each slice has its pin edge against the spine. A slice has
 1,144 signal pins on M5 along that edge. Slice k answers configuration
 packets with A[2:0] = k and carries scan chains 2k and 2k+1.
 
-.. list-table:: Slice placements on the committed outline (lower left corners)
+.. list-table:: Slice placements (lower left corners)
    :header-rows: 1
 
    * - instance
@@ -87,17 +79,17 @@ packets with A[2:0] = k and carries scan chains 2k and 2k+1.
    * - ``u_slice_0`` to ``u_slice_3``
      - south
      - R0
-     - 0.432, 239.904, 479.376, 718.848
+     - 0.432, 239.616, 478.800, 717.984
      - 0.270
    * - ``u_slice_4`` to ``u_slice_7``
      - north
      - MX
-     - 0.432, 239.904, 479.376, 718.848
-     - 179.010
+     - 0.432, 239.616, 478.800, 717.984
+     - 178.470
 
-The slice pitch is 239.472 um, a whole number of M5 tracks, so that the
+The slice pitch is 239.184 um, a whole number of M5 tracks, so that the
 slices' pins stay on the top's tracks. That leaves plain channels of
-7.97 um between neighbours, within the specification's 8 um. The channels
+7.956 um between neighbours, within the specification's 8 um. The channels
 hold no rows, only the top's wires, and the top keeps 0.54 um of the spine
 free along the slices' pin edges. The spine is 50.22 um high, 50 um rounded
 up to whole rows. Its height is set by the nets that run along it
@@ -129,8 +121,8 @@ Power enters through bumps on the M9 straps. Each rail has a bump every
 50 um in both directions, the VSS bumps offset from the VDD bumps by 25 um
 each way, and each bump's 16 um pad covers at least one M9 strap of its
 rail. The committed bump file was written from the r19 top by ``make
-top-bumps`` and holds 114 VDD bumps and 90 VSS bumps. The same rule places
-the same bumps on the committed outline. The chip's bump map must keep these
+top-bumps`` and holds 114 VDD bumps and 90 VSS bumps. ``make top-bumps``
+on the release top wrote the same file. The chip's bump map must keep these
 positions, since every IR figure of the partition is taken from them.
 
 .. list-table:: Power grid
@@ -159,11 +151,9 @@ positions, since every IR figure of the partition is taken from them.
      - top
      - 1.6 um, a pair every 10 um
 
-The r19 top has no feed straps. Its slices' current reached M6 through the
-core straps that cross them, 2.3 to 3.1 um of 0.12 um M5 and a two-cut V5
-from the middle of each supply pin, and its worst drop lay under
-``u_slice_3`` (runs r20). No run record yet covers a top with the feed
-straps.
+The r19 top had no feed straps, and its worst drop lay under ``u_slice_3``
+(2.373% on VSS, runs r20). The release top has them, and its worst drop lies
+under ``u_slice_7`` (runs r29).
 
 The static IR limit of 2.5% per rail is shared out between the levels,
 since their drops add. The top's grid gets 2.0% and a slice 0.5%. Sign-off
@@ -181,24 +171,19 @@ them.
      - run
    * - slice
      - 0.5%
-     - 0.484%
-     - r19 slice, runs r19
+     - 0.308%
+     - release run, runs r29
    * - top grid, with the slices' power
      - 2.0%
-     - 2.373% on VSS (16.6 mV under ``u_slice_3``), 2.300% on VDD
-     - r19 top, runs r20
+     - 2.312% on VSS (16.2 mV under ``u_slice_7``), 1.94% on VDD, a miss
+     - release run, runs r29
    * - both levels
      - 2.5%
-     - 2.857%, a miss
-     - ``make check-ir-split`` on the r19 pair, runs r20
-   * - release run
-     -
-     - not yet measured
-     -
+     - 2.620%, a miss
+     - ``make check-ir-split`` on the release pair, runs r29
 
-In sign-off's power check the cache draws 334.3 mW, the r19 top's 29.6 mW
-with each slice counted at the 38.08 mW of the r19 slice's own run (runs
-r20). This figure and the IR figures include the assumed SRAM power, so they
+In sign-off's power check the cache draws 331.1 mW, with each slice counted
+at the 37.52 mW of its own run (release run, runs r29). This figure and the IR figures include the assumed SRAM power, so they
 are estimates (see Estimates).
 
 Clock
@@ -211,27 +196,22 @@ and to the eight slice clock pins, and each slice has its own tree and
 clock gates behind its pin (specification, section Clock structure).
 
 The tree builder takes each slice clock pin as a sink with the insertion
-delay of the slice's view, which is the longest clock tree path of the view.
-The slice's port registers clock near the middle of the view's range
-instead (the middle at 301 ps at SS for the r19 view, runs r20, and the r19
-slice's port registers at a mean of 326.1 ps, runs r19). In the r19 pair,
-whose top was balanced on the r18 slice's views, the slices' registers clock
-199 to 272 ps before the top's at SS. The r19 slice's port registers clock
-65 ps earlier than the r18 slice's, which explains only part of that (runs
-r19).
-
-The top's clock balance stage therefore aligns the two levels after the
-tree. It first brings the top's own registers together, with chains of
+delay of the slice's view, which is the longest clock tree path of the view,
+while the slice's registers clock near the middle of the view's range. The
+top's ungated registers are split into eight bands across the die, each on a
+root buffer of its own, so that no subtree of the tree leaves its band
+(design review, R5-4). The top's clock balance stage then aligns the two
+levels. It first brings the top's own registers together, with chains of
 delay buffers at the inputs of early subtrees, sized from the buffer delay
 measured after each pass. Each slice clock pin then gets a chain beside it,
 so that the mean latency of the slice's registers, read from the slice's
 routed tree and parasitics, meets the mean of the top registers that
 exchange data with the slices. The chains are sized at SS, and the offsets
-at FF are reported beside them. This alignment was tried only on the r19
-top's placement parasitics (runs r21), and no top has been routed with it. The stage of runs r20 aimed the middle of the view's range at the
-median of the top's registers. On placement parasitics its chains put the
-slices' register means 28 to 51 ps after that median (runs r20, with the
-r19 slice's mean).
+at FF are reported beside them. In the release run, on placement parasitics,
+the top's registers clocked from 881.7 to 964.6 ps at SS (mean 920.4 ps,
+573.2 ps at FF), and each slice's registers within 14.0 ps of the top's
+mean at SS and 8.6 ps at FF (the stage's log, runs r29). The routed figures
+are those of the table below.
 
 .. list-table:: Clock figures
    :header-rows: 1
@@ -239,33 +219,37 @@ r19 slice's mean).
 
    * - figure
      - bound
-     - r19 pair, SS
+     - release pair, SS (FF)
      - check
+   * - top's registers, insertion
+     -
+     - 940.4 to 1,042.1 ps, mean 1,000.4 ps (601.0 to 656.7 ps, mean 628.2 ps)
+     - ``make check-clock-skew``, runs r29
    * - slices' mean arrival against the top's
      - 30 ps
-     - 199 to 272 ps early
-     - ``make check-clock-skew``, runs r19
+     - 17.2 ps before to 12.5 ps after (8.5 ps before to 11.4 ps after)
+     - ``make check-clock-skew``, runs r29
    * - worst register pair across the boundary
      - 60 ps
-     - 376.4 ps
-     - ``make check-clock-skew``, runs r19
+     - 66.9 ps, a miss (39.2 ps)
+     - ``make check-clock-skew``, runs r29
    * - top's port registers from their mean
      - 47.2 ps
-     - 161.6 ps (mean 1,255 ps)
-     - ``signoff``, clocks (top), runs r19
+     - 60.0 ps on one of 2,107, a miss
+     - ``signoff``, clocks (top), runs r29
    * - slice's port registers from their mean
      - 47.2 ps
-     - 85.6 ps (mean 326.1 ps)
-     - ``signoff``, clocks (slice), runs r19
+     - passes
+     - ``signoff``, clocks (slice), runs r29
 
-The insertion delay and skew of the release run are not yet measured.
+Each slice's own clock sinks spread over 125.8 ps at SS and 85.4 ps at FF.
 
 The port delays count from the mean clock arrival at the top's registers.
 The chip's tree should therefore take ``clk`` as a sink with that mean as its
 insertion delay, so that the cluster's and the fabric's port registers clock
-with the partition's. In the r19 top the port registers' mean was 1,255 ps
-at SS. For the release it is the mean of the top's registers in the flat
-clock reports (``flat/func_slow.clock.tsv`` and ``flat/func_fast.clock.tsv``
+with the partition's. In the release run the top's registers' mean was
+1,000.4 ps at SS and 628.2 ps at FF. In general it is the mean of the top's
+registers in the flat clock reports (``flat/func_slow.clock.tsv`` and ``flat/func_fast.clock.tsv``
 of the views).
 
 Reset and the first credit cycle
@@ -339,8 +323,9 @@ its chains.
      - west
 
 That makes 51,503 scan flip-flops, and ``make check-scan`` shifted a pattern
-through each chain of the r19 pair's netlists. The release netlists will
-have other counts, since the RTL has changed since e91c6f3.
+through each chain of the r19 pair's netlists. The release pair has 6,188
+scan flip-flops in each slice and 3,004 in the top (52,508 in all, from the
+placement reports of runs r29); ``make check-scan`` was not run on it.
 
 Port budgets and their checks
 -----------------------------
@@ -384,32 +369,32 @@ orientations, a file for each mode. In the functional mode each port's
 budget was set once from the first flat timing on extracted parasitics and
 frozen (runs r17). The slice budget table gives each port's budget before
 and after against its worst flat slack and the instance that gave it. The
-committed table is that of runs r17, and ``make budget-table`` writes it
-again from the release run's flat timing. In shift each slice input has
+committed table was written by ``make budget-table`` from the release run's
+flat timing (runs r29). In shift each slice input has
 7,500 ps and each output 7,000 ps (75% and 70% of the period).
 
-.. list-table:: Checks of the budgets and their state on the r19 pair
+.. list-table:: Checks of the budgets and their state on the release pair
    :header-rows: 1
    :widths: 38 22 40
 
    * - what is judged
      - check
-     - r19 pair
+     - release pair (runs r29)
    * - the top's paths under its port delays, both modes, SS and FF
      - ``signoff``, slack (top)
-     - setup -507.2 ps at SS to ``u_slice_7/cl_req_data``, ``cl_rsp_data`` outputs -132.2 ps, hold -55.7 ps at FF (runs r19)
+     - setup -156.9 ps at SS on the gating check from ``cl_req_valid`` into an entry gate, ``cl_rsp_data`` outputs -3.7 ps, hold met
    * - the slice's paths under its frozen budgets
      - ``signoff``, slack (slice)
-     - setup -182.5 ps at SS inside the slice, ``fb_req_data`` outputs -113.0 ps, hold -16.9 ps at FF on 3 scan inputs (runs r19)
+     - setup +2.1 ps at SS, hold -0.5 ps at FF on one input register of ``cl_req_data``
    * - port registers within 47.2 ps of their level's mean
      - ``signoff``, clocks (each level)
-     - top 161.6 ps, slice 85.6 ps (runs r19)
+     - top 60.0 ps on one register, slice passes
    * - each slice port in all eight instances, flat, both modes, SS and FF
      - ``make check-flat-timing``
-     - 29 of 36 ports miss, the worst ``cl_req_data`` at ``u_slice_7`` by 526.0 ps at SS (runs r19)
+     - 8 of 36 ports miss at SS, the worst ``cl_rsp_req`` at ``u_slice_3`` by 69.0 ps; hold and shift met
    * - the two levels' mean clock arrivals and the register pairs across the boundary
      - ``make check-clock-skew``
-     - slices 199 to 272 ps early, worst pair 376.4 ps (runs r19)
+     - slices within 17.2 ps of the top's mean, worst pair 66.9 ps at SS
 
 Estimates
 ---------

@@ -552,3 +552,43 @@ run before routing. Each run has a record of its own beside this table.
      - 51 (first route)
      - router 0 after 6 rounds, 7 after the ECO's route; 3 LVS shorts
      - 49,799 (global route)
+   * - r29 A, B, C, E
+     - top
+     - 233fc2c, 29e8e25 (A) and bands (C, E) or gate splits (B, E), on early views of the release slice, probes
+     - global route
+     - A -203.4, B -191.7, C -109.1, E -127.1
+     - A -13.73, B -12.33, C -2.65, E -5.56
+     - +10.5, +9.8, +10.1, +10.3 FF
+     - 81, 60, 54, 44 (first route)
+     - not routed
+     - 49,705, 49,875, 49,174, 49,352
+   * - r29 R
+     - top
+     - request queue enables from registers (not committed), bands of 40af71f, early views, probe
+     - global route
+     - -138.3 (tree), -181.9 (global route)
+     - -2.36, -4.43
+     - +7.9 FF
+     - 88 (first route)
+     - not routed
+     - 49,394
+   * - r29 slice
+     - slice
+     - 233fc2c, release run from 29e8e25
+     - sign-off (``build/signoff/llc_slice``), SIGNOFF OPEN, 25 passed
+     - -7.0 (global route), +2.1 (sign-off)
+     - -0.11 (global route), 0.0
+     - -0.5 FF (sign-off)
+     - 2 (first route)
+     - router 178 after 17 rounds, 153 after the ECO's 8; 4 DRC markers, 22 LVS shorts
+     - 29,447 placed, 57.7%
+   * - r29 top
+     - top
+     - 233fc2c, release run: top stages at 40af71f, final stage at d81a373, on the release slice's views
+     - sign-off in parts without DRC (``build/so_rel_top``, ``build/so_rel_top_fix``)
+     - -169.1 (tree), -121.8 (global route), -143.6 (routed), -160.4 (ECO), -156.9 (sign-off)
+     - -5.53, -4.61, -10.32, -8.33, -8.06
+     - +10.1 FF (global route), -4.9 FF (routed), +3.3 FF (sign-off)
+     - 82 (first route)
+     - router 0 after 7 rounds and after the ECO's route; LVS and routing pass; DRC not run
+     - 45,949 after the ECO, 291,275 um2
