@@ -302,7 +302,7 @@ leaf in a row. The order of record is that of the hand-off netlists. No scan
 DEF is written, since the partition is hard and the chip does not reorder
 its chains.
 
-.. list-table:: Scan chains (r19 pair, RTL e91c6f3, ``make check-scan``, runs r20)
+.. list-table:: Scan chains (release pair, ``make check-scan``, runs r29)
    :header-rows: 1
 
    * - chains
@@ -311,21 +311,20 @@ its chains.
      - edge
    * - 2k and 2k+1 of slices 0, 1, 4 and 5
      - ``scan_in[2k+1:2k]``, ``scan_out[2k+1:2k]``
-     - 3,034
+     - 3,094
      - west
    * - 2k and 2k+1 of slices 2, 3, 6 and 7
      - ``scan_in[2k+1:2k]``, ``scan_out[2k+1:2k]``
-     - 3,034
+     - 3,094
      - east
    * - 16 and 17, the top's
      - ``scan_in[17:16]``, ``scan_out[17:16]``
-     - 1,479 and 1,480
+     - 1,502 each
      - west
 
-That makes 51,503 scan flip-flops, and ``make check-scan`` shifted a pattern
-through each chain of the r19 pair's netlists. The release pair has 6,188
-scan flip-flops in each slice and 3,004 in the top (52,508 in all, from the
-placement reports of runs r29); ``make check-scan`` was not run on it.
+That makes 52,508 scan flip-flops, 6,188 in each slice and 3,004 in the
+top, and ``make check-scan`` shifted a pattern through each chain of the
+release pair's netlists (runs r29).
 
 Port budgets and their checks
 -----------------------------

@@ -216,9 +216,15 @@ What was not run
 ----------------
 
 The top's DRC, its gate-level bench on the final netlist and a whole top
-sign-off were not run, so neither ``make checks`` nor ``make views`` ran on
-the release pair: the scan shift check, the cell and Vt check and the
-hand-off views wait for the next release run. The function checks of the
+sign-off were not run, so ``make views`` did not run on the release pair
+and its hand-off views wait for the next release run. Of ``make checks``,
+the flat timing, clock skew and IR split checks fail as above, and the
+scan shift and the cell and Vt checks pass (52,508 scan flip-flops in 18
+chains; slice utilisation 57.7%, SLVT 9.1% of the cache's cells); the reset
+check was not run on this pair, and it reads the RTL only:
+
+.. literalinclude:: excerpts/r29_cells_scan.txt
+   :language: text The function checks of the
 top (bench, coverage, mutants) ran in CI at 40af71f on the same RTL. The
 slice's figures were not changed by this session's commits, whose slice
 inputs are those of 29e8e25. Probes A to E and R rest on early slice views,

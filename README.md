@@ -141,7 +141,7 @@ with mutants at `llc_top`, the reference model's tests, the slice flow
 through placement with its abstract, the top's synthesis, `signoff run
 --early` on the placed slice and the synthesised top, the floorplan and
 scan check on the placed slice and on the top's synthesised netlist, and
-the clock sink check with its bad case. It took 501 s in a fresh clone of 40af71f with an empty HOME on this
+the clock sink check with its bad case. It took 523 s in a fresh clone of 516e364 with an empty HOME on this
 15-core machine, beside other runs.
 Every stage is redone when the content of its inputs or its command changes.
 `build/` may be a link to a folder elsewhere. `make model` needs the Debian
@@ -152,11 +152,11 @@ The project's own checks cover what sign-off does not measure:
 
 | check | target | state |
 |---|---|---|
-| scan shift through every chain (Verilator, both levels' netlists) | `make check-scan` | passes on the routed r19 pair (51,503 scan flops in 18 chains, runs r20); not run on the release pair |
+| scan shift through every chain (Verilator, both levels' netlists) | `make check-scan` | passes on the release pair (52,508 scan flops in 18 chains, runs r29) |
 | no control output unknown after reset (Icarus, four-state, RTL) | `make check-reset-x` | passes on the RTL of 233fc2c |
 | flat timing of both levels, both modes, SS and FF | `make check-flat-timing` | fails on the release pair: setup -157.8 ps at SS, 8 slice ports; hold and shift met (runs r29) |
 | clock skew and insertion across the levels | `make check-clock-skew` | fails on the release pair: one register pair 66.9 ps apart at SS against 60 ps; slice means within 17.2 ps of the top's (runs r29) |
-| slice utilisation and SLVT share | `make check-cells` | passes on the routed r19 pair (runs r20); not run on the release pair |
+| slice utilisation and SLVT share | `make check-cells` | passes on the release pair: slice 57.7%, SLVT 9.1% of the cache's 281,525 cells (runs r29) |
 | IR drop split, 2.0% top and 0.5% slice | `make check-ir-split` | fails on the release pair: top 2.312%, slice 0.308%, 2.620% together (runs r29) |
 | floorplan, scan and aspect | `make check-floorplan` | passes in CI on the placed slice, and on the synthesised top with the 9 items that need a placement skipped (CI of 40af71f) |
 | bench at other buffer sizes | `make bench-fb-lines` | passes at 2 and 3 (RTL of 233fc2c) |
