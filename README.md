@@ -64,7 +64,7 @@ unless a row names another run.
 | power of the partition on the workload | none given | 331.1 mW (estimate: assumed SRAM power) | r29 (sign-off) |
 | SLVT share, top | 32% of cells at most | 15.3% | r29 (ECO) |
 | flat timing of both routed levels (func, extracted) | 0 | setup -157.8 ps at SS; hold +11.1 ps at SS and +3.3 ps at FF; shift met; 8 slice ports miss, the worst `cl_rsp_req` at `u_slice_3` by 69.0 ps | r29, `make check-flat-db FLAT_RC=extract` |
-| clock skew across the levels | slice means within 30 ps of the top's, pairs within 60 ps | slice means 17.2 ps before to 12.5 ps after the top's at SS (9.0 before to 11.4 after at FF); worst pair 66.9 ps at SS, 39.2 ps at FF | r29, same run |
+| clock skew across the levels | slice means within 30 ps of the top's, pairs within 60 ps | slice means 17.2 ps before to 12.5 ps after the top's at SS (8.5 before to 11.4 after at FF); worst pair 66.9 ps at SS, 39.2 ps at FF | r29, same run |
 | sign-off | SIGNOFF PASS at both levels | slice SIGNOFF OPEN (25 passed; routing, DRC, LVS, hold open); top not signed off (no whole run; see Open items) | r29 |
 
 Figures on paths through an SRAM, and every top figure that takes the slices
