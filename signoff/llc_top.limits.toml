@@ -75,6 +75,16 @@ min = 1000
 figure = "bench_slice_req_per_kcycle"
 min = 500
 
+# The slice rate holds for writes too: write hits to one slice, and reads
+# and writes alternating to one slice, all hits
+[[goal]]
+figure = "bench_slice_write_req_per_kcycle"
+min = 500
+
+[[goal]]
+figure = "bench_slice_mixed_req_per_kcycle"
+min = 500
+
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 9

@@ -49,6 +49,6 @@ reason = "the scan chains are stitched by location after placement, with the pro
 # for asynchronous inputs
 [[crossing]]
 scheme = "static"
-from = ["u_slice_*.fb_req_id"]
+from = ["u_slice_*.fb_req_id[0]", "u_slice_*.fb_req_id[1]"]
 to = ["u_fabric_request.middle_fields"]
-reason = "the entry bits of a slice's fabric request id are constant zero with FB_LINES = 1 (listed as constant outputs in the slice's own structure check); the other id bit is timed through the slice's view"
+reason = "the entry bits of a slice's fabric request id are constant zero with FB_LINES = 1 (listed as constant outputs in the slice's own structure check)"
