@@ -59,6 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stream",
+      "+test=rate",
       "+test=latency",
       "+test=miss",
       "+test=collide",

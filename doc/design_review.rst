@@ -239,3 +239,46 @@ following cases in the flow. Each row gives the case as a run showed it.
      - The port budgets count from a reference register's clock pin (sign-off's ``at_mean_arrival``), so an input path launches on that register's late clock and is captured on the early clock of its own register, with no common-path credit. With the top's insertion delay of about 880 ps at SS, the 5% derate then takes about 90 ps from every cluster and fabric port path: in probe C the worst path (``cl_req_addr[7]`` into ``head_slice[7]``) meets its capture register's clock at the registers' mean, and misses by 109.1 ps, most of it this derate (runs r29).
      - Open. The top's insertion follows the slices' own (about 310 ps) plus the path from the ``clk`` pin on the west edge to the farthest slice pin, about 530 ps through the tree's delay buffers. A trunk of its own from the pin along the spine, balanced to the slice pins, would by estimate take about 250 ps from the insertion and about 25 ps from the derate on each port path; the rest needs a shorter path to the slices' registers.
      - runs r29 (the path of probe C at global route)
+
+Changes of the request rate repair
+----------------------------------
+
+Driving one slice with writes, with reads of one set from two cores and with
+misses among hits showed the following cases. Each row gives the case as the
+bench showed it on the RTL before the repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 38 30 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R6-1
+     - serious
+     - Write hits to one slice, every line resident, ran at 200 per 1,000 cycles and reads and writes alternating at 286, against 500. Every write held the one fill buffer entry from its issue to the push of its acknowledge, about five cycles, and the slice's request queue of four beats covered four of the six cycles of its credit loop with the top.
+     - The fill buffer has one entry beyond ``FB_LINES`` that only writes take, and a write takes it first. A write hit is acknowledged from its tag compare and frees its entry once its line and tag are written. The request queue holds six beats. The cells added raise the slice's planned utilisation from 56% to about 59.6% in the outline that the top is built around.
+     - bench ``rate`` (figures ``slice_write_req_per_kcycle``, ``slice_mixed_req_per_kcycle`` and ``copy_lines_per_kcycle``)
+   * - R6-2
+     - moderate
+     - Two cores reading two pages of one slice in step, so that each read follows a read of the same set, took about a cycle more per read than the same reads offset by nine sets. Any request in its tag compare held a head of its set, also a read that hits and writes nothing.
+     - Only a compare that writes the set (a write, or a read that misses or meets a parity error) holds the head. A read hit holds only a head read that would be predicted from the MRU way, which must see the hit's MRU update.
+     - bench ``rate`` (figures ``two_page_reads_cycles`` and ``one_page_reads_cycles`` against ``offset_page_reads_cycles``)
+   * - R6-3
+     - moderate
+     - With ``FB_LINES`` = 3, a read stream with one miss in four ran at 444 answers per 1,000 cycles. A fill's tag write took the free tag slot, and the head read then waited two more cycles for a slot to probe in.
+     - A read whose probe loses the free tag slot to a tag write issues without a probe result, and its core's look-ahead entry stays as it was.
+     - bench ``rate`` at ``FB_LINES`` 2 and 3 (``make bench-fb-lines``, figure ``fill_stream_req_per_kcycle``)
+   * - R6-4
+     - moderate
+     - With ``FB_LINES`` = 3 and two read misses waiting for their refills, read hits issued two in six cycles. Every packet held one of four answer places from its issue to its grant, and the two misses held two of them.
+     - A slice has ``FB_LINES`` + 3 answer places, and the top keeps the lengths of up to eight packets for each slice.
+     - bench ``rate`` at ``FB_LINES`` 3 (figure ``hits_past_2_misses_per_kcycle``)
+   * - R6-5
+     - minor
+     - The way-disable walk invalidated a bad-parity entry of a disabled way without counting it in status counter 7.
+     - The walk counts each bad entry that it finds with the parity errors.
+     - bench ``config``
+

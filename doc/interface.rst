@@ -164,7 +164,8 @@ Top ports (``llc_top``)
 
 All other fields are don't-care while their valid is 0. Beats of one packet
 are sent on consecutive valid cycles of that channel, though other cycles with
-valid 0 may come between them. A packet's beats are never interleaved with
+valid 0 may come between them. On beat 1 of a write, only ``cl_req_data`` and
+``cl_req_last`` are used. A packet's beats are never interleaved with
 another packet's on the same channel.
 
 Packets
@@ -229,7 +230,7 @@ For full rate the cluster must give at least 8 response credits and the
 fabric at least 8 request credits. Fewer only slow the cache down. A sender
 that schedules whole packets (the top toward the cluster and the fabric)
 starts a packet only when its credits cover every beat of it, and a slice's
-request queue holds at least one whole write (it holds four beats).
+request queue holds at least one whole write (it holds six beats).
 
 Configuration
 -------------
@@ -256,6 +257,9 @@ configuration read returns the registers and counters in one beat.
    * - 10
      - ``clear_counters``
      - write 1 to clear every counter; reads as 0
+
+Bits 255:11 of a configuration write's data and A[33:3] of a configuration
+packet are ignored.
 
 .. list-table:: Configuration read data
    :header-rows: 1
@@ -318,6 +322,8 @@ configuration read returns the registers and counters in one beat.
      - walk busy
      - cycles in which the way-disable walk ran
 
+Every counter resets to 0.
+
 A configuration write waits at the head of its slice's queue until every
 earlier packet of that slice has made all of its array writes and every
 writeback and refill of the slice has been answered by the fabric. It then
@@ -325,8 +331,9 @@ applies its settings. If a way left ``way_enable``, a walk over the 64 sets
 writes every dirty line of each disabled way back to the fabric and
 invalidates every valid entry of those ways. No later packet issues until the
 walk ends. The configuration acknowledge is sent when the settings apply and
-the walk, if any, has ended. A configuration read issues in order like a
-request, and returns the registers and counters as they are at that moment.
+the walk, if any, has ended and the fabric has acknowledged each of its
+writebacks. A configuration read issues in order like a request, and returns
+the registers and counters as they are at that moment.
 
 Slice behaviour seen at the ports
 ---------------------------------
@@ -337,29 +344,36 @@ packet at the head of the slice's queue waits (is held) while any of these is
 true:
 
 - a fill buffer entry is in use for a line of the same set (an outstanding
-  read miss, write miss or pass-through),
+  read miss, write hit, write miss or pass-through),
 - an eviction buffer entry holds the same line, until its writeback is
   acknowledged,
 - an earlier request has a data or tag write to the same set that is not yet
-  made (a write hit, a parity invalidation),
-- no fill buffer entry, or no eviction buffer entry, is free,
+  made (a write, a read miss, a parity invalidation),
+- no fill buffer entry that the packet can take, or no eviction buffer entry,
+  is free (a read takes one of the first ``FB_LINES`` fill buffer entries, a
+  write any of the ``FB_LINES`` + 1, and a configuration packet none),
 - the response queue has no room for its answer,
 - a configuration write is waiting or a walk is running.
 
 Holding by set rather than by line keeps a second miss from choosing a way
 that an outstanding miss has already chosen, and keeps a later hit away from a
-way that a write miss is about to fill.
+way that a write miss is about to fill. A read that hits writes nothing in its
+set, so a request to the same set can issue right behind it, unless it is a
+read that would be predicted from the MRU way, which waits for the hit's MRU
+update.
 
 A read that hits returns the line as it was after every earlier write to that
 line in ``cl_req`` order. A read that misses allocates a fill buffer entry,
-chooses a victim among the enabled ways (invalid ways first, then tree
-pseudo-LRU), sends a dirty victim to the eviction buffer and a writeback, and
-sends a refill read. The refill is written into the data array with a valid,
-clean tag, and returned to the requester. A write that misses evicts the same
-way, writes the line and a valid, dirty tag, and is acknowledged. No refill is
-read for it. A write that hits writes the line and sets its dirty bit, and is
-acknowledged. The acknowledge of a write is sent after its data and tag
-writes.
+chooses a victim (the lowest-numbered invalid enabled way, or else an enabled
+way by tree pseudo-LRU), sends a refill read, and sends a dirty victim to the
+eviction buffer and a writeback. The refill is written into the data array
+with a valid, clean tag, and returned to the requester. A write that misses
+evicts the same way, writes the line and a valid, dirty tag, and is
+acknowledged after its array writes. No refill is read for it. A write that
+hits is acknowledged from its tag compare, like a read hit, and then writes the
+line and, if the line was clean, sets its dirty bit. Its set is held until
+these writes are made, so every later request to the line sees the written
+data.
 
 With ``way_enable`` zero the slice passes requests through. A read sends a
 refill read and returns its data, and writes nothing. A write sends its line
@@ -402,13 +416,13 @@ Same-line and same-resource cases
    * - two writes to X
      - the second one's data remains
    * - read X while a refill of X is outstanding
-     - held until the refill is written; then a hit
+     - held until the miss's fill buffer entry is freed; then a hit
    * - read X while X waits in the eviction buffer
      - held until the writeback is acknowledged; then a miss, whose refill returns the written-back data
    * - refill of X while a writeback of X is unacknowledged
      - cannot happen: the miss on X is held until the acknowledge
    * - request to set s while a miss in set s is outstanding
-     - held until the miss's fill buffer entry is freed, after both its data and its tag write; a second miss then sees the first one's line
+     - held until the miss's fill buffer entry is freed, after its data and tag writes and, for a read miss, the grant of its answer; a second miss then sees the first one's line
    * - every fill or eviction buffer entry in use
      - the head packet waits; packets behind it wait too
    * - no credit toward the cluster (``cl_rsp_crd`` starved)
@@ -418,7 +432,7 @@ Same-line and same-resource cases
    * - configuration write among requests
      - applies after every earlier packet of its slice has finished; later packets see the new settings
    * - way disabled while a line is dirty in it
-     - the walk writes it back and invalidates it before the acknowledge
+     - the walk writes it back and invalidates it, and the fabric acknowledges the writeback, before the configuration acknowledge
    * - way disabled while a refill or write miss in it is outstanding
      - cannot happen: the configuration write waits until it has finished
    * - second configuration write during a walk
@@ -510,9 +524,15 @@ top, so that the top can schedule whole packets ahead.
      - as top
      - one fabric answer beat for this slice, with a 3-bit ``fb_rsp_id``; always accepted
 
-A slice has at most four packets requested and not yet granted on each
-handshake, and the top keeps the lengths of that many for each slice. A grant
+A slice has at most ``FB_LINES`` + 3 packets requested and not yet granted on
+each handshake (four with ``FB_LINES`` = 1), and the top keeps the lengths of
+up to eight for each slice. A grant
 may arrive in the cycle after the one that carried the request pulse. The top
 grants one slice's next packet no earlier than the cycle that carries the last
 beat of its previous one, so a slice's output register never holds two
 packets.
+
+Each packet holds one of the slice's ``FB_LINES`` + 3 answer places from its
+issue to its grant, so the slice keeps its rate of one request every two cycles
+only while its grants come within {GRANT_CYCLES} cycles of their request
+pulses.

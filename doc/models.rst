@@ -21,8 +21,8 @@ standard library only.
 
 Each slice keeps what the specification gives it: the tags (25-bit tag, valid,
 dirty and parity) and data of 8 ways by 64 sets, the tree pseudo-LRU bits, the
-MRU way of each set, a look-ahead entry per core, ``FB_LINES`` fill and
-eviction buffer entries, the way enable, predictor enable and parity injection
+MRU way of each set, a look-ahead entry per core, ``FB_LINES`` + 1 fill
+buffer entries and ``FB_LINES`` eviction buffer entries, the way enable, predictor enable and parity injection
 bits, the walk and the nine counters. A packet at the head of a slice's queue
 waits under the hold rules of the interface specification, section Slice
 behaviour seen at the ports, and issues as soon as none applies. Array writes
@@ -49,11 +49,12 @@ to match.
    * - point
      - choice in the model
    * - probe
-     - A packet probes its next line when it becomes the head of its slice's
-       queue. The result is kept with the packet and becomes its core's entry
+     - A read probes its next line when it becomes the head of its slice's
+       queue. The result is kept with the read and becomes its core's entry
        when it issues, after its own prediction has been read. A tag write to
-       the probed set in between empties the result. Reads and writes probe and
-       load entries. Configuration packets do neither.
+       the probed set in between cancels the result, and the core's entry is
+       then left as it was. Reads probe and load entries. Writes and
+       configuration packets do neither.
    * - look-ahead entry
      - holds the whole line address and the way, so it predicts only for that
        line
@@ -61,7 +62,7 @@ to match.
      - stays in the tag array until the fill replaces it, so a read miss makes
        exactly one tag write
    * - write hit
-     - always writes its tag (valid, dirty), even when the line is already dirty
+     - writes its tag (valid, dirty) only when the line was clean
    * - write miss
      - counts as a fill for the MRU way and the pseudo-LRU bits
    * - pseudo-LRU
@@ -69,11 +70,13 @@ to match.
        every node on its path away from its way. The victim search turns away
        from a half with no enabled way. All bits and MRU ways reset to 0.
    * - buffer entries
-     - the lowest free entry is taken. A fabric answer can also be matched by
+     - a read takes the lowest free of the first ``FB_LINES`` fill buffer
+       entries, a write the extra entry first, and a writeback the lowest free
+       eviction buffer entry. A fabric answer can also be matched by
        its line (``addr``), so the RTL may number its entries differently.
    * - parity error
-     - the request counts as an access but as neither a hit nor a miss, and
-       still loads its probe result
+     - the request counts as an access but as neither a hit nor a miss, and a
+       read still loads its probe result
    * - walk
      - visits sets 0 to 63 and, in each, the disabled ways in order. A
        bad-parity entry of a disabled way is invalidated without a writeback
@@ -81,7 +84,7 @@ to match.
    * - writeback counter
      - counts victim, walk and pass-through writebacks when they are sent
    * - set 63
-     - no probe, so the core's entry is left empty
+     - no probe, so the core's entry is left as it was
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -91,12 +94,12 @@ only delay a packet, so they are left out. Counter 8 (walk busy) cannot be
 predicted, and the
 ``mask`` of a configuration data answer leaves it out. The split of read hits
 between counters 2, 3 and 4 is exact when no tag write to a set races with a
-probe of that set (in the RTL a probe can also miss its slot, which empties
-the entry). Runs with misses or writes in the probed sets should compare the
-sum of the three and the data, and the stream and latency runs can compare
-each one. Parity injection marks the slice's next tag write, and with several
-tag writes in flight the RTL's order may differ from the model's, so the parity
-run injects while the slice is otherwise quiet.
+probe of that set (in the RTL a probe can also miss its slot, which leaves
+the entry as it was). Runs with misses or writes in the probed sets should
+compare the sum of the three and the data, and the stream and latency runs can
+compare each one. Parity injection marks the slice's next tag write, and with
+several tag writes in flight the RTL's order may differ from the model's, so
+the parity run injects while the slice is otherwise quiet.
 
 Tests
 ~~~~~
@@ -391,13 +394,13 @@ Points for the specification
 The models agree with the hold rules, the credit start rule and the look-ahead
 rules as written, with the following points.
 
-The interface specification, section Same-line and same-resource cases, says
-that a request to set s while a miss in set s is outstanding is held until the
-miss's tag write. The hold rule itself (a fill buffer entry in use for the same
-set) is right, but released at the tag write the request can read the way
-before the fill or write-miss data is written, as the trace above shows. The
-outcome should read "held until the miss's fill buffer entry is freed, after
-both its data and tag writes".
+The interface specification, section Same-line and same-resource cases, gives
+the outcome of a request to set s while a miss in set s is outstanding. The
+hold rule itself (a fill buffer entry in use for the same set) is right, but
+released at the miss's tag write the request can read the way before the fill
+or write-miss data is written, as the trace above shows. The outcome is
+therefore "held until the miss's fill buffer entry is freed, after its data and
+tag writes and, for a read miss, the grant of its answer".
 
 The slice's request queue must hold at least one whole write (two beats), or
 the second beat of a write can never enter and the slice stops. The top's
@@ -405,10 +408,11 @@ response queue and fabric request queue must likewise have room for a whole
 packet before a grant, since beat 1 follows beat 0 without a further
 handshake. The interface specification gives neither depth.
 
-With one fill buffer and one eviction buffer entry, the rule that no entry is
-free holds every packet whenever either buffer is busy, so the set and line
-rules only matter with ``FB_LINES`` of 2 or more. The collide run must use at
-least 2.
+With ``FB_LINES`` = 1, the rule that no entry is free holds every packet
+whenever the eviction buffer entry is busy, and every read whenever the one
+fill buffer entry that reads take is busy. The set and line rules therefore
+decide the order of reads only with ``FB_LINES`` of 2 or more, and the collide
+run must use at least 2.
 
 Running
 -------

@@ -92,10 +92,10 @@ specification, sections Top ports, Packets and Credits.
 
 Every cluster packet gets exactly one answer, carrying its source and id.
 Answers can return in any order, across slices and also within one slice. For
-example, a hit that follows a miss in the same slice is answered first. The
-fabric may also answer in any order and is matched by id, which is
-{slice, kind, entry} with kind 0 for a fill buffer entry and 1 for an eviction
-buffer entry.
+example, with ``FB_LINES`` of 2 or more, a hit that follows a miss in the same
+slice can be answered first. The fabric may also answer in any order and is
+matched by id, which is {slice, kind, entry} with kind 0 for a fill buffer
+entry and 1 for an eviction buffer entry.
 
 ``rst_n`` resets the cache together with its link partners. After reset no
 sender holds a credit and no transaction is outstanding. Each receiver then
@@ -131,7 +131,7 @@ Each slice contains the following units.
    * - unit
      - content
    * - request queue
-     - registered at the pins, deep enough for the credit loop with the top
+     - six beats, registered at the pins, enough for the credit loop with the top at one beat per cycle
    * - issue
      - one request per two cycles, and fills, writebacks, probes and walk steps in the free slots
    * - predictor
@@ -143,11 +143,11 @@ Each slice contains the following units.
    * - replacement
      - tree pseudo-LRU per set over the enabled ways (64 x 7 bits)
    * - fill and eviction buffers
-     - ``FB_LINES`` lines each, with address and state
+     - ``FB_LINES`` lines each, and one more fill buffer line for writes, with address and state
    * - fabric requests
      - refill reads and writebacks
    * - response queue
-     - two beats per read, one per write, error or configuration answer
+     - ``FB_LINES`` + 3 answer places, two beats per read, one per write, error or configuration answer
    * - configuration
      - way enable, predictor enable, parity injection, counters, way-disable walk
 
@@ -161,39 +161,40 @@ walk step), and the data array serves fills, write data and writeback reads. A
 request therefore issues at most once every two cycles, which gives the
 slice's rate of 500 requests per 1,000 cycles, and the work of misses and
 writes never takes a request's slot. A tag write takes the free tag slot ahead
-of a probe.
+of a probe, and a read whose probe loses the slot in this way does not wait for
+another free slot.
 
 Probe, issue and prediction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When a request of core r for set s reaches the slice's input register, the
+When a read of core r for set s reaches the slice's input register, the
 slice first probes its next line (set s+1, same tag) in the free tag slot, and
-issues the request in the following cycle. The probe compares the eight tags of
-set s+1 with the request's tag. Its result, a way or nothing, is held pending
-with the request.
+issues the read in the following cycle. The probe compares the eight tags of
+set s+1 with the read's tag. Its result, a way or nothing, is held pending
+with the read.
 
 At issue the predictor reads core r's look-ahead entry and the MRU way of set
 s. If the predictor is on and the entry holds the request's line, the entry's
 way is predicted. Otherwise the MRU way is predicted. In the same cycle the
 slice drives set s to all eight tag macros, and {way[1:0], set} with the chip
 enables to the four macros of the predicted way's group. Also in that cycle,
-the request's pending probe result becomes core r's look-ahead entry, ready for
+the read's pending probe result becomes core r's look-ahead entry, ready for
 core r's next request.
 
 We load the probe result at issue rather than when the probe ends, because a
-request can wait in the input register behind a replay. Take requests L and L+1
-of one core. While L replays, L+1 probes line L+2. If that result were written
-at once, it would replace the entry for line L+1 that L+1 still needs, and
-every later request would replay too.
+read can wait in the input register behind a replay. Take reads of lines L and
+L+1 of one core. While L replays, L+1 probes line L+2. If that result were
+written at once, it would replace the entry for line L+1 that L+1 still needs,
+and every later request would replay too.
 
 Every tag write to (set, way), whether a fill, an eviction, an invalidation or
 a walk step, clears every look-ahead entry that points at it. A tag write to
-set s+1 between the probe and the issue cancels the pending result, and the
-entry is then left empty. A request whose probe did not get a slot, or that is
-in set 63, also leaves the entry empty. Set 63 is not probed because the next
-line lies in another page and often in another slice. Together these rules
-make a look-ahead prediction never wrong, while an MRU prediction can be. Each
-hit and each fill makes its way the MRU way of its set.
+set s+1 between the probe and the issue cancels the pending result. A read
+whose result was cancelled or whose probe did not get a slot, and a read in set
+63, leave core r's entry as it was. Set 63 is not probed because the next line
+lies in another page and often in another slice. Together these rules make a
+look-ahead prediction never wrong, while an MRU prediction can be. Each hit
+and each fill makes its way the MRU way of its set.
 
 Tag and data pipes
 ~~~~~~~~~~~~~~~~~~
@@ -214,20 +215,29 @@ Misses and fills
 
 A read that misses allocates a fill buffer entry and chooses a victim. If the
 victim is valid and dirty, its line is read out in a free data slot into an
-eviction buffer entry and sent to the fabric as a writeback. The slice then
-sends a refill read. The refill's two beats are collected in the fill buffer
-entry, written into the data array in a free data slot with a valid, clean tag
-in a free tag slot, and returned to the requester. The entry is freed once both
-writes are made.
+eviction buffer entry, to be written back to the fabric. The slice sends the
+refill read at once and the writeback after the victim's read-out, so the
+refill read leaves first. The refill's two beats are collected in the fill
+buffer entry, written into the data array in a free data slot with a valid,
+clean tag in a free tag slot, and returned to the requester. The entry is freed
+once both writes are made and, for a read, its answer has been granted.
 
 Writes
 ~~~~~~
 
-A write that hits writes the line into its way in a free data slot and sets the
-dirty bit in a free tag slot. A write that misses needs no refill, because it
-carries the whole line. It takes a fill buffer entry for its line, evicts the
-victim as a read miss does, and writes the line and a valid, dirty tag in free
-slots. Either write is acknowledged after its data and tag writes are made.
+Every write takes a fill buffer entry at issue and keeps its line there. The
+fill buffer has one entry more than ``FB_LINES``, which only writes take, and a
+write takes that entry first, so a stream of write hits keeps the slice's
+request rate while the other entries stay free for read misses.
+
+A write that hits is acknowledged from its tag compare, like a read hit. It
+then writes the line into its way in a free data slot and, if the line was
+clean, sets the dirty bit in a free tag slot, and its entry is freed once these
+writes are made. The entry holds the write's set until then, so every later
+request to the line sees the written data. A write that misses needs no
+refill, because it carries the whole line. It evicts the victim as a read miss
+does, writes the line and a valid, dirty tag in free slots, and is acknowledged
+after these array writes are made.
 
 With no way enabled the slice passes requests through without allocating. A
 read sends a refill read and returns the refill data. A write sends its line as
@@ -245,7 +255,8 @@ them. The packet at the head of the queue is held while any of these is true:
 - an eviction buffer entry holds the same line, until its writeback is
   acknowledged,
 - an earlier request's data or tag write to the same set is not yet made,
-- no fill buffer entry or no eviction buffer entry is free,
+- no fill buffer entry that the packet can take, or no eviction buffer entry,
+  is free,
 - the response queue has no room for the answer,
 - a configuration write is waiting or a walk is running.
 
@@ -256,16 +267,21 @@ also land on a way that a write miss is about to fill. Suppose a write to line
 W misses in set 5 and chooses way 2, which holds a clean line Y. Until W's tag
 write is made, way 2 still shows Y's tag, so a read of Y would hit and return
 whatever the data array holds at that moment. Held by set, the read waits for
-W's writes and then misses. The outcome of every case in which requests meet on
+W's writes and then misses. A read that hits writes nothing in its set, so a
+request to the same set can issue in the request slot right after it. Only a
+read that would be predicted from the MRU way waits one more slot, because the
+hit makes its way the MRU way at the end of the compare. The
+outcome of every case in which requests meet on
 one line or one buffer is listed in the interface specification, section
 Same-line and same-resource cases.
 
 Replacement
 ~~~~~~~~~~~
 
-The victim is an invalid enabled way if there is one, and otherwise the way
-that the set's tree pseudo-LRU bits point at, with the tree walked only toward
-enabled ways. Every hit and fill updates the bits of its set.
+The victim is the lowest-numbered invalid enabled way if there is one, and
+otherwise the way that the set's tree pseudo-LRU bits point at, with the tree
+walked only toward enabled ways. Every hit and fill updates the bits of its
+set.
 
 Configuration and the walk
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -276,8 +292,9 @@ writeback of the slice has been answered by the fabric. It then applies its
 settings. If a way has left the enable mask, a walk
 over the 64 sets writes every dirty line of each disabled way back through the
 eviction buffer and invalidates every valid entry of those ways, in free slots.
-No later packet issues until the walk ends, and the configuration acknowledge
-is sent after it. A configuration read issues in order like a request and
+No later packet issues until the walk ends. The configuration acknowledge is
+sent once the walk has ended and the fabric has acknowledged each of its
+writebacks. A configuration read issues in order like a request and
 returns the registers and counters as they are at that moment.
 
 Because the slice drains first, no refill or write miss can be outstanding in a
@@ -370,6 +387,8 @@ The slice index, from the hash or from the configuration index, is computed
 before the register, so each slice's valid leaves the register already
 decoded. Requests go out on one bus common to all slices, with a valid for
 each slice, and the top keeps a credit counter for each slice's request queue.
+The top has one request queue for all slices, so a packet for a slice without a
+request credit holds every later packet, whatever its slice.
 
 The head's 300 registers load in nine groups, the data in eight groups of 32
 bits and the other fields in one. Each group decides its own load enable
@@ -818,8 +837,9 @@ buffers adds about 1,100 scan flip-flops (512 data bits and about 40 bits of
 address and state each), about 400 um2 at 0.36 um2 each, or 1.3% of the slice
 core's utilisation. The first synthesis counted 24,389 cells at 1, 31,418 at 2
 and 38,312 at 3 (ORFS synthesis at the WC corner, runs r01), so ``FB_LINES``
-is 1, the nearest to the planned 23,000 cells. A slice therefore has one fill
-buffer entry and one eviction buffer entry.
+is 1, the nearest to the planned 23,000 cells. A slice therefore has one
+eviction buffer entry and two fill buffer entries, the second taken only by
+writes (section Writes).
 
 Verification
 ------------
@@ -849,6 +869,9 @@ against it. The bench runs are these:
    * - stream
      - one core reads one page of one slice in order, with every MRU way pointing elsewhere
      - ``slice_req_per_kcycle`` at least 500, a look-ahead hit for every line after the first
+   * - rate
+     - one slice with write hits, with reads and writes alternating, and a page copy between two slices; two cores reading two pages, or one page, of one slice in step; with ``FB_LINES`` of 2 or more, fills and open read misses among read hits
+     - ``slice_write_req_per_kcycle`` and ``slice_mixed_req_per_kcycle`` at least 500, ``copy_lines_per_kcycle`` at least 333, reads in step as fast as reads nine sets apart, hits past open misses at 500 per 1,000 cycles
    * - latency
      - uncontended predicted and replayed read hits
      - ``hit_latency_cycles`` at most 9, ``replay_latency_cycles`` at most 11
@@ -865,7 +888,7 @@ against it. The bench runs are these:
      - configuration writes and reads to each slice in mid-traffic, way disable with dirty lines and outstanding misses, a second mask change during a walk, pass-through, predictor off
      - one answer each, no line lost, counters as expected
    * - parity
-     - parity injection on clean and dirty lines
+     - parity injection on clean and dirty lines, and a bad entry of a way that a configuration write disables
      - error answer, counter 7, no writeback
    * - reset
      - reset in mid-traffic, credit start-up, an access in the first cycle a credit allows

@@ -201,7 +201,7 @@ class Slice:
         self.plru = [0] * SETS
         self.mru = [0] * SETS
         self.lookahead = [None] * CORES
-        self.fill = [None] * self.fb_lines
+        self.fill = [None] * (self.fb_lines + 1)
         self.evict = [None] * self.fb_lines
         self.queue = deque()
         self.head_probe = None
@@ -241,7 +241,7 @@ class Slice:
 
         # A tag write between a probe and its issue cancels the pending result
         if self.head_probe is not None and self.head_probe.set == set_index:
-            self.head_probe = Probe(self.head_probe.line, set_index, None)
+            self.head_probe = None
 
     # Replacement
 
@@ -291,7 +291,7 @@ class Slice:
         if not self.queue:
             return
         packet = self.queue[0]
-        if packet.opcode not in (READ, WRITE):
+        if packet.opcode != READ:
             return
         set_index = set_of(packet.addr)
         if set_index == SETS - 1:
@@ -308,9 +308,9 @@ class Slice:
         busy_evict = [entry for entry in self.evict if entry is not None]
         if packet.opcode == CONFIG_WRITE and (busy_fill or busy_evict):
             return True
-        if len(busy_fill) == self.fb_lines or len(busy_evict) == self.fb_lines:
-            return True
         if packet.opcode in (READ, WRITE):
+            if None not in self.fill_entries(packet) or len(busy_evict) == self.fb_lines:
+                return True
             set_index = set_of(packet.addr)
             if any(set_of(entry.line) == set_index for entry in busy_fill):
                 return True
@@ -320,6 +320,16 @@ class Slice:
 
     def free_entry(self, entries):
         return entries.index(None)
+
+    def fill_entries(self, packet):
+        if packet.opcode == WRITE:
+            return self.fill
+        return self.fill[:self.fb_lines]
+
+    def free_fill_entry(self, packet):
+        if packet.opcode == WRITE and self.fill[self.fb_lines] is None:
+            return self.fb_lines
+        return self.free_entry(self.fill)
 
     # Issue
 
@@ -362,10 +372,8 @@ class Slice:
         else:
             source = MRU
             predicted = self.mru[set_index]
-        if probe is not None and probe.way is not None:
-            self.lookahead[packet.src] = probe
-        else:
-            self.lookahead[packet.src] = None
+        if probe is not None:
+            self.lookahead[packet.src] = probe if probe.way is not None else None
 
         if self.way_enable == 0:
             self.pass_through(packet)
@@ -391,7 +399,8 @@ class Slice:
         self.touch(set_index, way)
         if packet.opcode == WRITE:
             self.data[set_index][way] = packet.data & LINE_MASK
-            self.write_tag(set_index, way, tag_of(line), True, True)
+            if not self.tags[set_index][way].dirty:
+                self.write_tag(set_index, way, tag_of(line), True, True)
             self.answer(packet, WRITE_ACK)
             return
 
@@ -435,7 +444,7 @@ class Slice:
 
     def pass_through(self, packet):
         self.count(MISSES)
-        fill_entry = self.free_entry(self.fill)
+        fill_entry = self.free_fill_entry(packet)
         self.fill[fill_entry] = FillEntry(packet, packet.addr, None)
         if packet.opcode == READ:
             self.send(REFILL_READ, packet.addr, FILL_KIND, fill_entry)

@@ -90,8 +90,8 @@ foreach lines $sizes {
     set name [string map {"+" "" " " ","} $arguments]
     set log [file join $dir run.$name.log]
     set start [clock milliseconds]
-    set status [catch {exec timeout 600 $binary +verilator+seed+1 {*}$arguments +period_ns=$period_ns \
-      > $log 2>@1}]
+    set status [catch {exec timeout 600 $binary +verilator+seed+1 {*}$arguments +fb_lines=$lines \
+      +period_ns=$period_ns > $log 2>@1}]
     set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
     set channel [open $log]
     set output {}

@@ -166,6 +166,7 @@ module llc_tb;
     end
     void'($value$plusargs("cluster_credits=%d", cluster_credit_depth));
     void'($value$plusargs("fabric_credits=%d", fabric_credit_depth));
+    void'($value$plusargs("fb_lines=%d", fill_buffer_lines));
 
     // Power-up reset
     reset_level = 1'b0;
@@ -175,6 +176,7 @@ module llc_tb;
     case (test)
       "workload": runs::run_workload();
       "stream": runs::run_stream();
+      "rate": runs::run_rate();
       "latency": runs::run_latency();
       "miss": runs::run_miss();
       "collide": runs::run_collide();

@@ -65,6 +65,9 @@ package llc_tb_pkg;
   int fabric_beat_gap_percent = 0;
   bit fabric_hold [line_t];
 
+  // Fill and eviction buffer lines of a slice (+fb_lines), checked at the ports by the rate run
+  int fill_buffer_lines = 1;
+
   // Writebacks must carry the latest written value when set
   bit writeback_strict = 0;
 
@@ -112,6 +115,9 @@ package llc_tb_pkg;
 
   longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
   int unsigned write_serial = 0;
+
+  // Failures that a run reports at its end, so that every figure is printed first
+  string deferred_failures [$];
 
   // Port activity is printed when set (+trace)
   bit trace = 1'b0;
@@ -407,6 +413,22 @@ package llc_tb_pkg;
       end
     endfunction
 
+    static function automatic void expect_later(input bit condition, input string what);
+      if (!condition) begin
+        deferred_failures.push_back(what);
+      end
+    endfunction
+
+    static function automatic void fail_deferred();
+      if (deferred_failures.size() == 0) begin
+        return;
+      end
+      for (int index = 0; index + 1 < deferred_failures.size(); index++) begin
+        $display("BENCH FAIL %s", deferred_failures[index]);
+      end
+      fail(deferred_failures[deferred_failures.size() - 1]);
+    endfunction
+
     static function automatic int latency_of(input int unsigned tag);
       return int'(answer_edge[tag] - sample_edge[tag]);
     endfunction
@@ -420,6 +442,30 @@ package llc_tb_pkg;
 
     static function automatic int per_kcycle(input int count, input int cycles);
       return (count * 1000 + cycles / 2) / cycles;
+    endfunction
+
+    // Answers per 1000 cycles from the second answer to the last, as the stream run counts them
+    static function automatic int answer_rate(input int unsigned tags [$]);
+      longint edges [$];
+      foreach (tags[index]) begin
+        edges.push_back(answer_edge[tags[index]]);
+      end
+      edges.sort();
+      return per_kcycle(edges.size() - 2, int'(edges[edges.size() - 1] - edges[1]));
+    endfunction
+
+    // Edges from the first request's sample to the last answer
+    static function automatic int sequence_cycles(input int unsigned tags [$]);
+      longint first;
+      longint last;
+      first = sample_edge[tags[0]];
+      last = 0;
+      foreach (tags[index]) begin
+        if (answer_edge[tags[index]] > last) begin
+          last = answer_edge[tags[index]];
+        end
+      end
+      return int'(last - first);
     endfunction
 
   endclass

@@ -135,6 +135,262 @@ package llc_tb_runs_pkg;
       end
     endtask
 
+    // Rate run
+
+    // Five misses in five sets of slice 7 wait at the fabric, and exactly one refill read leaves for each fill
+    // buffer line
+    static task automatic check_buffer_lines();
+      line_t lines [5];
+      int sent;
+      for (int index = 0; index < 5; index++) begin
+        lines[index] = bench::line_at(7, 32'hC700, 40 + index);
+        fabric_hold[lines[index]] = 1'b1;
+        void'(bench::read_line(index % 4, lines[index]));
+      end
+      bench::edges(200);
+      sent = 0;
+      for (int index = 0; index < 5; index++) begin
+        sent += bench::refills_of(lines[index]);
+      end
+      fabric_hold.delete();
+      bench::wait_idle();
+      $display("refill reads open in slice 7: %0d, with +fb_lines=%0d", sent, fill_buffer_lines);
+      bench::expect_true(sent == fill_buffer_lines,
+                         $sformatf("a slice kept %0d refills open, but the bench was built for FB_LINES = %0d", sent,
+                                   fill_buffer_lines));
+    endtask
+
+    // Hits on resident pages, where every read is predicted right. Back-to-back writes fill the cluster's request
+    // channel at one write every two cycles, reads and writes alternating take three beats for two requests, and
+    // a copy from slice 2 to slice 6 takes three beats each way for each line.
+    static task automatic check_hit_rates();
+      int unsigned tags [$];
+      int write_rate;
+      int mixed_rate;
+      int copy_rate;
+      for (int set = 0; set < 64; set++) begin
+        void'(bench::read_line(0, bench::line_at(1, 32'hC100, set)));
+        void'(bench::read_line(1, bench::line_at(2, 32'hC200, set)));
+        void'(bench::read_line(2, bench::line_at(6, 32'hC600, set)));
+      end
+      bench::wait_idle();
+
+      // Write hits to slice 1
+      for (int index = 0; index < 1000; index++) begin
+        tags.push_back(bench::write_fresh(index % 4, bench::line_at(1, 32'hC100, index % 64)));
+      end
+      bench::wait_idle();
+      write_rate = bench::answer_rate(tags);
+
+      // Reads and writes alternating, half a page apart. A write may be acknowledged later after its issue than a
+      // read is answered, so the reads mark the time, and two requests issue for each read.
+      tags.delete();
+      for (int index = 0; index < 500; index++) begin
+        tags.push_back(bench::read_line(0, bench::line_at(1, 32'hC100, index % 64)));
+        void'(bench::write_fresh(1, bench::line_at(1, 32'hC100, (index + 32) % 64)));
+      end
+      bench::wait_idle();
+      mixed_rate = bench::per_kcycle(2 * (tags.size() - 2),
+                                     int'(answer_edge[tags[tags.size() - 1]] - answer_edge[tags[1]]));
+
+      // Page copy, counted by its writes
+      tags.delete();
+      for (int index = 0; index < 600; index++) begin
+        void'(bench::read_line(2, bench::line_at(2, 32'hC200, index % 64)));
+        tags.push_back(bench::write_fresh(3, bench::line_at(6, 32'hC600, index % 64)));
+      end
+      bench::wait_idle();
+      copy_rate = bench::answer_rate(tags);
+
+      $display("FIGURE slice_write_req_per_kcycle %0d", write_rate);
+      $display("FIGURE slice_mixed_req_per_kcycle %0d", mixed_rate);
+      $display("FIGURE copy_lines_per_kcycle %0d", copy_rate);
+      bench::expect_later(write_rate >= 500, "write hits to one slice took fewer than 500 requests per 1000 cycles");
+      bench::expect_later(mixed_rate >= 500,
+                          "reads and writes to one slice took fewer than 500 requests per 1000 cycles");
+      bench::expect_later(copy_rate >= 333,
+                          "a page copy between two slices moved fewer than 333 lines per 1000 cycles");
+    endtask
+
+    // Cores 0 and 1 read in step, a line each in turn, so that each read after a core's first is a look-ahead
+    // hit. From the first request's sample at edge 0, the first read issues at edge 3, every later read two
+    // cycles after the one before, and two more after a replay. The last read is a predicted hit, which the
+    // latency table answers 5 edges after its issue and at most 6, so the sequence ends by edge
+    // 3 + 2 * (count - 1) + 2 * replays + 6.
+    static task automatic paired_reads(input string name, input line_t first [$], input line_t second [$]);
+      int unsigned tags [$];
+      beat_t status;
+      int count;
+      int replays;
+      int cycles;
+      int bound;
+      bench::set_config(0, 3, 8'hFF, 1'b1, 1'b0, 1'b1);
+      foreach (first[index]) begin
+        tags.push_back(bench::read_line(0, first[index]));
+        tags.push_back(bench::read_line(1, second[index]));
+      end
+      bench::wait_idle();
+      count = tags.size();
+      cycles = bench::sequence_cycles(tags);
+      bench::get_config(2, 3, status);
+      replays = bench::counter_of(status, COUNT_REPLAYS);
+      bound = 2 * count + 2 * replays + 7;
+      $display("FIGURE %s_cycles %0d", name, cycles);
+      $display("%s: %0d reads with %0d replays in %0d cycles, at most %0d", name, count, replays, cycles, bound);
+      bench::expect_later(cycles <= bound, $sformatf("%s: %0d reads took %0d cycles, more than %0d", name, count,
+                                                     cycles, bound));
+      bench::expect_counter(status, COUNT_HITS, count, $sformatf("%s hits", name));
+      bench::expect_counter(status, COUNT_LOOKAHEAD, count - 2, $sformatf("%s look-ahead hits", name));
+    endtask
+
+    static task automatic check_paired_reads();
+      line_t first [$];
+      line_t second [$];
+      for (int set = 0; set < 64; set++) begin
+        void'(bench::read_line(0, bench::line_at(3, 32'hC300, set)));
+        void'(bench::read_line(1, bench::line_at(3, 32'hC301, set)));
+      end
+      bench::wait_idle();
+
+      // Two pages, each read right behind the other's line of the same set
+      for (int set = 0; set < 64; set++) begin
+        first.push_back(bench::line_at(3, 32'hC300, set));
+        second.push_back(bench::line_at(3, 32'hC301, set));
+      end
+      paired_reads("two_page_reads", first, second);
+
+      // One page, each line read twice in a row
+      paired_reads("one_page_reads", first, first);
+
+      // Two pages nine sets apart
+      first.delete();
+      second.delete();
+      for (int set = 0; set < 55; set++) begin
+        first.push_back(bench::line_at(3, 32'hC300, set));
+        second.push_back(bench::line_at(3, 32'hC301, set + 9));
+      end
+      paired_reads("offset_page_reads", first, second);
+    endtask
+
+    // Look-ahead hits of core 0 in sets 0 to 31 of slice 4, with a read miss of core 1 in sets 32 to 63 after
+    // every few hits. The fabric answers at once, and each fill makes its data and tag writes in free slots while
+    // the slice still issues a request every two cycles. Every victim is an invalid way, and every hit line is
+    // also the MRU way of its set, so that a probe that gives way to a tag write costs no replay.
+    //
+    // A full fill buffer holds every request, so the misses come 48 / (FB_LINES - 1) cycles apart, well over a
+    // miss's time from request to answer, and never fill the buffer.
+    static task automatic check_fill_slots();
+      int unsigned tags [$];
+      beat_t status;
+      longint start;
+      longint longest;
+      int count;
+      int spacing;
+      int misses;
+      if (fill_buffer_lines < 2) begin
+        $display("hits between fills: needs two or more fill buffer lines, not run at FB_LINES = %0d",
+                 fill_buffer_lines);
+        return;
+      end
+      fabric_delay_min = 0;
+      fabric_delay_max = 0;
+      for (int set = 0; set < 32; set++) begin
+        void'(bench::read_line(0, bench::line_at(4, 32'hC400, set)));
+      end
+      bench::wait_idle();
+      bench::set_config(0, 4, 8'hFF, 1'b1, 1'b0, 1'b1);
+      spacing = 24 / (fill_buffer_lines - 1) - 1;
+      misses = 0;
+      for (int index = 0; index < 880; index++) begin
+        if (index % (spacing + 1) == spacing) begin
+          tags.push_back(bench::read_line(1, bench::line_at(4, 32'hC410 + misses / 32, 32 + misses % 32)));
+          misses++;
+        end else begin
+          tags.push_back(bench::read_line(0, bench::line_at(4, 32'hC400, (index - index / (spacing + 1)) % 32)));
+        end
+      end
+      bench::wait_idle();
+      start = answer_edge[tags[100]];
+      count = 0;
+      longest = 0;
+      foreach (tags[index]) begin
+        if (answer_edge[tags[index]] >= start && answer_edge[tags[index]] < start + 1600) begin
+          count++;
+        end
+        if (index % (spacing + 1) == spacing && answer_edge[tags[index]] - sample_edge[tags[index]] > longest) begin
+          longest = answer_edge[tags[index]] - sample_edge[tags[index]];
+        end
+      end
+      bench::expect_true(answer_edge[tags[tags.size() - 1]] >= start + 1600, "the stream ended inside the window");
+      $display("hits between fills: a miss after every %0d hits, the longest answered in %0d cycles", spacing,
+               longest);
+      $display("FIGURE fill_stream_req_per_kcycle %0d", bench::per_kcycle(count, 1600));
+      bench::get_config(0, 4, status);
+      bench::expect_later(bench::counter_of(status, COUNT_MISSES) == misses, "hits between fills: a hit missed");
+      bench::expect_later(bench::counter_of(status, COUNT_REPLAYS) == 0, "hits between fills: a hit replayed");
+      bench::expect_later(bench::per_kcycle(count, 1600) >= 500,
+                          $sformatf("hits between fills: %0d answers in 1600 cycles, fewer than 800", count));
+      fabric_delay_min = 2;
+      fabric_delay_max = 2;
+    endtask
+
+    // Read hits of core 0 in slice 5 while one or two read misses of core 1 wait at the fabric
+    static task automatic hits_past_misses(input int open, input string name);
+      int unsigned tags [$];
+      line_t misses [$];
+      int rate;
+      for (int index = 0; index < open; index++) begin
+        misses.push_back(bench::line_at(5, 32'hC510 + open, 60 + index));
+        fabric_hold[misses[index]] = 1'b1;
+        void'(bench::read_line(1, misses[index]));
+      end
+      bench::edges(100);
+      for (int index = 0; index < open; index++) begin
+        bench::expect_true(bench::refills_of(misses[index]) == 1, "a miss sent no refill read");
+      end
+      for (int index = 0; index < 112; index++) begin
+        tags.push_back(bench::read_line(0, bench::line_at(5, 32'hC500, index % 56)));
+      end
+      bench::wait_queue_below(1);
+      bench::edges(100);
+      for (int index = 0; index < tags.size(); index++) begin
+        bench::expect_true(answered.exists(tags[index]), "a hit waited for a miss in another set");
+      end
+      rate = bench::answer_rate(tags);
+      fabric_hold.delete();
+      bench::wait_idle();
+      $display("FIGURE hits_past_%s_per_kcycle %0d", name, rate);
+      bench::expect_later(rate >= 500, $sformatf("%0d open misses held read hits below 500 per 1000 cycles", open));
+    endtask
+
+    static task automatic check_open_misses();
+      string names [2];
+      string cases [2];
+      names = '{"one_miss", "two_misses"};
+      cases = '{"one open miss", "two open misses"};
+      for (int set = 0; set < 56; set++) begin
+        void'(bench::read_line(0, bench::line_at(5, 32'hC500, set)));
+      end
+      bench::wait_idle();
+      for (int open = 1; open <= 2; open++) begin
+        if (fill_buffer_lines > open) begin
+          hits_past_misses(open, names[open - 1]);
+        end else begin
+          $display("hits past %s: needs %0d or more fill buffer lines, not run at FB_LINES = %0d", cases[open - 1],
+                   open + 1, fill_buffer_lines);
+        end
+      end
+    endtask
+
+    static task automatic run_rate();
+      check_buffer_lines();
+      check_hit_rates();
+      check_paired_reads();
+      check_fill_slots();
+      check_open_misses();
+      bench::fail_deferred();
+    endtask
+
     // Latency run
     //
     // A figure counts from the edge at which the cache samples the request beat on cl_req, which is the edge at
@@ -1077,11 +1333,40 @@ package llc_tb_runs_pkg;
       writeback_strict = 1'b0;
     endtask
 
+    // A way disable meets a dirty entry with bad parity. The line is filled into way 0 while only way 0 is
+    // enabled, and a write hit then stores its dirty tag with inverted parity.
+    static task automatic walk_parity_in_slice(input int slice);
+      line_t line;
+      beat_t status;
+      line = bench::line_at(slice, 32'h9300, 40);
+      bench::set_config(0, slice, 8'h01, 1'b1, 1'b0, 1'b1);
+      void'(bench::read_line(1, line));
+      bench::wait_idle();
+      bench::set_config(0, slice, 8'hFF, 1'b1, 1'b1, 1'b0);
+      void'(bench::write_fresh(2, line));
+      bench::wait_idle();
+      inject_unknown[slice] = 1'b0;
+      bench::set_config(0, slice, 8'hFE, 1'b1, 1'b0, 1'b0);
+      bench::get_config(0, slice, status);
+      bench::expect_true(bench::writebacks_of(line) == 0, "the walk wrote back a dirty line with bad parity");
+      bench::expect_counter(status, COUNT_PARITY, 1, "walk parity errors");
+
+      // The written data is lost with the entry
+      model_line[line] = bench::fabric_value(line);
+      bench::set_config(0, slice, 8'hFF, 1'b1, 1'b0, 1'b0);
+      void'(bench::read_line(3, line));
+      bench::wait_idle();
+      bench::expect_true(bench::refills_of(line) == 2, "a line dropped by the walk was not refilled");
+    endtask
+
     static task automatic run_parity();
       fabric_delay_min = 3;
       fabric_delay_max = 3;
       for (int slice = 0; slice < 8; slice++) begin
         parity_in_slice(slice);
+      end
+      for (int slice = 0; slice < 8; slice++) begin
+        walk_parity_in_slice(slice);
       end
     endtask
 

@@ -279,3 +279,170 @@ def test_random_traffic_returns_the_last_write():
         opcode, data = expected.pop((answer.src, answer.id))
         assert answer.opcode == opcode
     assert expected == {}
+
+
+def test_write_leaves_its_cores_lookahead_entry():
+    model = llc.ClusterLlc()
+    page, other = pages_in_slice(0, 2)
+    stream = page_lines(page)[10:12]
+    elsewhere = page_lines(other)[40]
+    for line in stream:
+        model.request(llc.WRITE, line, 1, 0, line_data(line))
+    model.take_answers()
+
+    model.request(llc.READ, stream[0], 0, 1)
+    model.request(llc.WRITE, elsewhere, 0, 2, line_data(elsewhere))
+    model.request(llc.READ, stream[1], 0, 3)
+    answer = model.take_answers()[-1]
+    assert answer.prediction == llc.LOOKAHEAD
+    assert answer.predicted_right
+
+
+def test_read_in_set_63_leaves_its_cores_lookahead_entry():
+    model = llc.ClusterLlc()
+    page, other = pages_in_slice(0, 2)
+    stream = page_lines(page)[10:12]
+    last = page_lines(other)[63]
+    for line in stream + [last]:
+        model.request(llc.WRITE, line, 1, 0, line_data(line))
+    model.take_answers()
+
+    model.request(llc.READ, stream[0], 0, 1)
+    model.request(llc.READ, last, 0, 2)
+    model.request(llc.READ, stream[1], 0, 3)
+    answer = model.take_answers()[-1]
+    assert answer.prediction == llc.LOOKAHEAD
+    assert answer.predicted_right
+
+
+def test_cancelled_probe_leaves_its_cores_lookahead_entry():
+    model = llc.ClusterLlc(fb_lines=2)
+    memory = llc.Memory()
+    page, other = pages_in_slice(4, 2)
+    lines = page_lines(page)
+    for line in (lines[0], lines[1], lines[5], lines[6]):
+        model.request(llc.WRITE, line, 1, 0, line_data(line))
+    model.take_answers()
+
+    # Core 0's entry points at line 1
+    model.request(llc.READ, lines[0], 0, 1)
+
+    # Misses in sets 5 and 6 hold core 0's read of set 5 with its probe of set 6 pending
+    model.request(llc.READ, page_lines(other)[5], 2, 2)
+    model.request(llc.READ, page_lines(other)[6], 2, 3)
+    model.request(llc.READ, lines[5], 0, 4)
+    refill_5, refill_6 = model.take_fabric_requests()
+
+    # The fill of set 6 cancels the probe result before the read issues
+    memory.serve(model, refill_6)
+    memory.serve(model, refill_5)
+    model.request(llc.READ, lines[1], 0, 5)
+    answers = {answer.id: answer for answer in model.take_answers()}
+    assert set(answers) == {1, 2, 3, 4, 5}
+    assert answers[5].prediction == llc.LOOKAHEAD
+    assert answers[5].predicted_right
+
+
+def test_write_hit_on_dirty_line_keeps_pending_parity_injection():
+    model = llc.ClusterLlc()
+    memory = llc.Memory()
+    page = pages_in_slice(6, 1)[0]
+    clean, dirty = page_lines(page)[20:22]
+    model.request(llc.WRITE, dirty, 0, 1, line_data(dirty, 1))
+    model.request(llc.READ, clean, 0, 2)
+    memory.drain(model)
+    model.take_answers()
+
+    model.request(llc.CONFIG_WRITE, 6, 0, 3, 0xFF | 1 << 8 | 1 << 9)
+    model.request(llc.WRITE, dirty, 0, 4, line_data(dirty, 2))
+    model.request(llc.CONFIG_READ, 6, 0, 5)
+    assert model.take_answers()[-1].data >> 9 & 1 == 1
+    model.request(llc.READ, dirty, 0, 6)
+    assert only(model.take_answers(), llc.READ_DATA).data == line_data(dirty, 2)
+
+    # A write hit on a clean line writes its tag and takes the injection
+    model.request(llc.WRITE, clean, 0, 7, line_data(clean, 3))
+    model.request(llc.CONFIG_READ, 6, 0, 8)
+    assert model.take_answers()[-1].data >> 9 & 1 == 0
+    model.request(llc.READ, clean, 0, 9)
+    only(model.take_answers(), llc.ERROR)
+
+
+def test_write_hit_on_dirty_line_keeps_lookahead_entries():
+    model = llc.ClusterLlc()
+    page = pages_in_slice(6, 1)[0]
+    stream = page_lines(page)[20:22]
+    for line in stream:
+        model.request(llc.WRITE, line, 1, 0, line_data(line))
+    model.take_answers()
+
+    model.request(llc.READ, stream[0], 0, 1)
+    model.request(llc.WRITE, stream[1], 1, 2, line_data(stream[1], 1))
+    model.request(llc.READ, stream[1], 0, 3)
+    answer = model.take_answers()[-1]
+    assert answer.data == line_data(stream[1], 1)
+    assert answer.prediction == llc.LOOKAHEAD
+    assert answer.predicted_right
+
+
+def test_write_takes_the_extra_fill_entry_while_a_read_miss_is_outstanding():
+    model = llc.ClusterLlc(fb_lines=1)
+    memory = llc.Memory()
+    lines = page_lines(pages_in_slice(3, 1)[0])
+
+    model.request(llc.READ, lines[5], 0, 1)
+    model.request(llc.WRITE, lines[6], 0, 2, line_data(lines[6]))
+    model.request(llc.READ, lines[7], 0, 3)
+    assert [answer.id for answer in model.take_answers()] == [2]
+    assert len(model.slices[3].queue) == 1
+
+    memory.drain(model)
+    assert [answer.id for answer in model.take_answers()] == [1, 3]
+
+
+def test_pass_through_write_takes_the_extra_fill_entry_first():
+    model = llc.ClusterLlc(fb_lines=2)
+    lines = page_lines(pages_in_slice(3, 1)[0])
+    model.request(llc.CONFIG_WRITE, 3, 0, 1, 1 << 8)
+    only(model.take_answers(), llc.CONFIG_ACK)
+
+    model.request(llc.WRITE, lines[5], 0, 2, line_data(lines[5]))
+    model.request(llc.READ, lines[6], 0, 3)
+    model.request(llc.READ, lines[7], 0, 4)
+    requests = model.take_fabric_requests()
+    assert [(request.opcode, request.addr, request.id & 7) for request in requests] == [
+        (llc.WRITEBACK, lines[5], llc.EVICT_KIND << 2),
+        (llc.REFILL_READ, lines[6], 0),
+        (llc.REFILL_READ, lines[7], 1)]
+
+
+def test_walk_counts_a_bad_parity_entry_of_a_disabled_way():
+    model = llc.ClusterLlc()
+    line = page_lines(pages_in_slice(2, 1)[0])[8]
+    model.request(llc.CONFIG_WRITE, 2, 0, 1, 0xFF | 1 << 8 | 1 << 9)
+    model.request(llc.WRITE, line, 0, 2, line_data(line))
+    model.take_answers()
+
+    model.request(llc.CONFIG_WRITE, 2, 0, 3, 0xFE | 1 << 8)
+    only(model.take_answers(), llc.CONFIG_ACK)
+    assert model.take_fabric_requests() == []
+    counters = model.counters(2)
+    assert counters[llc.PARITY_ERRORS] == 1
+    assert counters[llc.WRITEBACKS] == 0
+
+
+def test_victim_is_the_lowest_invalid_enabled_way():
+    model = llc.ClusterLlc()
+    lines = [page_lines(page)[30] for page in pages_in_slice(5, 3)]
+    model.request(llc.CONFIG_WRITE, 5, 0, 1, 0xF4 | 1 << 8)
+    model.request(llc.WRITE, lines[0], 0, 2, line_data(lines[0]))
+    model.request(llc.WRITE, lines[1], 0, 3, line_data(lines[1]))
+    model.request(llc.CONFIG_WRITE, 5, 0, 4, 0xFF | 1 << 8)
+    model.request(llc.WRITE, lines[2], 0, 5, line_data(lines[2]))
+    model.take_answers()
+
+    hit_ways = []
+    for index, line in enumerate(lines):
+        model.request(llc.READ, line, 0, 6 + index)
+        hit_ways.append(only(model.take_answers(), llc.READ_DATA).hit_way)
+    assert hit_ways == [2, 4, 0]

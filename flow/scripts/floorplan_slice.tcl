@@ -28,12 +28,9 @@ if {[llength $tag_macros] != 8 || [llength $data_macros] != 8} {
   error "expected 8 tag and 8 data macros, found [llength $tag_macros] and [llength $data_macros]"
 }
 
-# Core size
-# The utilisation target of 56% counts cells, taps and macros over the core.
+# Planned utilisation
 # Standard cells are counted as after the scan swap, with 12% more for the
-# placement repair, the clock tree and the SRAM hold buffers. With 4,700 um2
-# of cells and 11,938 um2 of macros this gives about 29,700 um2.
-set utilisation 0.56
+# placement repair, the clock tree and the SRAM hold buffers.
 set cell_growth 1.12
 set dbu [$block getDbUnitsPerMicron]
 set scan_flop_growth [expr {(1.35 - 1.08) * 0.27}]
@@ -51,7 +48,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set core_area [expr {($cell_area * $cell_growth + $macro_area) / $utilisation}]
 
 # Aspect
 # Every horizontal wire of a slice runs in the strip above the data SRAMs,
@@ -63,27 +59,27 @@ set core_area [expr {($cell_area * $cell_growth + $macro_area) / $utilisation}]
 # taller core at 1.70 relieved the mouths but left the slice far from twice
 # as wide as high (runs r20). The die is now 1.80 times as wide as high, and
 # the mouths are relieved by the tag stacks' place instead (below).
-set aspect 1.80
-set row_height 0.27
-set site_width 0.054
 
 # Die
-# Pins stand on the north edge in an 8-row margin above the core, which keeps
-# them clear of the M5 supply straps. A one-row margin on the other edges
-# keeps the boundary rails inside the die. The aspect is the die's, so the
-# core's height is rounded down to whole rows.
+# The outline is the one derived at RTL freeze for the 56% utilisation target
+# (4,700 um2 of cells after the flow and 11,938 um2 of macros), and the top's
+# floorplan, grid and bumps are built around it. The request queue's six
+# beats and the fill buffer's write entry then raise the planned utilisation
+# to about 59.6%. Pins stand on the north edge in an 8-row margin above the
+# core, which keeps them clear of the M5 supply straps, and a one-row margin
+# on the other edges keeps the boundary rails inside the die.
+set row_height 0.27
+set site_width 0.054
 set pin_margin [expr {8 * $row_height}]
 set edge_margin $row_height
-set margin_x [expr {2 * $edge_margin}]
-set margin_y [expr {$edge_margin + $pin_margin}]
-set b [expr {$aspect * $margin_y - $margin_x}]
-set height [expr {(sqrt($b * $b + 4 * $aspect * $core_area) - $b) / (2 * $aspect)}]
-set core_height [expr {floor($height / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + $margin_x}]
-set die_height [expr {$core_height + $margin_y}]
-puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, aspect %.3f" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
+set core_width [expr {4272 * $site_width}]
+set core_height [expr {465 * $row_height}]
+set die_width [expr {$core_width + 2 * $edge_margin}]
+set die_height [expr {$core_height + $edge_margin + $pin_margin}]
+set utilisation [expr {($cell_area * $cell_growth + $macro_area) / ($core_width * $core_height)}]
+puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, aspect %.3f, planned utilisation %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] \
+  [expr {100.0 * $utilisation}]]
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $edge_margin $edge_margin \

@@ -29,6 +29,10 @@ package llc_pkg;
   localparam int CREDIT_W = 5;
   localparam int CREDIT_START = 8;
   localparam int PENDING_PACKETS = 4;
+
+  // Answer places of a slice: one for each request in flight, and one for each fill buffer line that a miss holds
+  localparam int FLIGHT_ANSWER_PLACES = 3;
+  localparam int FB_LINES_MAX = 3;
   localparam int INIT_CYCLES = 64;
 
   // Status counters

@@ -5,7 +5,8 @@
 module llc_slice
   import llc_pkg::*;
 #(
-  parameter int FB_LINES = 1
+  parameter int FB_LINES = 1,
+  localparam int FILL_ENTRIES = FB_LINES + 1
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -94,6 +95,7 @@ module llc_slice
 
   // Predictor and replacement
   logic [WAY_W-1:0] prediction;
+  logic head_lookahead;
   logic [WAY_W-1:0] predicted_way;
   logic predicted_by_lookahead;
   logic [WAY_W-1:0] plru_victim;
@@ -175,10 +177,10 @@ module llc_slice
   logic fill_answer_push;
   logic fill_answer_release;
   logic [ENTRY_W-1:0] fill_answer_release_entry;
-  logic [FB_LINES-1:0] fill_busy;
-  logic [FB_LINES-1:0][SLICE_LINE_W-1:0] fill_buffer_line;
-  logic [FB_LINES-1:0][LINE_W-1:0] fill_buffer_data;
-  logic [ENTRY_W-1:0] fill_free_entry;
+  logic [FILL_ENTRIES-1:0] fill_busy;
+  logic [FILL_ENTRIES-1:0][SLICE_LINE_W-1:0] fill_buffer_line;
+  logic [FILL_ENTRIES-1:0][LINE_W-1:0] fill_buffer_data;
+  logic [ENTRY_W-1:0] fill_write_entry;
 
   // Eviction buffer
   logic eviction_allocate;
@@ -234,6 +236,7 @@ module llc_slice
   logic [SET_W-1:0] walk_set;
   logic walk_eviction_allocate;
   logic [SLICE_LINE_W-1:0] walk_eviction_line;
+  logic walk_bad_found;
 
   llc_slice_init u_init (
     .clk        (clk),
@@ -277,6 +280,7 @@ module llc_slice
     .head_opcode          (head_opcode),
     .head_line            (head_line),
     .head_probe           (head_probe),
+    .head_lookahead       (head_lookahead),
     .fill_busy            (fill_busy),
     .fill_line            (fill_buffer_line),
     .eviction_busy        (eviction_busy),
@@ -284,6 +288,7 @@ module llc_slice
     .compare_read         (compare_read),
     .compare_write        (compare_write),
     .compare_miss         (lookup_miss),
+    .compare_parity_error (parity_error),
     .compare_set          (compare_line[SET_W-1:0]),
     .replay_start         (replay),
     .replay_active        (replay_active),
@@ -293,6 +298,7 @@ module llc_slice
     .line_register_free   (line_register_free),
     .config_answer_pending(config_answer_pending),
     .tag_idle             (tag_idle),
+    .tag_write            (tag_write),
     .readout_request      (readout_request),
     .fill_request         (fill_request),
     .fill_tag_write       (fill_tag_write),
@@ -325,6 +331,7 @@ module llc_slice
     .head_src              (head_src),
     .head_issue            (dequeue),
     .prediction            (prediction),
+    .head_lookahead        (head_lookahead),
     .predicted_way         (predicted_way),
     .predicted_by_lookahead(predicted_by_lookahead),
     .mru_write             (init_active | touch),
@@ -384,7 +391,7 @@ module llc_slice
     .predicted_way         (predicted_way),
     .predicted_by_lookahead(predicted_by_lookahead),
     .issue_line_register   (line_register_index),
-    .issue_fill_entry      (fill_free_entry),
+    .issue_fill_entry      (fill_write_entry),
     .plru_victim           (plru_victim),
     .config_write          (issue_config_write),
     .config_way_enable     (head_data[WAYS-1:0]),
@@ -683,7 +690,7 @@ module llc_slice
     .busy                 (fill_busy),
     .line                 (fill_buffer_line),
     .data                 (fill_buffer_data),
-    .free_entry           (fill_free_entry)
+    .write_entry          (fill_write_entry)
   );
 
   // Dirty victims, pass-through writes and walk steps share the allocation, since no request issues during a walk
@@ -748,7 +755,7 @@ module llc_slice
     .eviction_pass     (eviction_fabric_pass),
     .eviction_fill_entry(eviction_fabric_fill_entry),
     .eviction_push     (eviction_fabric_push),
-    .fill_line         (fill_buffer_line),
+    .fill_line         (fill_buffer_line[FB_LINES-1:0]),
     .fill_data         (fill_buffer_data),
     .eviction_line     (eviction_buffer_line),
     .eviction_data     (eviction_buffer_data),
@@ -787,6 +794,7 @@ module llc_slice
     .line_register_free       (line_register_free),
     .line_register_index      (line_register_index),
     .compare_read             (compare_read),
+    .compare_write            (compare_write),
     .compare_config_read      (compare_config_read),
     .compare_src              (compare_src),
     .compare_id               (compare_id),
@@ -811,7 +819,7 @@ module llc_slice
     .config_answer_id         (config_answer_id),
     .config_answer_push       (config_answer_push),
     .line_register            (line_register),
-    .fill_data                (fill_buffer_data),
+    .fill_data                (fill_buffer_data[FB_LINES-1:0]),
     .cl_rsp_req               (cl_rsp_req),
     .cl_rsp_len               (cl_rsp_len),
     .cl_rsp_gnt               (cl_rsp_gnt),
@@ -844,7 +852,7 @@ module llc_slice
     .count_replay       (replay),
     .count_miss         (lookup_miss),
     .count_writeback    (writeback_sent),
-    .count_parity       (parity_error ? parity_count : 4'd0),
+    .count_parity       (parity_error ? parity_count : 4'(walk_bad_found)),
     .config_word        (config_word),
     .answer_pending     (config_answer_pending),
     .answer_request     (config_answer_request),
@@ -868,6 +876,7 @@ module llc_slice
     .entry_dirty      (walk_entry_dirty),
     .entry_bad        (walk_entry_bad),
     .entry_tag        (walk_entry_tag),
+    .bad_found        (walk_bad_found),
     .eviction_free    (~(&eviction_busy)),
     .eviction_allocate(walk_eviction_allocate),
     .eviction_line    (walk_eviction_line)

@@ -6,7 +6,8 @@
 module llc_slice_data_pipe
   import llc_pkg::*;
 #(
-  parameter int FB_LINES = 1
+  parameter int FB_LINES = 1,
+  localparam int FILL_ENTRIES = FB_LINES + 1
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -40,7 +41,7 @@ module llc_slice_data_pipe
   input  logic [ENTRY_W-1:0] fill_entry,
   input  logic [WAY_W-1:0] fill_way,
   input  logic [SET_W-1:0] fill_set,
-  input  logic [FB_LINES-1:0][LINE_W-1:0] fill_data,
+  input  logic [FILL_ENTRIES-1:0][LINE_W-1:0] fill_data,
 
   // Data macro pins, lanes of a group side by side
   output logic [1:0] data_enable,
@@ -139,7 +140,7 @@ module llc_slice_data_pipe
   // Line write data
   always_comb begin
     data_write_data = fill_data[0];
-    for (int e = 1; e < FB_LINES; e++) begin
+    for (int e = 1; e < FILL_ENTRIES; e++) begin
       if (fill_register == ENTRY_W'(e)) begin
         data_write_data = fill_data[e];
       end

@@ -7,6 +7,7 @@ module llc_slice_fabric_request
   import llc_pkg::*;
 #(
   parameter int FB_LINES = 1,
+  localparam int FILL_ENTRIES = FB_LINES + 1,
   localparam int SLICE_LINE_W = TAG_W + SET_W
 ) (
   input  logic clk,
@@ -23,7 +24,7 @@ module llc_slice_fabric_request
   input  logic [ENTRY_W-1:0] eviction_fill_entry,
   output logic eviction_push,
   input  logic [FB_LINES-1:0][SLICE_LINE_W-1:0] fill_line,
-  input  logic [FB_LINES-1:0][LINE_W-1:0] fill_data,
+  input  logic [FILL_ENTRIES-1:0][LINE_W-1:0] fill_data,
   input  logic [FB_LINES-1:0][SLICE_LINE_W-1:0] eviction_line,
   input  logic [FB_LINES-1:0][LINE_W-1:0] eviction_data,
   output logic writeback_sent,
@@ -75,8 +76,8 @@ module llc_slice_fabric_request
   logic [SLICE_LINE_W-1:0] head_line;
   logic [SLICE_LINE_W-1:0] head_fill_line;
   logic [SLICE_LINE_W-1:0] head_eviction_line;
-  logic [FB_LINES-1:0][DATA_W-1:0] fill_first_beat;
-  logic [FB_LINES-1:0][DATA_W-1:0] fill_second_beat;
+  logic [FILL_ENTRIES-1:0][DATA_W-1:0] fill_first_beat;
+  logic [FILL_ENTRIES-1:0][DATA_W-1:0] fill_second_beat;
   logic [FB_LINES-1:0][DATA_W-1:0] eviction_first_beat;
   logic [FB_LINES-1:0][DATA_W-1:0] eviction_second_beat;
   logic [DATA_W-1:0] head_fill_beat;
@@ -152,9 +153,12 @@ module llc_slice_fabric_request
   assign head_from_fill = queue_from_fill[head];
   assign head_data_entry = queue_data_entry[head];
 
-  for (genvar e = 0; e < FB_LINES; e++) begin : g_beats
+  for (genvar e = 0; e < FILL_ENTRIES; e++) begin : g_fill_beats
     assign fill_first_beat[e] = fill_data[e][DATA_W-1:0];
     assign fill_second_beat[e] = fill_data[e][LINE_W-1:DATA_W];
+  end
+
+  for (genvar e = 0; e < FB_LINES; e++) begin : g_beats
     assign eviction_first_beat[e] = eviction_data[e][DATA_W-1:0];
     assign eviction_second_beat[e] = eviction_data[e][LINE_W-1:DATA_W];
   end
@@ -172,12 +176,20 @@ module llc_slice_fabric_request
         head_eviction_line = eviction_line[e];
       end
       if (head_data_entry == ENTRY_W'(e)) begin
-        head_fill_beat = fill_first_beat[e];
         head_eviction_beat = eviction_first_beat[e];
       end
       if (second_data_entry == ENTRY_W'(e)) begin
-        second_fill_beat = fill_second_beat[e];
         second_eviction_beat = eviction_second_beat[e];
+      end
+    end
+
+    // A pass-through write's line can lie in the write entry
+    for (int e = 1; e < FILL_ENTRIES; e++) begin
+      if (head_data_entry == ENTRY_W'(e)) begin
+        head_fill_beat = fill_first_beat[e];
+      end
+      if (second_data_entry == ENTRY_W'(e)) begin
+        second_fill_beat = fill_second_beat[e];
       end
     end
   end

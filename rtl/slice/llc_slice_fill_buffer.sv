@@ -1,12 +1,15 @@
-// Fill buffer. An entry is taken by a write at issue, with its data, or by a read that misses at the tag compare. It
-// then sends its refill read, writes its line and tag into the arrays once the victim has been read out, and asks for
-// its answer. A pass-through write keeps its data here while an eviction buffer entry sends it, and waits for that
-// entry's acknowledge. The entry is free again when all of this is done and a data answer has been granted, so its
-// set stays held until then.
+// Fill buffer. An entry is taken by a write at issue, with its data, or by a read that misses at the tag compare. A
+// miss then sends its refill read, writes its line and tag into the arrays once the victim has been read out, and
+// asks for its answer. A write hit is answered from its compare and only writes its line and tag. A pass-through
+// write keeps its data here while an eviction buffer entry sends it, and waits for that entry's acknowledge. The entry
+// is free again when all of this is done and a data answer has been granted, so its set stays held until then. Reads
+// take only the first FB_LINES entries, and writes take the one entry beyond them first, so that write hits keep the
+// request rate.
 module llc_slice_fill_buffer
   import llc_pkg::*;
 #(
   parameter int FB_LINES = 1,
+  localparam int FILL_ENTRIES = FB_LINES + 1,
   localparam int SLICE_LINE_W = TAG_W + SET_W
 ) (
   input  logic clk,
@@ -70,40 +73,41 @@ module llc_slice_fill_buffer
   input  logic [ENTRY_W-1:0] answer_release_entry,
 
   // State
-  output logic [FB_LINES-1:0] busy,
-  output logic [FB_LINES-1:0][SLICE_LINE_W-1:0] line,
-  output logic [FB_LINES-1:0][LINE_W-1:0] data,
-  output logic [ENTRY_W-1:0] free_entry
+  output logic [FILL_ENTRIES-1:0] busy,
+  output logic [FILL_ENTRIES-1:0][SLICE_LINE_W-1:0] line,
+  output logic [FILL_ENTRIES-1:0][LINE_W-1:0] data,
+  output logic [ENTRY_W-1:0] write_entry
 );
 
-  logic [FB_LINES-1:0] compare_wait;
-  logic [FB_LINES-1:0] array_pending;
-  logic [FB_LINES-1:0] fabric_pending;
-  logic [FB_LINES-1:0] fabric_wait;
-  logic [FB_LINES-1:0] answer_pending;
-  logic [FB_LINES-1:0] answer_wait;
-  logic [FB_LINES-1:0] data_valid;
-  logic [FB_LINES-1:0] is_write;
-  logic [FB_LINES-1:0] tag_needed;
-  logic [FB_LINES-1:0][WAY_W-1:0] way;
-  logic [FB_LINES-1:0][SRC_W-1:0] src;
-  logic [FB_LINES-1:0][ID_W-1:0] id;
-  logic [FB_LINES-1:0][DATA_W-1:0] data_low;
-  logic [FB_LINES-1:0][DATA_W-1:0] data_high;
-  logic [FB_LINES-1:0][SET_W-1:0] entry_set;
+  logic [FILL_ENTRIES-1:0] compare_wait;
+  logic [FILL_ENTRIES-1:0] array_pending;
+  logic [FILL_ENTRIES-1:0] fabric_pending;
+  logic [FILL_ENTRIES-1:0] fabric_wait;
+  logic [FILL_ENTRIES-1:0] answer_pending;
+  logic [FILL_ENTRIES-1:0] answer_wait;
+  logic [FILL_ENTRIES-1:0] data_valid;
+  logic [FILL_ENTRIES-1:0] is_write;
+  logic [FILL_ENTRIES-1:0] tag_needed;
+  logic [FILL_ENTRIES-1:0][WAY_W-1:0] way;
+  logic [FILL_ENTRIES-1:0][SRC_W-1:0] src;
+  logic [FILL_ENTRIES-1:0][ID_W-1:0] id;
+  logic [FILL_ENTRIES-1:0][DATA_W-1:0] data_low;
+  logic [FILL_ENTRIES-1:0][DATA_W-1:0] data_high;
+  logic [FILL_ENTRIES-1:0][SET_W-1:0] entry_set;
   logic [FB_LINES-1:0][SET_W-1:0] victim_set;
 
-  logic [FB_LINES-1:0] victim_wait;
-  logic [FB_LINES-1:0] fill_ready;
-  logic [FB_LINES-1:0] answer_ready;
+  logic [FILL_ENTRIES-1:0] victim_wait;
+  logic [FILL_ENTRIES-1:0] fill_ready;
+  logic [FILL_ENTRIES-1:0] answer_ready;
   logic allocate_read;
+  logic [ENTRY_W-1:0] read_entry;
 
   assign busy = compare_wait | array_pending | fabric_pending | fabric_wait | answer_pending | answer_wait;
   assign allocate_read = compare_read & lookup_miss;
 
   // Entry state
   always_ff @(posedge clk) begin
-    for (int e = 0; e < FB_LINES; e++) begin
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
       if (!rst_n) begin
         compare_wait[e] <= 1'b0;
         array_pending[e] <= 1'b0;
@@ -114,7 +118,8 @@ module llc_slice_fill_buffer
       end else begin
 
         // Taken by a write at issue, resolved at its compare
-        if (issue_write && free_entry == ENTRY_W'(e)) begin
+        // A hit's acknowledge leaves from the compare
+        if (issue_write && write_entry == ENTRY_W'(e)) begin
           compare_wait[e] <= 1'b1;
           answer_pending[e] <= 1'b1;
         end
@@ -122,11 +127,11 @@ module llc_slice_fill_buffer
           compare_wait[e] <= 1'b0;
           array_pending[e] <= ~parity_error & ~(lookup_miss & pass);
           fabric_wait[e] <= lookup_miss & pass;
-          answer_pending[e] <= ~parity_error;
+          answer_pending[e] <= ~parity_error & ~lookup_hit;
         end
 
         // Taken by a read miss at its compare
-        if (allocate_read && free_entry == ENTRY_W'(e)) begin
+        if (allocate_read && read_entry == ENTRY_W'(e) && e < FB_LINES) begin
           array_pending[e] <= ~pass;
           fabric_pending[e] <= 1'b1;
           answer_pending[e] <= 1'b1;
@@ -140,7 +145,7 @@ module llc_slice_fill_buffer
           fabric_pending[e] <= 1'b0;
           fabric_wait[e] <= 1'b1;
         end
-        if ((refill_valid && refill_last && refill_entry == ENTRY_W'(e))
+        if ((refill_valid && refill_last && refill_entry == ENTRY_W'(e) && e < FB_LINES)
             || (pass_ack_valid && pass_ack_entry == ENTRY_W'(e))) begin
           fabric_wait[e] <= 1'b0;
         end
@@ -157,15 +162,15 @@ module llc_slice_fill_buffer
 
   // Entry contents
   always_ff @(posedge clk) begin
-    for (int e = 0; e < FB_LINES; e++) begin
-      if (issue_write && free_entry == ENTRY_W'(e)) begin
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
+      if (issue_write && write_entry == ENTRY_W'(e)) begin
         is_write[e] <= 1'b1;
         line[e] <= issue_line;
         src[e] <= issue_src;
         id[e] <= issue_id;
         data_valid[e] <= 1'b1;
       end
-      if (allocate_read && free_entry == ENTRY_W'(e)) begin
+      if (allocate_read && read_entry == ENTRY_W'(e) && e < FB_LINES) begin
         is_write[e] <= 1'b0;
         line[e] <= compare_line;
         src[e] <= compare_src;
@@ -178,7 +183,7 @@ module llc_slice_fill_buffer
         way[e] <= lookup_hit ? hit_way : victim_way;
         tag_needed[e] <= ~(lookup_hit & hit_dirty);
       end
-      if (refill_valid && refill_last && refill_entry == ENTRY_W'(e)) begin
+      if (refill_valid && refill_last && refill_entry == ENTRY_W'(e) && e < FB_LINES) begin
         data_valid[e] <= 1'b1;
       end
     end
@@ -186,11 +191,11 @@ module llc_slice_fill_buffer
 
   // Line data, from the write beats at issue or from refill beats
   always_ff @(posedge clk) begin
-    for (int e = 0; e < FB_LINES; e++) begin
-      if (issue_write && free_entry == ENTRY_W'(e)) begin
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
+      if (issue_write && write_entry == ENTRY_W'(e)) begin
         data_low[e] <= issue_data[DATA_W-1:0];
         data_high[e] <= issue_data[LINE_W-1:DATA_W];
-      end else if (refill_valid && refill_entry == ENTRY_W'(e)) begin
+      end else if (refill_valid && refill_entry == ENTRY_W'(e) && e < FB_LINES) begin
         if (refill_beat) begin
           data_high[e] <= refill_data;
         end else begin
@@ -201,19 +206,22 @@ module llc_slice_fill_buffer
   end
 
   always_comb begin
-    for (int e = 0; e < FB_LINES; e++) begin
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
       data[e] = {data_high[e], data_low[e]};
     end
   end
 
   // Requests, lowest entry first
-  for (genvar e = 0; e < FB_LINES; e++) begin : g_sets
+  for (genvar e = 0; e < FILL_ENTRIES; e++) begin : g_sets
     assign entry_set[e] = line[e][SET_W-1:0];
-    assign victim_set[e] = eviction_line[e][SET_W-1:0];
+  end
+
+  for (genvar v = 0; v < FB_LINES; v++) begin : g_victim_sets
+    assign victim_set[v] = eviction_line[v][SET_W-1:0];
   end
 
   always_comb begin
-    for (int e = 0; e < FB_LINES; e++) begin
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
       victim_wait[e] = 1'b0;
       for (int v = 0; v < FB_LINES; v++) begin
         if (eviction_read_pending[v] && victim_set[v] == entry_set[e]) begin
@@ -227,13 +235,19 @@ module llc_slice_fill_buffer
   end
 
   always_comb begin
-    free_entry = '0;
+    read_entry = '0;
+    write_entry = '0;
     fill_entry = '0;
     fabric_entry = '0;
     answer_entry = '0;
-    for (int e = FB_LINES - 1; e >= 0; e--) begin
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
       if (!busy[e]) begin
-        free_entry = ENTRY_W'(e);
+        write_entry = ENTRY_W'(e);
+      end
+    end
+    for (int e = FILL_ENTRIES - 1; e >= 0; e--) begin
+      if (!busy[e] && e < FB_LINES) begin
+        read_entry = ENTRY_W'(e);
       end
       if (fill_ready[e]) begin
         fill_entry = ENTRY_W'(e);
@@ -260,7 +274,7 @@ module llc_slice_fill_buffer
     answer_write = 1'b0;
     answer_src = '0;
     answer_id = '0;
-    for (int e = 0; e < FB_LINES; e++) begin
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
       if (fill_entry == ENTRY_W'(e)) begin
         fill_way = way[e];
         fill_line = line[e];

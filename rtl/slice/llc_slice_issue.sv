@@ -7,6 +7,7 @@ module llc_slice_issue
   import llc_pkg::*;
 #(
   parameter int FB_LINES = 1,
+  localparam int FILL_ENTRIES = FB_LINES + 1,
   localparam int SLICE_LINE_W = TAG_W + SET_W
 ) (
   input  logic clk,
@@ -21,15 +22,17 @@ module llc_slice_issue
   input  logic [1:0] head_opcode,
   input  logic [SLICE_LINE_W-1:0] head_line,
   input  logic head_probe,
+  input  logic head_lookahead,
 
   // State that can hold it
-  input  logic [FB_LINES-1:0] fill_busy,
-  input  logic [FB_LINES-1:0][SLICE_LINE_W-1:0] fill_line,
+  input  logic [FILL_ENTRIES-1:0] fill_busy,
+  input  logic [FILL_ENTRIES-1:0][SLICE_LINE_W-1:0] fill_line,
   input  logic [FB_LINES-1:0] eviction_busy,
   input  logic [FB_LINES-1:0][SLICE_LINE_W-1:0] eviction_line,
   input  logic compare_read,
   input  logic compare_write,
   input  logic compare_miss,
+  input  logic compare_parity_error,
   input  logic [SET_W-1:0] compare_set,
   input  logic replay_start,
   input  logic replay_active,
@@ -39,6 +42,7 @@ module llc_slice_issue
   input  logic line_register_free,
   input  logic config_answer_pending,
   input  logic tag_idle,
+  input  logic tag_write,
 
   // Free cycle requests
   input  logic readout_request,
@@ -74,14 +78,18 @@ module llc_slice_issue
   logic [SET_W-1:0] head_set;
   logic head_probed;
   logic probe_request;
+  logic probe_lost;
   logic probe_done;
 
-  logic [FB_LINES-1:0][SET_W-1:0] fill_set;
+  logic [FILL_ENTRIES-1:0][SET_W-1:0] fill_set;
+  logic compare_holds_set;
   logic set_conflict;
   logic line_conflict;
-  logic [1:0] fill_free;
-  logic [1:0] eviction_free;
+  logic [2:0] fill_free;
+  logic [2:0] write_free;
+  logic [2:0] eviction_free;
   logic fill_room;
+  logic write_room;
   logic eviction_room;
   logic drained;
   logic slot_free;
@@ -106,9 +114,12 @@ module llc_slice_issue
   assign head_set = head_line[SET_W-1:0];
 
   // Probe of the head read's next line, in a cycle without another tag operation
+  // A tag write in the free cycle goes ahead of the probe. The read then issues without a probe result, so that the
+  // write does not cost it a request slot, and its core's look-ahead entry stays as it was.
   assign probe_request = head_ready & head_probe & predict_enable & ~head_probed;
   assign probe_grant = probe_request & tag_idle;
-  assign probe_done = ~head_probe | ~predict_enable | head_probed | probe_grant;
+  assign probe_lost = probe_request & tag_write;
+  assign probe_done = ~head_probe | ~predict_enable | head_probed | probe_grant | probe_lost;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,31 +132,41 @@ module llc_slice_issue
   end
 
   // Holds
-  for (genvar e = 0; e < FB_LINES; e++) begin : g_fill_sets
+  for (genvar e = 0; e < FILL_ENTRIES; e++) begin : g_fill_sets
     assign fill_set[e] = fill_line[e][SET_W-1:0];
   end
 
-  // The request in its compare cycle may still write its set, and if it misses it takes a fill buffer entry and may
-  // take an eviction buffer entry at the end of the cycle.
+  // The request in its compare cycle writes its set if it is a write, or a read that misses or meets a parity error.
+  // A read hit only makes its way the set's MRU way at the end of the cycle, which a head read predicted from the MRU
+  // way must see. A read that misses takes a fill buffer entry, and a miss may take an eviction buffer entry, at the
+  // end of the cycle. Reads take only the first FB_LINES fill buffer entries, and writes the last entry first.
+  assign compare_holds_set = compare_write | (compare_read & (compare_miss | compare_parity_error))
+                            | (compare_read & head_read & predict_enable & ~head_lookahead);
+
   always_comb begin
-    set_conflict = ((compare_read | compare_write) & (compare_set == head_set)) | (parity_pending & (parity_set == head_set));
+    set_conflict = (compare_holds_set & (compare_set == head_set)) | (parity_pending & (parity_set == head_set));
     line_conflict = 1'b0;
     fill_free = '0;
+    write_free = '0;
     eviction_free = '0;
-    for (int e = 0; e < FB_LINES; e++) begin
+    for (int e = 0; e < FILL_ENTRIES; e++) begin
       if (fill_busy[e] && fill_set[e] == head_set) begin
         set_conflict = 1'b1;
       end
+      write_free = write_free + 3'(!fill_busy[e]);
+    end
+    for (int e = 0; e < FB_LINES; e++) begin
       if (eviction_busy[e] && eviction_line[e] == head_line) begin
         line_conflict = 1'b1;
       end
-      fill_free = fill_free + 2'(!fill_busy[e]);
-      eviction_free = eviction_free + 2'(!eviction_busy[e]);
+      fill_free = fill_free + 3'(!fill_busy[e]);
+      eviction_free = eviction_free + 3'(!eviction_busy[e]);
     end
   end
 
-  assign fill_room = fill_free > 2'(compare_read & compare_miss);
-  assign eviction_room = eviction_free > 2'(compare_miss);
+  assign fill_room = fill_free > 3'(compare_read & compare_miss);
+  assign write_room = write_free > 3'(compare_read & compare_miss);
+  assign eviction_room = eviction_free > 3'(compare_miss);
   assign drained = ~(|fill_busy) & ~(|eviction_busy) & ~compare_read & ~compare_write & ~parity_pending
                  & ~config_answer_pending;
 
@@ -155,7 +176,7 @@ module llc_slice_issue
   assign common = head_ready & ~init_active & ~walk_active & slot_free & answer_room;
   assign read_go = head_read & probe_done & ~set_conflict & ~line_conflict & fill_room & eviction_room
                  & line_register_free;
-  assign write_go = head_write & ~set_conflict & ~line_conflict & fill_room & eviction_room;
+  assign write_go = head_write & ~set_conflict & ~line_conflict & write_room & eviction_room;
   assign config_read_go = head_config_read & line_register_free;
   assign config_write_go = head_config_write & drained;
 

@@ -15,6 +15,7 @@ module llc_slice_predictor
   input  logic [SRC_W-1:0] head_src,
   input  logic head_issue,
   output logic [WAY_W-1:0] prediction,
+  output logic head_lookahead,
   output logic [WAY_W-1:0] predicted_way,
   output logic predicted_by_lookahead,
 
@@ -116,6 +117,7 @@ module llc_slice_predictor
   // Prediction for the head
   assign lookahead_match = lookahead_valid[head_src] & (lookahead_line[head_src] == head_line);
   assign prediction = lookahead_match ? lookahead_way[head_src] : mru[head_line[SET_W-1:0]];
+  assign head_lookahead = lookahead_match;
 
   always_ff @(posedge clk) begin
     predicted_way <= prediction;

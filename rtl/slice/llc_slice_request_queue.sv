@@ -1,4 +1,4 @@
-// Request queue of four beat entries, written straight from the pins. The entry after the last beat is free, so it
+// Request queue of six beat entries, written straight from the pins. The entry after the last beat is free, so it
 // takes the pins in every cycle and keeps them when valid was high, which is seen one edge later from a registered
 // copy of valid. Pointers and count follow that registered valid too, so no request pin drives more than a flip-flop
 // input mux. A packet can leave once its last beat is in, and leaves whole. Each freed entry returns one credit pulse,
@@ -33,7 +33,11 @@ module llc_slice_request_queue
   input  logic dequeue
 );
 
-  localparam int DEPTH = 4;
+  // The credit loop with the top takes six cycles from a beat's arrival to the beat sent on its returned credit, so
+  // six entries carry a beat in every cycle, as a write stream needs.
+  localparam int DEPTH = 6;
+  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int COUNT_W = $clog2(DEPTH + 1);
 
   logic [DEPTH-1:0][1:0] entry_opcode;
   logic [DEPTH-1:0][SLICE_LINE_W-1:0] entry_line;
@@ -43,14 +47,14 @@ module llc_slice_request_queue
   logic [DEPTH-1:0] entry_last;
 
   logic arrived;
-  logic [1:0] head_pointer;
-  logic [1:0] second_pointer;
-  logic [1:0] write_pointer;
-  logic [1:0] free_pointer;
-  logic [2:0] count;
-  logic [2:0] filled;
+  logic [POINTER_W-1:0] head_pointer;
+  logic [POINTER_W-1:0] second_pointer;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] free_pointer;
+  logic [COUNT_W-1:0] count;
+  logic [COUNT_W-1:0] filled;
   logic [1:0] freed;
-  logic [2:0] credit_pending;
+  logic [COUNT_W-1:0] credit_pending;
   logic credit_pulse;
 
   // Beat taken at the last edge
@@ -62,14 +66,21 @@ module llc_slice_request_queue
     end
   end
 
-  assign free_pointer = write_pointer + 2'(arrived);
-  assign filled = count + 3'(arrived);
+  // Pointer arithmetic modulo the depth
+  function automatic logic [POINTER_W-1:0] advance(input logic [POINTER_W-1:0] pointer, input logic [1:0] step);
+    logic [POINTER_W:0] sum;
+    sum = (POINTER_W + 1)'(pointer) + (POINTER_W + 1)'(step);
+    advance = (sum >= (POINTER_W + 1)'(DEPTH)) ? POINTER_W'(sum - (POINTER_W + 1)'(DEPTH)) : POINTER_W'(sum);
+  endfunction
+
+  assign free_pointer = advance(write_pointer, 2'(arrived));
+  assign filled = count + COUNT_W'(arrived);
 
   // Entry writes
   // A[8:6] is not kept, because it follows from the tag and the slice index.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (filled != 3'(DEPTH) && free_pointer == 2'(i)) begin
+      if (filled != COUNT_W'(DEPTH) && free_pointer == POINTER_W'(i)) begin
         entry_opcode[i] <= cl_req_opcode;
         entry_line[i] <= {cl_req_addr[ADDR_W-1:9], cl_req_addr[SET_W-1:0]};
         entry_src[i] <= cl_req_src;
@@ -81,8 +92,8 @@ module llc_slice_request_queue
   end
 
   // Head packet, and the probe of a read's next set (none at the last set)
-  assign second_pointer = head_pointer + 2'd1;
-  assign head_ready = (filled >= 3'd2) | (filled == 3'd1 & entry_last[head_pointer]);
+  assign second_pointer = advance(head_pointer, 2'd1);
+  assign head_ready = (filled >= COUNT_W'(2)) | (filled == COUNT_W'(1) & entry_last[head_pointer]);
   assign head_opcode = entry_opcode[head_pointer];
   assign head_line = entry_line[head_pointer];
   assign head_src = entry_src[head_pointer];
@@ -105,21 +116,21 @@ module llc_slice_request_queue
       write_pointer <= '0;
       count <= '0;
     end else begin
-      head_pointer <= head_pointer + freed;
+      head_pointer <= advance(head_pointer, freed);
       write_pointer <= free_pointer;
-      count <= filled - 3'(freed);
+      count <= filled - COUNT_W'(freed);
     end
   end
 
   // Credit return
-  assign credit_pulse = credit_enable & (credit_pending != 3'd0);
+  assign credit_pulse = credit_enable & (credit_pending != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_pending <= 3'(DEPTH);
+      credit_pending <= COUNT_W'(DEPTH);
       cl_req_crd <= 1'b0;
     end else begin
-      credit_pending <= credit_pending + 3'(freed) - 3'(credit_pulse);
+      credit_pending <= credit_pending + COUNT_W'(freed) - COUNT_W'(credit_pulse);
       cl_req_crd <= credit_pulse;
     end
   end

@@ -1,8 +1,9 @@
 // Response queue. Answers are requested from the top in the order in which they will leave, one pulse per packet, and
 // the top grants whole packets in that order. The first beat of the packet at the head waits in the output register,
 // so a grant only marks it valid at the edge that ends the grant cycle, and a read's second beat follows at the next
-// edge. Every issued packet holds one of four answer places until its grant,
-// and a read or configuration read also holds a line register, so an answer always has room when it is ready.
+// edge. Every issued packet holds one of the answer places until its grant, three for the requests in flight and one
+// for each fill buffer line that a miss can hold, and a read or configuration read also holds a line register, so an
+// answer always has room when it is ready.
 module llc_slice_response_queue
   import llc_pkg::*;
 #(
@@ -20,6 +21,7 @@ module llc_slice_response_queue
 
   // Answers from the tag compare
   input  logic compare_read,
+  input  logic compare_write,
   input  logic compare_config_read,
   input  logic [SRC_W-1:0] compare_src,
   input  logic [ID_W-1:0] compare_id,
@@ -66,7 +68,10 @@ module llc_slice_response_queue
   output logic cl_rsp_last
 );
 
-  localparam int DEPTH = PENDING_PACKETS;
+  localparam int PLACES = FLIGHT_ANSWER_PLACES + FB_LINES;
+  localparam int POINTER_W = $clog2(PLACES);
+  localparam int DEPTH = 2 ** POINTER_W;
+  localparam int PLACES_W = $clog2(PLACES + 1);
   localparam int LINE_REGISTERS = 3;
   localparam int DATA_GROUPS = 8;
   localparam int GROUP_W = DATA_W / DATA_GROUPS;
@@ -82,11 +87,12 @@ module llc_slice_response_queue
   logic [DEPTH-1:0] queue_len;
   logic [DEPTH-1:0][1:0] queue_from;
   logic [DEPTH-1:0][1:0] queue_index;
-  logic [1:0] head_pointer;
-  logic [1:0] head;
-  logic [1:0] write_pointer;
-  logic [2:0] places_used;
+  logic [POINTER_W-1:0] head_pointer;
+  logic [POINTER_W-1:0] head;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [PLACES_W-1:0] places_used;
 
+  logic write_hit;
   logic pipe_push;
   logic push;
   logic [2:0] push_opcode;
@@ -110,7 +116,7 @@ module llc_slice_response_queue
   logic [FB_LINES-1:0][DATA_W-1:0] fill_second_beat;
   logic second_pending;
   localparam int SELECTS = 2 * (LINE_REGISTERS + FB_LINES);
-  logic [1:0][1:0] head_candidate;
+  logic [1:0][POINTER_W-1:0] head_candidate;
   logic [1:0][1:0] from_candidate;
   logic [1:0][1:0] index_candidate;
   logic [SELECTS-1:0] select_idle;
@@ -118,13 +124,13 @@ module llc_slice_response_queue
   logic [DATA_W-1:0] beat;
 
   // Answer places
-  assign answer_room = places_used != 3'(DEPTH);
+  assign answer_room = places_used != PLACES_W'(PLACES);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       places_used <= '0;
     end else begin
-      places_used <= places_used + 3'(issue_packet) - 3'(granted);
+      places_used <= places_used + PLACES_W'(issue_packet) - PLACES_W'(granted);
     end
   end
 
@@ -157,7 +163,8 @@ module llc_slice_response_queue
 
   // Push
   // Answers from the pipeline have fixed timing and never meet. The others wait for a cycle without one.
-  assign pipe_push = predicted_hit | parity_error | compare_config_read | replay_answer;
+  assign write_hit = compare_write & lookup_hit;
+  assign pipe_push = predicted_hit | write_hit | parity_error | compare_config_read | replay_answer;
   assign fill_answer_push = fill_answer_request & ~pipe_push;
   assign config_answer_push = config_answer_request & ~pipe_push & ~fill_answer_request;
   assign push = pipe_push | fill_answer_request | config_answer_request;
@@ -176,6 +183,10 @@ module llc_slice_response_queue
       push_len = 1'b1;
       push_from = FROM_LINE_REGISTER;
       push_index = compare_line_register;
+    end else if (write_hit) begin
+      push_opcode = RSP_WRITE_ACK;
+      push_src = compare_src;
+      push_id = compare_id;
     end else if (parity_error) begin
       push_opcode = RSP_ERROR;
       push_src = compare_src;
@@ -209,7 +220,7 @@ module llc_slice_response_queue
       cl_rsp_req <= 1'b0;
       cl_rsp_len <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + 2'(push);
+      write_pointer <= write_pointer + POINTER_W'(push);
       cl_rsp_req <= push;
       cl_rsp_len <= push_len;
     end
@@ -221,7 +232,7 @@ module llc_slice_response_queue
       if (!rst_n) begin
         queue_opcode[i] <= '0;
         queue_len[i] <= 1'b0;
-      end else if (push && write_pointer == 2'(i)) begin
+      end else if (push && write_pointer == POINTER_W'(i)) begin
         queue_opcode[i] <= push_opcode;
         queue_len[i] <= push_len;
       end
@@ -230,7 +241,7 @@ module llc_slice_response_queue
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push && write_pointer == 2'(i)) begin
+      if (push && write_pointer == POINTER_W'(i)) begin
         queue_src[i] <= push_src;
         queue_id[i] <= push_id;
         queue_from[i] <= push_from;
@@ -241,7 +252,7 @@ module llc_slice_response_queue
 
   // Grants, registered for the head pointer and the release of places, line registers and fill entries
   // The head moves one edge after the grant, so the head read adds the registered grant.
-  assign head = head_pointer + 2'(granted);
+  assign head = head_pointer + POINTER_W'(granted);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -292,7 +303,7 @@ module llc_slice_response_queue
   // selects, since its port is later still (707 ps), and in the cycle after the reset cl_rsp_valid is low, so the
   // output register's data is not used.
   for (genvar c = 0; c < 2; c++) begin : g_head_candidate
-    assign head_candidate[c] = head + 2'(c);
+    assign head_candidate[c] = head + POINTER_W'(c);
     assign from_candidate[c] = (push && write_pointer == head_candidate[c]) ? push_from : queue_from[head_candidate[c]];
     assign index_candidate[c] = (push && write_pointer == head_candidate[c]) ? push_index : queue_index[head_candidate[c]];
   end

@@ -1,6 +1,7 @@
 // Way-disable walk. For every set, and every way outside the enable mask, it reads the tag entry, sends a dirty line to
 // the eviction buffer for its writeback, and writes an invalid entry over a valid or bad one. Tag reads and writes take
-// free tag cycles, decided one cycle ahead, and the read-outs free data cycles. No request issues while the walk runs.
+// free tag cycles, decided one cycle ahead, and the read-outs free data cycles. A bad entry is invalidated without a
+// writeback and counted with the parity errors. No request issues while the walk runs.
 module llc_slice_walk
   import llc_pkg::*;
 #(
@@ -23,6 +24,7 @@ module llc_slice_walk
   input  logic entry_dirty,
   input  logic entry_bad,
   input  logic [TAG_W-1:0] entry_tag,
+  output logic bad_found,
 
   // Eviction of a dirty line
   input  logic eviction_free,
@@ -51,6 +53,7 @@ module llc_slice_walk
   assign tag_write = step == INVALIDATE;
   assign eviction_allocate = active & (step == EVICT) & eviction_free;
   assign eviction_line = {tag, set};
+  assign bad_found = active & (step == CHECK) & entry_bad;
 
   assign advance = active & (((step == CHECK) & ~entry_valid & ~entry_bad) | ((step == INVALIDATE) & tag_grant));
   assign remaining_after = remaining & ~(WAYS'(1) << way);

@@ -11,9 +11,11 @@ module llc_top_length_queue
   output logic stored_long
 );
 
-  localparam int POINTER_W = 2;
+  // Room for the answer places of a slice of any size
+  localparam int POINTER_W = $clog2(FLIGHT_ANSWER_PLACES + FB_LINES_MAX);
+  localparam int DEPTH = 2 ** POINTER_W;
 
-  logic [PENDING_PACKETS-1:0] entry;
+  logic [DEPTH-1:0] entry;
   logic [POINTER_W-1:0] head;
   logic [POINTER_W-1:0] tail;
   logic [POINTER_W:0] count;
