@@ -526,13 +526,12 @@ top, so that the top can schedule whole packets ahead.
 
 A slice has at most ``FB_LINES`` + 3 packets requested and not yet granted on
 each handshake (four with ``FB_LINES`` = 1), and the top keeps the lengths of
-up to eight for each slice. A grant
-may arrive in the cycle after the one that carried the request pulse. The top
-grants one slice's next packet no earlier than the cycle that carries the last
-beat of its previous one, so a slice's output register never holds two
-packets.
+up to eight for each slice. A grant may arrive in the cycle after the one that
+carried the request pulse. The top grants one slice's next packet no earlier
+than the cycle that carries the last beat of its previous one, so a slice's
+output register never holds two packets.
 
 Each packet holds one of the slice's ``FB_LINES`` + 3 answer places from its
-issue to its grant, so the slice keeps its rate of one request every two cycles
-only while its grants come within {GRANT_CYCLES} cycles of their request
-pulses.
+issue to its grant, and a read also holds one of three line registers, so the
+slice keeps its rate of one request every two cycles only while each grant
+comes in the cycle after its request pulse, as the top's grants do.
