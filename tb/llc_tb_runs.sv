@@ -272,21 +272,32 @@ package llc_tb_runs_pkg;
       paired_reads("offset_page_reads", first, second);
     endtask
 
-    // Look-ahead hits of core 0 in sets 0 to 31 of slice 4, with a read miss of core 1 in sets 32 to 63 after
-    // every few hits. The fabric answers at once, and each fill makes its data and tag writes in free slots while
-    // the slice still issues a request every two cycles. Every victim is an invalid way, and every hit line is
-    // also the MRU way of its set, so that a probe that gives way to a tag write costs no replay.
+    // Look-ahead hits of core 0 in sets 0 to 23 of slice 4 alternate with write hits of core 1 to dirty lines in
+    // sets 24 to 31, so that the slice's rate takes three beats in four cycles on each cluster channel. Every
+    // eighth read is instead a miss of core 2 in sets 32 to 63 whose victim is an invalid way, so that its fill
+    // writes its line and a clean tag in free slots. The write hits make no tag write, no read hit probes a set
+    // that a fill writes, and every hit line is the MRU way of its set.
     //
-    // A full fill buffer holds every request, so the misses come 48 / (FB_LINES - 1) cycles apart, well over a
-    // miss's time from request to answer, and never fill the buffer.
+    // With the fabric answering at once, a lone miss sampled at edge 0 sends its refill read at edge 10, takes the
+    // refill beats at edges 11 and 12 and is answered at edge 20, so its fill buffer entry is open for about 14
+    // cycles. The misses come 32 cycles apart, and only one is open at a time.
+    //
+    // At this delay a fill's tag write falls in the free slot in which the next read hit would probe. That read
+    // issues without its probe and leaves core 0's look-ahead entry as it was, so the read after it is predicted
+    // from the MRU way and still hits, and the MRU count shows how many reads did so. A slice in which the read
+    // waited for the next free slot would lose a request slot at every such fill.
     static task automatic check_fill_slots();
       int unsigned tags [$];
+      bit miss_at [$];
       beat_t status;
       longint start;
       longint longest;
       int count;
-      int spacing;
       int misses;
+      int reads;
+      int open;
+      int most_open;
+      int skipped_probes;
       if (fill_buffer_lines < 2) begin
         $display("hits between fills: needs two or more fill buffer lines, not run at FB_LINES = %0d",
                  fill_buffer_lines);
@@ -294,38 +305,66 @@ package llc_tb_runs_pkg;
       end
       fabric_delay_min = 0;
       fabric_delay_max = 0;
-      for (int set = 0; set < 32; set++) begin
+      for (int set = 0; set < 24; set++) begin
         void'(bench::read_line(0, bench::line_at(4, 32'hC400, set)));
+      end
+      for (int set = 24; set < 32; set++) begin
+        void'(bench::write_fresh(1, bench::line_at(4, 32'hC401, set)));
       end
       bench::wait_idle();
       bench::set_config(0, 4, 8'hFF, 1'b1, 1'b0, 1'b1);
-      spacing = 24 / (fill_buffer_lines - 1) - 1;
+
+      // A miss in place of every eighth read
       misses = 0;
-      for (int index = 0; index < 880; index++) begin
-        if (index % (spacing + 1) == spacing) begin
-          tags.push_back(bench::read_line(1, bench::line_at(4, 32'hC410 + misses / 32, 32 + misses % 32)));
+      reads = 0;
+      for (int index = 0; index < 1200; index++) begin
+        if (index % 2 == 1) begin
+          tags.push_back(bench::write_fresh(1, bench::line_at(4, 32'hC401, 24 + (index / 2) % 8)));
+          miss_at.push_back(1'b0);
+        end else if (index % 16 == 14) begin
+          tags.push_back(bench::read_line(2, bench::line_at(4, 32'hC410 + misses / 32, 32 + misses % 32)));
+          miss_at.push_back(1'b1);
           misses++;
         end else begin
-          tags.push_back(bench::read_line(0, bench::line_at(4, 32'hC400, (index - index / (spacing + 1)) % 32)));
+          tags.push_back(bench::read_line(0, bench::line_at(4, 32'hC400, reads % 24)));
+          miss_at.push_back(1'b0);
+          reads++;
         end
       end
       bench::wait_idle();
-      start = answer_edge[tags[100]];
+
+      // Answers in a window of 50 miss periods, and misses open at once from request to answer
+      start = answer_edge[tags[200]];
       count = 0;
       longest = 0;
+      most_open = 0;
       foreach (tags[index]) begin
         if (answer_edge[tags[index]] >= start && answer_edge[tags[index]] < start + 1600) begin
           count++;
         end
-        if (index % (spacing + 1) == spacing && answer_edge[tags[index]] - sample_edge[tags[index]] > longest) begin
-          longest = answer_edge[tags[index]] - sample_edge[tags[index]];
+        if (miss_at[index]) begin
+          longest = (bench::latency_of(tags[index]) > longest) ? bench::latency_of(tags[index]) : longest;
+          open = 0;
+          foreach (tags[other]) begin
+            if (miss_at[other] && sample_edge[tags[other]] <= sample_edge[tags[index]]
+                && answer_edge[tags[other]] >= sample_edge[tags[index]]) begin
+              open++;
+            end
+          end
+          most_open = (open > most_open) ? open : most_open;
         end
       end
       bench::expect_true(answer_edge[tags[tags.size() - 1]] >= start + 1600, "the stream ended inside the window");
-      $display("hits between fills: a miss after every %0d hits, the longest answered in %0d cycles", spacing,
-               longest);
-      $display("FIGURE fill_stream_req_per_kcycle %0d", bench::per_kcycle(count, 1600));
+      bench::expect_true(most_open < fill_buffer_lines,
+                         $sformatf("hits between fills: %0d misses were open at once", most_open));
+
+      // Every read of set 0 is predicted from the MRU way, and so is every read after one that gave up its probe
       bench::get_config(0, 4, status);
+      skipped_probes = bench::counter_of(status, COUNT_MRU) - (reads + 23) / 24;
+      $display("hits between fills: %0d misses, at most %0d open, the longest answered in %0d cycles", misses,
+               most_open, longest);
+      $display("hits between fills: %0d reads issued without their probe", skipped_probes);
+      $display("FIGURE fill_stream_req_per_kcycle %0d", bench::per_kcycle(count, 1600));
       bench::expect_later(bench::counter_of(status, COUNT_MISSES) == misses, "hits between fills: a hit missed");
       bench::expect_later(bench::counter_of(status, COUNT_REPLAYS) == 0, "hits between fills: a hit replayed");
       bench::expect_later(bench::per_kcycle(count, 1600) >= 500,
