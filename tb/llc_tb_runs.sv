@@ -667,6 +667,7 @@ package llc_tb_runs_pkg;
       bench::expect_counter(status, COUNT_ACCESSES, 5, "pass-through accesses");
       bench::expect_counter(status, COUNT_MISSES, 5, "pass-through misses");
       bench::expect_counter(status, COUNT_HITS, 0, "pass-through hits");
+      pass_write_config_read(slice);
 
       // Caching again
       bench::set_config(0, slice, 8'hFF, 1'b1, 1'b0, 1'b0);
@@ -675,6 +676,30 @@ package llc_tb_runs_pkg;
       bench::wait_idle();
       bench::expect_true(bench::refills_of(line) == 4, "a read after pass-through did not allocate");
       writeback_strict = 1'b0;
+    endtask
+
+    // A configuration read issues while a pass-through write waits for the fabric's acknowledge, which is held
+    // until the read is answered. The write is then acknowledged once its writeback is, with its own data.
+    static task automatic pass_write_config_read(input int slice);
+      line_t line;
+      int unsigned tag;
+      beat_t status;
+      line = bench::line_at(slice, 32'h5210, 32);
+      fabric_hold[line] = 1'b1;
+      tag = bench::write_fresh(1, line);
+      for (int waited = 0; waited < 1000 && bench::writebacks_of(line) == 0; waited++) begin
+        @(edge_event);
+      end
+      bench::expect_true(bench::writebacks_of(line) == 1, "a pass-through write sent no writeback");
+      bench::get_config(2, slice, status);
+      bench::expect_true(!answered.exists(tag), "a pass-through write was acknowledged before its writeback");
+      fabric_hold.delete(line);
+      for (int waited = 0; waited < 1000 && !answered.exists(tag); waited++) begin
+        @(edge_event);
+      end
+      bench::expect_true(answered.exists(tag) && bench::acknowledged_writebacks_of(line) == 1,
+                         "a pass-through write behind a configuration read was not acknowledged after its writeback");
+      bench::wait_idle();
     endtask
 
     // Reference tree pseudo-LRU over ways 0 to 7 in order, with way bit 2 choosing the half at the root. A node
@@ -1398,6 +1423,44 @@ package llc_tb_runs_pkg;
       bench::expect_true(bench::refills_of(line) == 2, "a line dropped by the walk was not refilled");
     endtask
 
+    // An error read issues right behind a write hit on a clean line, whose dirty-bit write takes the tag macros in
+    // the error read's compare cycle. A read that issues two cycles later then delays the invalidation by one
+    // cycle. The bad entry and the written line both lie in way 0, and the later read leaves at each of eight
+    // offsets, so that one of them meets the delayed invalidation.
+    static task automatic parity_behind_tag_write(input int slice);
+      line_t written;
+      line_t bad;
+      line_t other;
+      beat_t status;
+      writeback_strict = 1'b1;
+      other = bench::line_at(slice, 32'h9600, 60);
+      void'(bench::read_line(0, other));
+      bench::set_config(0, slice, 8'hFF, 1'b1, 1'b0, 1'b1);
+      for (int offset = 0; offset < 8; offset++) begin
+        written = bench::line_at(slice, 32'h9400 + offset, 42 + offset);
+        bad = bench::line_at(slice, 32'h9500 + offset, 50 + offset);
+        void'(bench::read_line(1, written));
+        bench::wait_idle();
+        bench::set_config(0, slice, 8'hFF, 1'b1, 1'b1, 1'b0);
+        void'(bench::read_line(2, bad));
+        bench::wait_idle();
+        inject_unknown[slice] = 1'b0;
+
+        void'(bench::write_fresh(3, written));
+        void'(bench::read_error(0, bad));
+        bench::edges(offset);
+        void'(bench::read_line(1, other));
+        bench::wait_idle();
+        void'(bench::read_line(2, bad));
+        bench::wait_idle();
+        bench::expect_true(bench::refills_of(bad) == 2 && bench::writebacks_of(bad) == 0,
+                           $sformatf("a bad entry behind a write hit was not invalidated (offset %0d)", offset));
+      end
+      bench::get_config(0, slice, status);
+      bench::expect_counter(status, COUNT_PARITY, 8, "parity errors behind write hits");
+      writeback_strict = 1'b0;
+    endtask
+
     static task automatic run_parity();
       fabric_delay_min = 3;
       fabric_delay_max = 3;
@@ -1406,6 +1469,9 @@ package llc_tb_runs_pkg;
       end
       for (int slice = 0; slice < 8; slice++) begin
         walk_parity_in_slice(slice);
+      end
+      for (int slice = 0; slice < 8; slice++) begin
+        parity_behind_tag_write(slice);
       end
     endtask
 
