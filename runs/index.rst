@@ -592,3 +592,33 @@ run before routing. Each run has a record of its own beside this table.
      - 82 (first route)
      - router 0 after 7 rounds and after the ECO's route; LVS and routing pass; DRC not run
      - 45,949 after the ECO, 291,275 um2
+   * - r30
+     - slice
+     - ac116cf (request rate repair), release run, stopped at global route
+     - global route (repair stopped)
+     - -2.3 (tree), -626.7 (start of global-route repair)
+     - -0.01 (tree), -93.5
+     - -6.2 FF (tree)
+     - 1,337 (first route)
+     - not routed
+     - 39,143 after the tree, 58.4% placed
+   * - r30 p1 to p5
+     - slice
+     - ac116cf, middle-gap blockage (p1, p3 to p5) or die 233.496 x 129.33 um (p2, p3, p5), probes
+     - global placement (p1, p3 to p5: GPL-0305), global route (p2)
+     - p2 -549.6 after 150 repair rounds
+     - p2 -80.3
+     - 
+     - p2 282
+     - not routed
+     - 
+   * - r30 q1, q2
+     - slice
+     - ac116cf, placement density 0.68 on the die of p2 (q1) or the outline of RTL freeze (q2), probes
+     - global route
+     - q1 -357.3, q2 -305.0 (start of repair)
+     - q1 -16.3, q2 -19.4
+     - q1 +1.6, q2 +0.8 FF (tree)
+     - q1 113, q2 0
+     - not routed
+     - 

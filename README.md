@@ -15,34 +15,49 @@ The routed top of the release run with its eight slices, M2 to M7 (runs r29).
 
 ## Status
 
-Release 1.0 is not marked. The release run (runs r29) began as one `make
-signoff` from a clean checkout of 29e8e25. It took the top's clock bands
-(40af71f) before its top stages began, and the final stage's supply fix
-(d81a373), with which the top's final database and GDS were built again. It
-was stopped during the top's whole sign-off, before that run's DRC had
-ended, and the top's other checks were run in parts on the same databases.
-**Neither level is signed off.** The slice's sign-off ends SIGNOFF OPEN with
-25 checks passed and routing, DRC, LVS and hold open, as in run r27f. The
-top routes clean and passes LVS, routing, grid and its die goal, and misses
-setup, slew, port-register skew and its IR share. Its DRC and the gate-level
-bench on its final netlist were not run. Every miss stands in
-`signoff/pending` with its figure and its run. The figures below come from
-the release run, whose flow is that of d81a373 on the RTL of 233fc2c,
-unless a row names another run.
+Release 1.0 is not marked, and **neither level is signed off**. The RTL
+changed at 980f06e for the slice's request rate: a write hit now keeps the
+slot rate through a fill buffer entry of its own and an acknowledge from its
+tag compare, the slice's request queue holds six beats, only a compare that
+writes its set holds a request to that set, a read whose probe slot is taken
+by a tag write issues without its probe, a slice has `FB_LINES` + 3 answer
+places, and the way-disable walk counts bad entries (design review R6-1 to
+R6-5). The bench, coverage and the reference model pass on that RTL, with
+the write and mixed rates at 500 requests per 1,000 cycles.
+
+**The repaired RTL has no layout yet.** Its release run (runs r30, clean
+clone of ac116cf) placed the slice and built its tree with setup -2.3 ps at
+SS, but the added cells, kept in the outline that the top is built around,
+pushed about 2,400 cells into the gap between the two middle data SRAMs, and
+global route overflowed 1,337 times with setup at -627 ps, so the run was
+stopped. Probes of the die, the placement density and the gap are recorded
+in runs r30; the best so far (density 0.68) routes globally with no overflow
+but starts repair at -305 ps. The flow at this commit is still the one that
+fails. Every layout figure below therefore comes from the release run r29,
+on the RTL of 233fc2c and the flow of d81a373, and describes a design that
+the present RTL no longer is. In that run the slice's sign-off ended SIGNOFF
+OPEN (routing, DRC, LVS and hold open), and the top routed clean and passed
+LVS, routing, grid and its die goal, and missed setup, slew, port-register
+skew and its IR share. Every miss stands in `signoff/pending` with its
+figure and its run.
 
 ## Targets and measured figures
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| cluster port throughput | 1000 beats per kcycle each way | 1000 request, 1000 response | bench `workload`, CI of 40af71f |
-| slice request rate | 500 per kcycle | 500 | bench `stream`, CI of 40af71f |
-| predicted hit latency | 9 cycles at most | 8 | bench `latency`, CI of 40af71f |
-| replayed hit latency | 11 cycles at most | 10 | bench `latency`, CI of 40af71f |
-| bench at `FB_LINES` 2 and 3 | every run passes | 11 of 11 runs at each size | `make bench-fb-lines`, RTL of 233fc2c |
-| coverage | 90% of lines and branches | top 99.8% lines, 98.47% branches; slice 100%, 98.38% | signoff `coverage`, CI of 40af71f and r29 |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 19 of 20; slice 29 of 30, 20 of 20 | signoff `mutants`, CI of 40af71f and r29 |
+| cluster port throughput | 1000 beats per kcycle each way | 1000 request, 1000 response | bench `workload`, 13aa237 |
+| slice request rate | 500 per kcycle | 500 | bench `stream`, 13aa237 |
+| slice write request rate (write hits to one slice) | 500 per kcycle | 500 (200 before the repair) | bench `rate`, 13aa237 |
+| slice mixed request rate (reads and writes alternating, one slice) | 500 per kcycle | 500 (286 before the repair) | bench `rate`, 13aa237 |
+| predicted hit latency | 9 cycles at most | 8 | bench `latency`, 13aa237 |
+| replayed hit latency | 11 cycles at most | 10 | bench `latency`, 13aa237 |
+| bench at `FB_LINES` 2 and 3 | every run passes | 12 of 12 runs at each size | `make bench-fb-lines`, 13aa237 |
+| coverage | 90% of lines and branches | top 99.8% lines, 99.0% branches; slice 100%, 99.1% | signoff `coverage`, ac116cf (the tests of 13aa237 only add checks) |
+| mutants | 85% of 30 over all modules, 70% of 20 in control logic | top 25 of 30 (open: the five survivors are unreachable at `FB_LINES` 1, equivalent or SRAM activity only), 19 of 20; slice not drawn since the repair (29 of 30, 20 of 20 at r29) | signoff `mutants`, 13aa237 |
 | slice die | about twice as wide as high, at most 30,200 um2 | 231.228 by 127.980 um, aspect 1.81, 29,593 um2 | r29 (sign-off) |
 | slice utilisation | 56% | 57.7% routed | r29 (sign-off) |
+| slice utilisation, repaired RTL | 56% | 58.4% placed in the same outline (59.6% planned); cell area 3,877 um2 synthesised against 3,041 | r30 (placement), ac116cf |
+| slice global route, repaired RTL | no overflow, setup near 0 | 1,337 overflows and -626.7 ps at the start of repair; with placement density 0.68 (probe q2, not committed) no overflow and -305.0 ps | r30 (stopped) |
 | slice cells | about 23,000 | 22,862 synthesised, 29,447 placed | r29 (sign-off) |
 | slice routing | no violation | 153 in sign-off's list (56 shorts); the router left 178 after its 17 rounds and 153 after the ECO's 8 | r29 |
 | slice DRC and LVS | no class beyond a stock block's, no short | 4 DRC markers, 22 shorts | r29 (sign-off) |
@@ -74,6 +89,11 @@ flow's own, before extraction. The history of the runs is in `runs/`.
 
 ## Open items
 
+- The repaired RTL's layout (runs r30). Its slice does not route: the
+  placer fills the gap between the middle data SRAMs, whose nets to the
+  lanes run round the SRAMs, and global route's setup collapses. The
+  release run for the new RTL, both levels' sign-off and every layout row
+  above are open for it.
 - Slice routing, DRC and LVS (design review R4-3): 153 violations in
   sign-off's list, 4 DRC markers and 22 shorts, all at the corners of the
   mouths of lane channels 0, 2 and 3. Cell padding, fences for the lane
@@ -153,13 +173,13 @@ The project's own checks cover what sign-off does not measure:
 | check | target | state |
 |---|---|---|
 | scan shift through every chain (Verilator, both levels' netlists) | `make check-scan` | passes on the release pair (52,508 scan flops in 18 chains, runs r29) |
-| no control output unknown after reset (Icarus, four-state, RTL) | `make check-reset-x` | passes on the RTL of 233fc2c |
+| no control output unknown after reset (Icarus, four-state, RTL) | `make check-reset-x` | passes on the RTL of 13aa237 |
 | flat timing of both levels, both modes, SS and FF | `make check-flat-timing` | fails on the release pair: setup -157.8 ps at SS, 8 slice ports; hold and shift met (runs r29) |
 | clock skew and insertion across the levels | `make check-clock-skew` | fails on the release pair: one register pair 66.9 ps apart at SS against 60 ps; slice means within 17.2 ps of the top's (runs r29) |
 | slice utilisation and SLVT share | `make check-cells` | passes on the release pair: slice 57.7%, SLVT 9.1% of the cache's 281,525 cells (runs r29) |
 | IR drop split, 2.0% top and 0.5% slice | `make check-ir-split` | fails on the release pair: top 2.312%, slice 0.308%, 2.620% together (runs r29) |
 | floorplan, scan and aspect | `make check-floorplan` | passes in CI on the placed slice, and on the synthesised top with the 9 items that need a placement skipped (CI of 40af71f) |
-| bench at other buffer sizes | `make bench-fb-lines` | passes at 2 and 3 (RTL of 233fc2c) |
+| bench at other buffer sizes | `make bench-fb-lines` | passes at 2 and 3, 12 runs each (13aa237) |
 | every clock pin on a driven net | `make check-clock-sinks` (also run by each level's ECO stage) | passes in CI on the placed slice and in the ECO stages of the release run; fails on probe r26's tree database (runs r28) |
 
 Each one was seen to fail on its bad input in `tests/cases/` (`make
@@ -171,7 +191,7 @@ checks-bad`, `make bench-fb-lines-bad`).
 |---|---|
 | `rtl/` | SystemVerilog: `common/` (package, SRAM and clock-gate wrappers), `slice/`, `top/` |
 | `sim/` | behavioural models of the two SRAM macros |
-| `tb/` | the self-checking top-level testbench (eleven runs) and the runs at other buffer sizes |
+| `tb/` | the self-checking top-level testbench (twelve runs) and the runs at other buffer sizes |
 | `model/` | the Python reference model and two Murphi models (`make model`) |
 | `constraints/` | SDC for each level in the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages, from floorplan to GDS, the ECO and the views |
