@@ -612,13 +612,13 @@ run before routing. Each run has a record of its own beside this table.
      - p2 282
      - not routed
      - 
-   * - r30 q1, q2
+   * - r30 q1, q2, q4
      - slice
-     - ac116cf, placement density 0.68 on the die of p2 (q1) or the outline of RTL freeze (q2), probes
+     - ac116cf, placement density 0.68 on the die of p2 (q1) or the outline of RTL freeze (q2), the gap filled with decoupling cells (q4), probes
      - global route
-     - q1 -357.3, q2 -305.0 (start of repair)
-     - q1 -16.3, q2 -19.4
-     - q1 +1.6, q2 +0.8 FF (tree)
-     - q1 113, q2 0
+     - q1 -357.3, q2 -305.0, q4 -565.3 (start of repair)
+     - q1 -16.3, q2 -19.4, q4 -46.1
+     - q1 +1.6, q2 +0.8, q4 0.0 FF (tree)
+     - q1 113, q2 0, q4 541
      - not routed
      - 

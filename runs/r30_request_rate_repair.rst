@@ -124,9 +124,36 @@ Each probe ran from synthesis to global route on four threads.
      - a hard or soft placement blockage over the middle gap, on either die
      - global placement diverged (GPL-0305)
      - none
+   * - q1
+     - the die of p2 and placement density 0.68 (against 0.60)
+     - 113
+     - -357.3 ps at the start of repair, 3,263 endpoints
+   * - q2
+     - the outline of RTL freeze and placement density 0.68
+     - 0
+     - -305.0 ps at the start of repair, 1,181 endpoints; -287.6 ps after 533 rounds
+   * - q4
+     - the outline of RTL freeze, the gap's free rows filled with fixed decoupling cells (2,488)
+     - 541
+     - -565.3 ps at the start of repair, 2,667 endpoints
 
 .. literalinclude:: excerpts/r30_slice_probes.txt
    :language: text
 
-The larger die took most of the overflow away but not the detours, since the
-gap still held the tables.
+The larger die took most of the overflow away but not the detours. A denser
+placement (q2) kept 2,059 cells in the gap instead of 2,464 and routed with
+no overflow, but still began repair about 300 ps short, and its repair did
+not converge, so it was stopped. Filling the gap with decoupling cells (q4,
+patch beside the figures, not committed) pushed the logic into the lanes'
+channels, where it overflowed again. Setup after the tree was -7.0 ps in q2
+and -35.1 ps in q4, against -2.3 ps in the release run, so every probe lost
+its timing between the tree and global route, on wires that the placer's
+estimate takes straight across the SRAMs.
+
+No probe gave a slice that could be routed, and the flow was left as it is.
+The cells added by the repair are about 27% more standard cell area in the
+same outline. What remains is to shrink the repair's logic (the six-beat
+queue's head multiplexers and write enables took about 500 um2 beyond the
+flip-flops), to keep the MRU and pseudo-LRU tables beside the tag block, or
+to give the slice a larger outline, whose die goal (30,200 um2) then limits
+it to about 2% more area.
