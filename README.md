@@ -162,7 +162,7 @@ through placement with its abstract, the top's synthesis, `signoff run
 --early` on the placed slice and the synthesised top, the floorplan and
 scan check on the placed slice and on the top's synthesised netlist, and
 the clock sink check with its bad case. It took 1,295 s (over its 20-minute aim) in a fresh clone of 9559b1a with an empty HOME on this
-15-core machine, beside two slice probes on seven threads; the mutants of the top took 438 s of it.
+15-core machine, beside two slice probes on seven threads; the mutants of the top took 387 s of it.
 Every stage is redone when the content of its inputs or its command changes.
 `build/` may be a link to a folder elsewhere. `make model` needs the Debian
 package `rumur`. The integration notes (`doc/integration.rst`) list every
