@@ -622,3 +622,13 @@ run before routing. Each run has a record of its own beside this table.
      - q1 113, q2 0, q4 541
      - not routed
      - 
+   * - r30 q5, q6
+     - slice
+     - ac116cf, MRU and pseudo-LRU registers fenced between the tag stacks, density 0.60 (q5) and 0.68 (q6), probes
+     - global route (first route only)
+     - -28.1, -28.7 (tree)
+     - 
+     - +2.3, -12.0 FF (tree)
+     - 14,222, 14,112
+     - not routed
+     - 

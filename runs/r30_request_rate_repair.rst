@@ -136,6 +136,10 @@ Each probe ran from synthesis to global route on four threads.
      - the outline of RTL freeze, the gap's free rows filled with fixed decoupling cells (2,488)
      - 541
      - -565.3 ps at the start of repair, 2,667 endpoints
+   * - q5, q6
+     - the 640 MRU and pseudo-LRU registers fenced between the tag stacks, at density 0.60 (q5) and 0.68 (q6)
+     - 14,222 and 14,112
+     - not read (stopped at the first route)
 
 .. literalinclude:: excerpts/r30_slice_probes.txt
    :language: text
@@ -148,7 +152,10 @@ patch beside the figures, not committed) pushed the logic into the lanes'
 channels, where it overflowed again. Setup after the tree was -7.0 ps in q2
 and -35.1 ps in q4, against -2.3 ps in the release run, so every probe lost
 its timing between the tree and global route, on wires that the placer's
-estimate takes straight across the SRAMs.
+estimate takes straight across the SRAMs. Fencing the MRU and pseudo-LRU
+registers between the tag stacks (q5 and q6, patch beside the figures) took
+about a third of the cells out of the gap, but packed the tag channel so that
+the first route overflowed more than 14,000 times.
 
 No probe gave a slice that could be routed, and the flow was left as it is.
 The cells added by the repair are about 27% more standard cell area in the

@@ -30,9 +30,10 @@ clone of ac116cf) placed the slice and built its tree with setup -2.3 ps at
 SS, but the added cells, kept in the outline that the top is built around,
 pushed about 2,400 cells into the gap between the two middle data SRAMs, and
 global route overflowed 1,337 times with setup at -627 ps, so the run was
-stopped. Probes of the die, the placement density and the gap are recorded
-in runs r30; the best so far (density 0.68) routes globally with no overflow
-but starts repair at -305 ps. The flow at this commit is still the one that
+stopped. Probes of the die, the placement density, the gap and a fence for
+the MRU and pseudo-LRU tables are recorded in runs r30; none gave a routable
+slice, and the best (density 0.68) routes globally with no overflow but
+starts repair at -305 ps. The flow at this commit is still the one that
 fails. Every layout figure below therefore comes from the release run r29,
 on the RTL of 233fc2c and the flow of d81a373, and describes a design that
 the present RTL no longer is. In that run the slice's sign-off ended SIGNOFF
