@@ -227,8 +227,10 @@ Writes
 
 Every write takes a fill buffer entry at issue and keeps its line there. The
 fill buffer has one entry more than ``FB_LINES``, which only writes take, and a
-write takes that entry first, so a stream of write hits keeps the slice's
-request rate while the other entries stay free for read misses.
+write takes that entry first. A write hit holds its entry for four cycles, so a
+stream of write hits keeps the slice's request rate while the extra entry and
+one other are free; while read misses hold every other entry, write hits issue
+once every four cycles.
 
 A write that hits is acknowledged from its tag compare, like a read hit. It
 then writes the line into its way in a free data slot and, if the line was

@@ -3,8 +3,8 @@
 // asks for its answer. A write hit is answered from its compare and only writes its line and tag. A pass-through
 // write keeps its data here while an eviction buffer entry sends it, and waits for that entry's acknowledge. The entry
 // is free again when all of this is done and a data answer has been granted, so its set stays held until then. Reads
-// take only the first FB_LINES entries, and writes take the one entry beyond them first, so that write hits keep the
-// request rate.
+// take only the first FB_LINES entries, and writes take the one entry beyond them first. A write hit holds its entry
+// for four cycles, so write hits keep the request rate while the extra entry and one other are free.
 module llc_slice_fill_buffer
   import llc_pkg::*;
 #(

@@ -17,8 +17,9 @@ The routed top of the release run with its eight slices, M2 to M7 (runs r29).
 
 Release 1.0 is not marked, and **neither level is signed off**. The RTL
 changed at 980f06e for the slice's request rate: a write hit now keeps the
-slot rate through a fill buffer entry of its own and an acknowledge from its
-tag compare, the slice's request queue holds six beats, only a compare that
+slot rate through a fill buffer entry beyond `FB_LINES` that only writes take
+and an acknowledge from its tag compare (while read misses hold every other
+entry, write hits issue once every four cycles), the slice's request queue holds six beats, only a compare that
 writes its set holds a request to that set, a read whose probe slot is taken
 by a tag write issues without its probe, a slice has `FB_LINES` + 3 answer
 places, and the way-disable walk counts bad entries (design review R6-1 to
