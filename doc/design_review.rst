@@ -281,4 +281,9 @@ bench showed it on the RTL before the repair.
      - The way-disable walk invalidated a bad-parity entry of a disabled way without counting it in status counter 7.
      - The walk counts each bad entry that it finds with the parity errors.
      - bench ``config``
+   * - R6-6
+     - serious
+     - The repair's cells (about 27% more standard cell area) no longer fitted the strip of the slice's outline: the placer filled the 12 um gap between the middle data SRAMs and lane 2's channel with the MRU and pseudo-LRU tables, whose nets to the tag compare ran round an SRAM, and the first global route overflowed 1,337 times.
+     - The tables' registers, clock gates and the logic that serves them alone are fenced at the top of the middle gap, right under the tag channel, at half of the fence's area, and the gap is 20 um wide (each lane channel 2 um narrower). Placement density is 0.68. The outline and pins stay as at RTL freeze.
+     - runs r31 (first global route without overflow)
 

@@ -490,18 +490,26 @@ pairs, lane k of group 0 beside lane k of group 1, with their pin edges facing
 a channel between them. Their address and control pins are at the spine end of
 that edge. Each channel holds its lane's datapath (group mux, line register,
 fill and eviction buffer bits, write data). The macros take 8 x 16.72 = 134 um
-of the width, and the two middle pairs stand 12 um apart, which leaves 21.3 um
+of the width, and the two middle pairs stand 20 um apart, which leaves 19.2 um
 for each of the four channels. The 42 um strip along the spine edge carries
 every horizontal wire of the slice, since M2 and M4 are blocked over the data
 macros.
 
 The two stacks of four tag macros (14.63 um by 6 um each, so 24 um high per
 stack) stand at the bottom of the strip, on the two middle data macros, and
-face each other across a 16 um channel above the 12 um gap. The compare,
-predictor and control logic fill that channel, the gap below it and the strip
-around it. The tag block (45.3 um) is no wider than the two middle data
-macros with their gap (45.4 um), so no stack overhangs the mouth of a lane
-channel, and the strip above the stacks is free across the whole width.
+face each other across a 16 um channel above the 20 um gap. The compare,
+predictor and control logic fill that channel and the strip around it. The
+tag block (45.3 um) is narrower than the two middle data macros with their
+gap (53.4 um), so no stack overhangs the mouth of a lane channel, and the
+strip above the stacks is free across the whole width.
+
+The MRU and pseudo-LRU tables are updated in the compare cycle from the tag
+macros' outputs. Their registers, clock gates and the logic that serves them
+alone (about 2,700 cells, 424 um2) stand in a fence at the top of the gap,
+right under the tag channel, at half of its area (48 um deep). Left free, the
+placer put them deep in the gap and in lane 2's channel, behind a data macro
+from the compare, where their nets ran round the macro and the first global
+route overflowed (runs r30 and r31, design review R6-6).
 
 Earlier outlines put the stacks against the spine edge, 20 um apart, where the
 49 um tag block overhung the mouths of lane channels 1 and 2 by 8 um. About 650

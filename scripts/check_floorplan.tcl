@@ -157,8 +157,10 @@ if {$macros_placed} {
       set east [lsearch -inline -index 2 [lsearch -all -inline -index 1 $data_order 1] $lane]
       if {$west eq "" || $east eq ""} continue
       set channel [um [expr {[[[lindex $east 3] getBBox] xMin] - [[[lindex $west 3] getBBox] xMax]}]]
-      if {$channel < 20.0 || $channel > 32.0} {
-        fail [format "lane %d channel %.2f um, outside 20 to 32 um" $lane $channel]
+      # 19 um since the middle gap grew to 20 um for the MRU and pseudo-LRU
+      # tables' fence (design review R6-6), which left 19.2 um a channel
+      if {$channel < 19.0 || $channel > 32.0} {
+        fail [format "lane %d channel %.2f um, outside 19 to 32 um" $lane $channel]
       }
     }
     set data_top [[[lindex $data_order 0 3] getBBox] yMax]

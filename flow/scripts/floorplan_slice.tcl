@@ -91,12 +91,15 @@ source $platform_dir/openRoad/make_tracks.tcl
 # One row along the south edge of four mirrored pairs. In each pair lane k of
 # group 0 (pins east, MY) faces lane k of group 1 (pins west, R0) across a
 # channel that holds the lane's datapath. Pairs stand back to back, and the
-# two middle pairs stand 12 um apart, under the tag stacks. Both
-# orientations keep the address and control pins at the north end, next to
-# the tag SRAMs and the issue logic.
+# two middle pairs stand 20 um apart, under the tag stacks. The gap between
+# them holds the MRU and pseudo-LRU tables in a fence right under the tag
+# channel (global_place.tcl). At 12 um that fence reached 65 um down the
+# gap; at 20 um it is 48 um deep, and the first global route had no
+# overflow (runs r31). Both orientations keep the address and control pins
+# at the north end, next to the tag SRAMs and the issue logic.
 set data_master [[lindex $data_macros 0] getMaster]
 set data_width [expr {double([$data_master getWidth]) / $dbu}]
-set middle_gap 12.0
+set middle_gap 20.0
 set channel_width [expr {floor(($core_width - 8 * $data_width - $middle_gap) / 4 / $site_width) * $site_width}]
 set row_width [expr {8 * $data_width + 4 * $channel_width + $middle_gap}]
 set row_x [expr {$edge_margin + floor(($core_width - $row_width) / 2 / $site_width) * $site_width}]
@@ -117,10 +120,11 @@ puts [format "Data channels %.2f um, middle gap %.2f um" $channel_width $middle_
 # Tag SRAMs
 # Two stacks of four, pins facing a channel for the compare and predictor
 # logic. Ways 0-3 (pins east) stand west of it, ways 4-7 (pins west) east of
-# it. The stacks stand on the two middle data SRAMs, so that the tag block,
-# 16 um of channel between them, is no wider than those SRAMs and the gap
-# between them. No stack overhangs a lane channel's mouth, and the strip
-# above the stacks is free across the whole width. Against the spine edge,
+# it. The stacks stand on the two middle data SRAMs and overhang the gap
+# between them by 2 um each, so that the tag block, 16 um of channel between
+# them, is narrower than those SRAMs and the gap between them. No stack
+# overhangs a lane channel's mouth, and the strip above the stacks is free
+# across the whole width. Against the spine edge,
 # the stacks overhung the mouths of lane channels 1 and 2 by 8 um (runs r19).
 set tag_master [[lindex $tag_macros 0] getMaster]
 set tag_width [expr {double([$tag_master getWidth]) / $dbu}]

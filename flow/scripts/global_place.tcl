@@ -87,8 +87,145 @@ if {$::env(DESIGN) eq "llc_slice"} {
   }
 }
 
+# MRU and pseudo-LRU tables of the slice
+# The tag compare updates the MRU and pseudo-LRU tables in its own cycle, from
+# the tag SRAMs' outputs, and the tables' clock gates take its result as their
+# enable. Left free, the placer put the tables in the middle gap down to 20 um
+# above the core's bottom and in lane 2's channel, behind an SRAM from the
+# tag channel, and those paths missed setup by 230 to 250 ps at global route
+# (runs r30, probe q2). The tables' registers, their clock gates and the
+# logic that serves them alone (decoders, next-state logic and the read
+# multiplexers' chains) are held at the top of the middle gap, right under
+# the tag channel, at half of the fence's area. At 60% of it the first
+# global route overflowed 109 times (probe s1, runs r31).
+if {$::env(DESIGN) eq "llc_slice"} {
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_(predictor\.mru|replacement\.state)\\?\[} [$inst getName]]} {
+      dict set members [$inst getName] $inst
+    }
+  }
+  set table_registers [dict size $members]
+  if {$table_registers != 640} {
+    error "expected 640 MRU and pseudo-LRU registers, found $table_registers"
+  }
+  # Grow, one level a round, through cells whose every load is a member (the
+  # write side: decoders, enables, next-state logic), whose every driver is a
+  # member, or that read a member's output that no other cell outside reads
+  # (the read multiplexers' chains). With registers alone, or without the
+  # third rule, the chains' cells were pushed out of the fence into the lane
+  # channels across the SRAMs from it, and the first global route overflowed
+  # 1,270 to 6,352 times there, on M2 and M4 over the SRAMs (probes A, C and
+  # s1, runs r31). The walk ends by itself after about a dozen rounds.
+  for {set round 0} {$round < 40} {incr round} {
+    set added {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $members [$inst getName]]} continue
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(TAPCELL|DFF|SDF)} [$master getName]]} continue
+      set outputs 0
+      set loads_in 1
+      set inputs 0
+      set drivers_in 1
+      set exclusive 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} {
+          incr outputs
+          if {[llength [$net getBTerms]] > 0} {
+            set loads_in 0
+          }
+          foreach load [$net getITerms] {
+            if {![$load isOutputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+              set loads_in 0
+            }
+          }
+        } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+          incr inputs
+          set driven 0
+          set driver_in 0
+          set others_in [expr {[llength [$net getBTerms]] == 0}]
+          foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst eq $inst} continue
+            if {[$other isOutputSignal]} {
+              set driven 1
+              if {[dict exists $members [$other_inst getName]]} {
+                set driver_in 1
+              } else {
+                set drivers_in 0
+              }
+            } elseif {![dict exists $members [$other_inst getName]]} {
+              set others_in 0
+            }
+          }
+          if {!$driven} {
+            set drivers_in 0
+          }
+          if {$driver_in && $others_in} {
+            set exclusive 1
+          }
+        }
+      }
+      if {$outputs > 0 && ($loads_in || ($inputs > 0 && $drivers_in) || $exclusive)} {
+        lappend added $inst
+      }
+    }
+    foreach inst $added {
+      dict set members [$inst getName] $inst
+    }
+    if {[llength $added] == 0} break
+  }
+  if {[llength $added] > 0} {
+    error "the MRU and pseudo-LRU tables' logic still grew after $round rounds"
+  }
+  set table_area 0.0
+  foreach inst [dict values $members] {
+    set master [$inst getMaster]
+    set table_area [expr {$table_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  # The fence spans the gap between the two middle data SRAMs, less the
+  # keep-out on each side, and as many rows down from their top as hold the
+  # members at half of its area.
+  set middle {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128" && [string match "*u_data_g?_l\[12\]*" [$inst getName]]} {
+      lappend middle [$inst getBBox]
+    }
+  }
+  set middle [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $middle]
+  if {[llength $middle] != 4} {
+    error "expected four data SRAMs of lanes 1 and 2, found [llength $middle]"
+  }
+  set gap_west [[lindex $middle 1] xMax]
+  set gap_east [[lindex $middle 2] xMin]
+  set fence_width [expr {$gap_east - $gap_west - 2 * $keep_out}]
+  set fence_rows [expr {int(ceil($table_area / 0.5 * $dbu * $dbu / $fence_width / $row_height))}]
+  set fence_top [expr {$core_bottom + ([[lindex $middle 1] yMax] - $core_bottom) / $row_height * $row_height}]
+  if {$fence_top - $fence_rows * $row_height < $core_bottom} {
+    error "the tables' fence needs $fence_rows rows, more than the middle gap holds"
+  }
+  set region [odb::dbRegion_create $block tables]
+  odb::dbBox_create $region [expr {$gap_west + $keep_out}] [expr {$fence_top - $fence_rows * $row_height}] \
+    [expr {$gap_east - $keep_out}] $fence_top
+  set tables [odb::dbGroup_create $region tables]
+  foreach inst [dict values $members] {
+    $tables addInst $inst
+  }
+  puts [format "Table registers %d, with their own logic %d cells (%.1f um2) in %d rows of %.2f um under the tag channel" \
+    $table_registers [dict size $members] $table_area $fence_rows [expr {double($fence_width) / $dbu}]]
+}
+
+if {$::env(DESIGN) eq "llc_slice"} {
+  # A denser placement kept the strip's logic closer together and took the
+  # first global route's overflow from 1,337 to none (runs r30, probe q2)
+  set density 0.68
+} else {
+  set density 0.60
+}
 global_placement \
-  -density 0.60 \
+  -density $density \
   -timing_driven \
   -routability_driven \
   -pad_left 1 \

@@ -9,12 +9,14 @@
 # violations lay in that column and the registers beside it (runs r23).
 # Before each legalisation, a cell without a group whose centre lies inside
 # a lane's fence joins that lane's group, so that it is legalised among its
-# registers. Other regions (none in the top) are left alone.
+# registers. The slice's fence for its MRU and pseudo-LRU tables
+# (global_place.tcl) is treated the same way. Other regions (none in the
+# top) are left alone.
 proc join_lane_groups {} {
   set block [ord::get_db_block]
   set fences {}
   foreach region [$block getRegions] {
-    if {![string match lane_* [$region getName]]} continue
+    if {![string match lane_* [$region getName]] && [$region getName] ne "tables"} continue
     set groups [$region getGroups]
     if {[llength $groups] != 1} {
       error "region [$region getName] has [llength $groups] groups, expected one"
