@@ -632,3 +632,43 @@ run before routing. Each run has a record of its own beside this table.
      - 14,222, 14,112
      - not routed
      - 
+   * - r31 s1, a1, c1
+     - slice
+     - 7457a70, MRU and pseudo-LRU registers with the cells whose loads or drivers are all theirs fenced at the top of the middle gap (12, 20 and 28 um), density 0.68, probes
+     - global route (first route)
+     - s1 -12.6, a1 -19.6, c1 -6.7 (tree)
+     - 
+     - 
+     - s1 6,352, a1 3,527, c1 1,270
+     - not routed
+     - 
+   * - r31 a2, c2, s2
+     - slice
+     - 7457a70, the fence's group also walked through the read multiplexers' chains (2,673 cells), middle gap 20 um (a2, taken at 994543a) and 28 um (c2, s2 with the fence 60% full), probes
+     - global route
+     - a2 -35.2 (tree), -276.2 (start of repair), -158.5 (global route); c2 -7.9, -283.6, -149.9; s2 -5.6 (tree)
+     - a2 -0.12, -40.48; c2 -0.02, -54.73
+     - a2 -15.8 FF, c2 -53.1 FF (global route)
+     - a2 0 and 32, c2 0 and 0, s2 109 and 158 (first and second route)
+     - not routed
+     - a2 39,619 (tree), 40,888 (global route)
+   * - r31 a2 routed
+     - slice
+     - 7457a70 (RTL), flow of 994543a, probe a2 continued
+     - ECO (repair; its route running when recorded)
+     - -216.2 (extracted after the route), -83.2 (ECO repair, estimated)
+     - -90.47, -6.48
+     - -8.9 FF (extracted), -3.9 FF (ECO repair)
+     - 0 (first route)
+     - router 119 after 17 rounds
+     - 36,509 before the ECO, 165 added by it
+   * - r31 top
+     - top
+     - 7457a70, committed flow on the views of its own placed slice, probe
+     - detailed placement (clock balance needs the routed slice)
+     - -51.4 (placed)
+     - -0.51
+     - +0.4 (placed)
+     - not read
+     - not routed
+     - 42,129, 83.8% with the slices

@@ -110,3 +110,34 @@ pointer and from the tag SRAMs into clock gate enables and the data pipe's
 enables. A clock gate's clock arrives about 160 ps before the registers of
 the strip that launch into it (197 ps against 361 ps at SS in the worst
 path), and that path spends about 840 ps in logic and wire.
+
+Routing of probe a2
+-------------------
+
+Probe a2 is the flow of 994543a on the synthesis of 7457a70; its floorplan
+and global placement ran before their scripts' comments were rewritten for
+that commit, and every command is otherwise the same. Its stages before
+detailed routing ran on four threads (``NUM_CORES=4`` on make's command
+line), and detailed routing on the Makefile's ten.
+
+The detailed route stopped after its 17 rounds with 119 violations (round
+0: 24,050), against 178 in run r29. On the extracted routing, setup was
+-216.2 ps at SS with 1,918 failing endpoints, and the ECO's repair (91 clock
+gates and 247 other cells to SLVT, 165 cells added, 64 resized) estimated
+-83.2 ps with 536, before its own route.
+
+.. literalinclude:: excerpts/r31_slice_route_eco.txt
+   :language: text
+
+The top on early views
+----------------------
+
+In a clone of 7457a70, the top was synthesised and placed on the views of
+that clone's placed slice (the committed flow before the fence, ideal
+clocks), on three threads: setup -51.4 ps and hold +0.4 ps at placement,
+42,129 cells, 83.8% of the core with the slices. Its clock balance stage
+needs the routed slice's database and stopped there, so the top's tree and
+routing were not run on the repaired RTL.
+
+.. literalinclude:: excerpts/r31_top_place_early_views.txt
+   :language: text

@@ -26,18 +26,28 @@ places, and the way-disable walk counts bad entries (design review R6-1 to
 R6-5). The bench, coverage and the reference model pass on that RTL, with
 the write and mixed rates at 500 requests per 1,000 cycles.
 
-**The repaired RTL has no layout yet.** Its release run (runs r30, clean
-clone of ac116cf) placed the slice and built its tree with setup -2.3 ps at
-SS, but the added cells, kept in the outline that the top is built around,
-pushed about 2,400 cells into the gap between the two middle data SRAMs, and
-global route overflowed 1,337 times with setup at -627 ps, so the run was
-stopped. Probes of the die, the placement density, the gap and a fence for
-the MRU and pseudo-LRU tables are recorded in runs r30; none gave a routable
-slice, and the best (density 0.68) routes globally with no overflow but
-starts repair at -305 ps. The flow at this commit is still the one that
-fails. Every layout figure below therefore comes from the release run r29,
-on the RTL of 233fc2c and the flow of d81a373, and describes a design that
-the present RTL no longer is. In that run the slice's sign-off ended SIGNOFF
+**The repaired RTL is laid out at the slice only, and not closed.** Its
+first release run (runs r30) stopped at the slice's global route with 1,337
+overflows, because the added cells pushed the MRU and pseudo-LRU tables
+into the gap between the middle data SRAMs and into lane 2's channel,
+behind an SRAM from the tag compare. Since 994543a the tables, their clock
+gates and the logic that serves them alone are fenced at the top of a
+20 um middle gap under the tag channel (design review R6-6), and the slice's
+first global route has no overflow (runs r31). Setup at global route is
+still -158.5 ps at SS after repair, against about -40 ps for the RTL of run
+r29: the tag compare into the tables and clock gate enables, the six-beat
+request queue's head into clock gate enables, and the data inputs of the
+request queue and refill buffer behind their ports' hold buffers.
+The fenced slice was routed once (probe a2 of runs r31, the flow of
+994543a): the router left 119 violations after its 17 rounds, and on the
+extracted routing setup was -216.2 ps at SS (1,918 endpoints), -83.2 ps by
+the ECO's estimate after its repair. Neither level has been signed off on
+the repaired RTL.
+The top has not been laid out on the repaired RTL beyond a placement on
+early slice views (setup -51.4 ps placed, runs r31). So every top row below,
+and every slice row that names r29, comes from the release run r29, on the
+RTL of 233fc2c and the flow of d81a373, and describes a design that the
+present RTL no longer is. In that run the slice's sign-off ended SIGNOFF
 OPEN (routing, DRC, LVS and hold open), and the top routed clean and passed
 LVS, routing, grid and its die goal, and missed setup, slew, port-register
 skew and its IR share. Every miss stands in `signoff/pending` with its
@@ -59,7 +69,8 @@ figure and its run.
 | slice die | about twice as wide as high, at most 30,200 um2 | 231.228 by 127.980 um, aspect 1.81, 29,593 um2 | r29 (sign-off) |
 | slice utilisation | 56% | 57.7% routed | r29 (sign-off) |
 | slice utilisation, repaired RTL | 56% | 58.4% placed in the same outline (59.6% planned); cell area 3,877 um2 synthesised against 3,041 | r30 (placement), ac116cf |
-| slice global route, repaired RTL | no overflow, setup near 0 | 1,337 overflows and -626.7 ps at the start of repair; with placement density 0.68 (probe q2, not committed) no overflow and -305.0 ps | r30 (stopped) |
+| slice global route, repaired RTL | no overflow, setup near 0 | first route 0 overflows (second 32), setup -158.5 ps at SS after repair (TNS -40.5 ns); before the tables' fence 1,337 overflows and -626.7 ps | r31 probe a2, 994543a (r30 before) |
+| slice routing and setup, repaired RTL | no violation, 0 | router 119 violations after 17 rounds; extracted setup -216.2 ps at SS (1,918 endpoints), -83.2 ps estimated after the ECO's repair (536) | r31 probe a2, 994543a |
 | slice cells | about 23,000 | 22,862 synthesised, 29,447 placed | r29 (sign-off) |
 | slice routing | no violation | 153 in sign-off's list (56 shorts); the router left 178 after its 17 rounds and 153 after the ECO's 8 | r29 |
 | slice DRC and LVS | no class beyond a stock block's, no short | 4 DRC markers, 22 shorts | r29 (sign-off) |
@@ -91,11 +102,16 @@ flow's own, before extraction. The history of the runs is in `runs/`.
 
 ## Open items
 
-- The repaired RTL's layout (runs r30). Its slice does not route: the
-  placer fills the gap between the middle data SRAMs, whose nets to the
-  lanes run round the SRAMs, and global route's setup collapses. The
-  release run for the new RTL, both levels' sign-off and every layout row
-  above are open for it.
+- The repaired RTL's layout (runs r30 and r31). With the tables' fence the
+  slice routes (119 router violations), but setup misses by 216 ps once
+  extracted (83 ps by the ECO's estimate after its repair). The causes read
+  at global route: the tag compare into the fenced tables and into clock
+  gate enables; the six-beat request queue's head into clock gate enables,
+  whose clocks arrive about 160 ps before the strip's registers; and the
+  data inputs `cl_req_data` and `fb_rsp_data`, now with six loads a bit,
+  behind their ports' hold buffers (440 and 108 endpoints at about -65 ps).
+  The top, a release run, both levels' sign-off and every r29 layout row
+  above are open for the repaired RTL.
 - Slice routing, DRC and LVS (design review R4-3): 153 violations in
   sign-off's list, 4 DRC markers and 22 shorts, all at the corners of the
   mouths of lane channels 0, 2 and 3. Cell padding, fences for the lane
@@ -163,8 +179,10 @@ with mutants at `llc_top`, the reference model's tests, the slice flow
 through placement with its abstract, the top's synthesis, `signoff run
 --early` on the placed slice and the synthesised top, the floorplan and
 scan check on the placed slice and on the top's synthesised netlist, and
-the clock sink check with its bad case. It took 1,295 s (over its 20-minute aim) in a fresh clone of 9559b1a with an empty HOME on this
-15-core machine, beside two slice probes on seven threads; the mutants of the top took 387 s of it.
+the clock sink check with its bad case. It took 1,543 s (over its 20-minute
+aim) in a fresh clone of 994543a with an empty HOME on this 15-core machine,
+beside a slice's detailed route on ten threads; the mutants of the top took
+431 s of it.
 Every stage is redone when the content of its inputs or its command changes.
 `build/` may be a link to a folder elsewhere. `make model` needs the Debian
 package `rumur`. The integration notes (`doc/integration.rst`) list every
