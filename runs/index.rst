@@ -655,12 +655,12 @@ run before routing. Each run has a record of its own beside this table.
    * - r31 a2 routed
      - slice
      - 7457a70 (RTL), flow of 994543a, probe a2 continued
-     - ECO (repair; its route running when recorded)
-     - -216.2 (extracted after the route), -83.2 (ECO repair, estimated)
-     - -90.47, -6.48
-     - -8.9 FF (extracted), -3.9 FF (ECO repair)
+     - ECO with its route (8 rounds) and threshold voltage pass
+     - -216.2 (extracted after the route), -83.2 (ECO repair, estimated), -238.4 (extracted after the ECO's route), -229.7 (after the Vt pass)
+     - -90.47, -6.48, -67.50, -41.58
+     - -8.9 FF (extracted), -4.0 FF (after the ECO, 71 endpoints)
      - 0 (first route)
-     - router 119 after 17 rounds
+     - router 119 after 17 rounds, 461 after the ECO's 8
      - 36,509 before the ECO, 165 added by it
    * - r31 top
      - top

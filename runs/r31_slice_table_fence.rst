@@ -124,7 +124,15 @@ The detailed route stopped after its 17 rounds with 119 violations (round
 0: 24,050), against 178 in run r29. On the extracted routing, setup was
 -216.2 ps at SS with 1,918 failing endpoints, and the ECO's repair (91 clock
 gates and 247 other cells to SLVT, 165 cells added, 64 resized) estimated
--83.2 ps with 536, before its own route.
+-83.2 ps with 536, before its own route. That route of the 537 changed
+nets took 8 rounds and left 461 violations (round 0: 4,698), more than
+the routing stage had left, and once extracted again setup was -238.4 ps
+with 1,605 failing endpoints; the threshold voltage pass that follows
+(575 cells to SLVT, 16 undone for hold) took it to -229.7 ps with 931, and
+hold -4.0 ps at FF on 71 endpoints. So the estimate after the repair did
+not hold once the changed nets were routed again: the paths named above
+are long in wire, and the reroute made them longer. The GDS and views were
+being written when this was recorded; no sign-off run was made on them.
 
 .. literalinclude:: excerpts/r31_slice_route_eco.txt
    :language: text

@@ -40,9 +40,11 @@ request queue's head into clock gate enables, and the data inputs of the
 request queue and refill buffer behind their ports' hold buffers.
 The fenced slice was routed once (probe a2 of runs r31, the flow of
 994543a): the router left 119 violations after its 17 rounds, and on the
-extracted routing setup was -216.2 ps at SS (1,918 endpoints), -83.2 ps by
-the ECO's estimate after its repair. Neither level has been signed off on
-the repaired RTL.
+extracted routing setup was -216.2 ps at SS (1,918 endpoints). The ECO's
+repair estimated -83.2 ps, but after its route of the changed nets (461
+router violations) and its threshold voltage pass setup read -229.7 ps
+(931 endpoints) and hold -4.0 ps at FF (71). Neither level has been signed
+off on the repaired RTL.
 The top has not been laid out on the repaired RTL beyond a placement on
 early slice views (setup -51.4 ps placed, runs r31). So every top row below,
 and every slice row that names r29, comes from the release run r29, on the
@@ -70,7 +72,7 @@ figure and its run.
 | slice utilisation | 56% | 57.7% routed | r29 (sign-off) |
 | slice utilisation, repaired RTL | 56% | 58.4% placed in the same outline (59.6% planned); cell area 3,877 um2 synthesised against 3,041 | r30 (placement), ac116cf |
 | slice global route, repaired RTL | no overflow, setup near 0 | first route 0 overflows (second 32), setup -158.5 ps at SS after repair (TNS -40.5 ns); before the tables' fence 1,337 overflows and -626.7 ps | r31 probe a2, 994543a (r30 before) |
-| slice routing and setup, repaired RTL | no violation, 0 | router 119 violations after 17 rounds; extracted setup -216.2 ps at SS (1,918 endpoints), -83.2 ps estimated after the ECO's repair (536) | r31 probe a2, 994543a |
+| slice routing and setup, repaired RTL | no violation, 0 | router 119 violations after 17 rounds, 461 after the ECO's route; extracted setup -216.2 ps at SS (1,918 endpoints) after routing, -229.7 ps (931) after the ECO; hold -4.0 ps at FF (71) | r31 probe a2, 994543a (no sign-off run) |
 | slice cells | about 23,000 | 22,862 synthesised, 29,447 placed | r29 (sign-off) |
 | slice routing | no violation | 153 in sign-off's list (56 shorts); the router left 178 after its 17 rounds and 153 after the ECO's 8 | r29 |
 | slice DRC and LVS | no class beyond a stock block's, no short | 4 DRC markers, 22 shorts | r29 (sign-off) |
@@ -103,8 +105,9 @@ flow's own, before extraction. The history of the runs is in `runs/`.
 ## Open items
 
 - The repaired RTL's layout (runs r30 and r31). With the tables' fence the
-  slice routes (119 router violations), but setup misses by 216 ps once
-  extracted (83 ps by the ECO's estimate after its repair). The causes read
+  slice routes (119 router violations, 461 after the ECO's route), but
+  setup misses by 230 ps once extracted after the ECO, which its estimate
+  before the route put at 83 ps. The causes read
   at global route: the tag compare into the fenced tables and into clock
   gate enables; the six-beat request queue's head into clock gate enables,
   whose clocks arrive about 160 ps before the strip's registers; and the
