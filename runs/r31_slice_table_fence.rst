@@ -111,6 +111,19 @@ enables. A clock gate's clock arrives about 160 ps before the registers of
 the strip that launch into it (197 ps against 361 ps at SS in the worst
 path), and that path spends about 840 ps in logic and wire.
 
+The failing endpoints were listed once more from a2's database, routed again
+globally on two threads (1,572 endpoints at SS). The largest groups are the
+request queue's data entries from ``cl_req_data`` (440, down to -65 ps), the
+pseudo-LRU and MRU registers in the fence from the tag SRAMs (217 and 97),
+and the refill registers from ``fb_rsp_data`` (108, down to -35 ps). Each
+data input now drives six entry registers, behind two hold buffers and an
+input buffer in series. Of the 256 ``cl_req_data`` bits, two have their
+entry registers far from their pin (bit 255: pin at x = 219 um, registers at
+x = 81 um; bit 127: 109 against 142 um); the others lie within 25 um.
+
+.. literalinclude:: excerpts/r31_slice_global_route_endpoints.txt
+   :language: text
+
 Routing of probe a2
 -------------------
 

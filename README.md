@@ -34,8 +34,7 @@ behind an SRAM from the tag compare. Since 994543a the tables, their clock
 gates and the logic that serves them alone are fenced at the top of a
 20 um middle gap under the tag channel (design review R6-6), and the slice's
 first global route has no overflow (runs r31). Setup at global route is
-still -158.5 ps at SS after repair, against about -40 ps for the RTL of run
-r29: the tag compare into the tables and clock gate enables, the six-beat
+still -158.5 ps at SS after repair, against -7.0 ps for the RTL of run r29: the tag compare into the tables and clock gate enables, the six-beat
 request queue's head into clock gate enables, and the data inputs of the
 request queue and refill buffer behind their ports' hold buffers.
 The fenced slice was routed once (probe a2 of runs r31, the flow of
@@ -112,7 +111,8 @@ flow's own, before extraction. The history of the runs is in `runs/`.
   gate enables; the six-beat request queue's head into clock gate enables,
   whose clocks arrive about 160 ps before the strip's registers; and the
   data inputs `cl_req_data` and `fb_rsp_data`, now with six loads a bit,
-  behind their ports' hold buffers (440 and 108 endpoints at about -65 ps).
+  behind their ports' hold buffers (440 endpoints down to -65 ps and 108
+  down to -35 ps at global route).
   The top, a release run, both levels' sign-off and every r29 layout row
   above are open for the repaired RTL.
 - Slice routing, DRC and LVS (design review R4-3): 153 violations in
