@@ -162,3 +162,31 @@ routing were not run on the repaired RTL.
 
 .. literalinclude:: excerpts/r31_top_place_early_views.txt
    :language: text
+
+.. figure:: ../doc/pictures/llc_slice_route_r31.png
+
+   Probe a2 routed, after the ECO (M1 to M5, from its GDS): the tables'
+   fence under the tag stacks, the lane channels' datapath wiring down the
+   SRAMs' pin edges.
+
+Sign-off of probe a2
+--------------------
+
+``signoff run signoff/llc_slice.toml --out build/so_r31`` on a2's routed
+slice, its GDS and its views (about 17 minutes): SIGNOFF FAIL, 23 items
+passed; failed: rtl, slack, record; open (pending rows of run r29, whose
+figures no longer match): routing, drc, lvs. Setup in functional mode was
+-229.7 ps at SS (933 of 16,279 endpoints, the worst from the request
+queue's head pointer into the data pipe's enables) and -6.9 ps at TT (2
+endpoints); hold -3.7 ps at FF in both modes (59 endpoints, on the
+``cl_req_data`` inputs). LVS found 16 shorts, DRC 17 markers beyond a stock
+block's, most at the north corners of the tag stacks (x = 91 to 93 and 107
+to 109.6 um, y = 108 to 110 um) and at lane 2's mouth. The check ``rtl``
+found the routed netlist's next states of 606 of 7,436 registers and the
+output ``fb_req_opcode`` different from the RTL; ``equiv`` passed. Whether
+that comes from the shorts or from the ECO was not read. ``record`` failed
+because this run's figures were not recorded, which was left so, since the
+run is not a release.
+
+.. literalinclude:: excerpts/r31_slice_signoff.txt
+   :language: text

@@ -42,8 +42,11 @@ The fenced slice was routed once (probe a2 of runs r31, the flow of
 extracted routing setup was -216.2 ps at SS (1,918 endpoints). The ECO's
 repair estimated -83.2 ps, but after its route of the changed nets (461
 router violations) and its threshold voltage pass setup read -229.7 ps
-(931 endpoints) and hold -4.0 ps at FF (71). Neither level has been signed
-off on the repaired RTL.
+(931 endpoints) and hold -4.0 ps at FF (71). Sign-off of that slice
+(`build/so_r31`, runs r31) ended SIGNOFF FAIL: setup -229.7 ps at SS, hold
+-3.7 ps at FF, 16 LVS shorts, 17 DRC markers, and the check `rtl` found 606
+registers' next states and one output of the routed netlist different from
+the RTL (not yet read). Neither level is signed off on the repaired RTL.
 The top has not been laid out on the repaired RTL beyond a placement on
 early slice views (setup -51.4 ps placed, runs r31). So every top row below,
 and every slice row that names r29, comes from the release run r29, on the
@@ -113,8 +116,12 @@ flow's own, before extraction. The history of the runs is in `runs/`.
   data inputs `cl_req_data` and `fb_rsp_data`, now with six loads a bit,
   behind their ports' hold buffers (440 endpoints down to -65 ps and 108
   down to -35 ps at global route).
-  The top, a release run, both levels' sign-off and every r29 layout row
-  above are open for the repaired RTL.
+  Sign-off of that slice also failed `rtl` (606 registers' next states and
+  `fb_req_opcode` differ from the RTL in the routed netlist; the 16 LVS
+  shorts or the ECO are the first suspects, not yet read). The top, a
+  release run, both levels' sign-off and every r29 layout row above are
+  open for the repaired RTL; the rows of `signoff/pending` still describe
+  run r29.
 - Slice routing, DRC and LVS (design review R4-3): 153 violations in
   sign-off's list, 4 DRC markers and 22 shorts, all at the corners of the
   mouths of lane channels 0, 2 and 3. Cell padding, fences for the lane
