@@ -82,30 +82,21 @@ module llc_slice_issue
   logic probe_done;
 
   logic [FILL_ENTRIES-1:0][SET_W-1:0] fill_set;
-  logic compare_holds_set;
-  logic set_conflict;
+  logic compare_set_match;
+  logic other_conflict;
   logic line_conflict;
   logic [2:0] fill_free;
   logic [2:0] write_free;
   logic [2:0] eviction_free;
-  logic fill_room;
-  logic write_room;
-  logic eviction_room;
   logic drained;
   logic slot_free;
   logic common;
-  logic read_go;
-  logic write_go;
   logic config_read_go;
   logic config_write_go;
   logic issue_read_next;
   logic issue_write_next;
   logic issue_config_read_next;
   logic issue_config_write_next;
-
-  logic tag_free;
-  logic data_free;
-  logic tag_left;
 
   assign head_read = head_opcode == CL_READ;
   assign head_write = head_opcode == CL_WRITE;
@@ -140,18 +131,15 @@ module llc_slice_issue
   // A read hit only makes its way the set's MRU way at the end of the cycle, which a head read predicted from the MRU
   // way must see. A read that misses takes a fill buffer entry, and a miss may take an eviction buffer entry, at the
   // end of the cycle. Reads take only the first FB_LINES fill buffer entries, and writes the last entry first.
-  assign compare_holds_set = compare_write | (compare_read & (compare_miss | compare_parity_error))
-                            | (compare_read & head_read & predict_enable & ~head_lookahead);
-
   always_comb begin
-    set_conflict = (compare_holds_set & (compare_set == head_set)) | (parity_pending & (parity_set == head_set));
+    other_conflict = parity_pending & (parity_set == head_set);
     line_conflict = 1'b0;
     fill_free = '0;
     write_free = '0;
     eviction_free = '0;
     for (int e = 0; e < FILL_ENTRIES; e++) begin
       if (fill_busy[e] && fill_set[e] == head_set) begin
-        set_conflict = 1'b1;
+        other_conflict = 1'b1;
       end
       write_free = write_free + 3'(!fill_busy[e]);
     end
@@ -164,9 +152,7 @@ module llc_slice_issue
     end
   end
 
-  assign fill_room = fill_free > 3'(compare_read & compare_miss);
-  assign write_room = write_free > 3'(compare_read & compare_miss);
-  assign eviction_room = eviction_free > 3'(compare_miss);
+  assign compare_set_match = compare_set == head_set;
   assign drained = ~(|fill_busy) & ~(|eviction_busy) & ~compare_read & ~compare_write & ~parity_pending
                  & ~config_answer_pending;
 
@@ -174,18 +160,60 @@ module llc_slice_issue
   // A configuration write needs a drained slice, so no compare can replay, and its decision leaves the compare out.
   assign slot_free = ~dequeue & ~replay_active;
   assign common = head_ready & ~init_active & ~walk_active & slot_free & answer_room;
-  assign read_go = head_read & probe_done & ~set_conflict & ~line_conflict & fill_room & eviction_room
-                 & line_register_free;
-  assign write_go = head_write & ~set_conflict & ~line_conflict & write_room & eviction_room;
   assign config_read_go = head_config_read & line_register_free;
   assign config_write_go = head_config_write & drained;
-
-  assign issue_read_next = common & ~replay_start & read_go;
-  assign issue_write_next = common & ~replay_start & write_go;
   assign issue_config_read_next = common & ~replay_start & config_read_go;
   assign issue_config_write_next = common & config_write_go;
-  assign issue_lookup_next = issue_read_next | issue_write_next;
-  assign issue_read_data_next = issue_read_next & predict_enable;
+
+  // The compare's miss and parity error come from the tag macros' read through the tag compare and the parity trees,
+  // the latest of the decision's inputs. Taken through the holds, the grants and the free cycles, they led the paths
+  // into the data macros' enables at global route (-135.2 ps at SS, runs r31). The decision and the free cycle grants
+  // are therefore made for each of their four values from the other inputs, and the two results choose among them
+  // last. The keep holds the four decisions as nets of their own, so that synthesis leaves the choice last.
+  (* keep *) logic [3:0][7:0] decision;
+
+  for (genvar c = 0; c < 4; c++) begin : g_decision
+    localparam bit MISS = 1'(c / 2);
+    localparam bit PARITY_ERROR = 1'(c % 2);
+    logic holds_set;
+    logic set_conflict;
+    logic fill_room;
+    logic write_room;
+    logic eviction_room;
+    logic read_next;
+    logic write_next;
+    logic lookup_next;
+    logic read_data_next;
+    logic tag_free;
+    logic data_free;
+    logic fill_now;
+    logic tag_left;
+
+    assign holds_set = compare_write | (compare_read & (MISS | PARITY_ERROR))
+                     | (compare_read & head_read & predict_enable & ~head_lookahead);
+    assign set_conflict = (holds_set & compare_set_match) | other_conflict;
+    assign fill_room = fill_free > 3'(compare_read & MISS);
+    assign write_room = write_free > 3'(compare_read & MISS);
+    assign eviction_room = eviction_free > 3'(MISS);
+    assign read_next = common & ~replay_start & head_read & probe_done & ~set_conflict & ~line_conflict & fill_room
+                     & eviction_room & line_register_free;
+    assign write_next = common & ~replay_start & head_write & ~set_conflict & ~line_conflict & write_room
+                      & eviction_room;
+    assign lookup_next = read_next | write_next;
+    assign read_data_next = read_next & predict_enable;
+
+    // Free tag and data cycles of the next cycle
+    assign tag_free = ~init_active & ~lookup_next;
+    assign data_free = ~replay_start & ~read_data_next & ~issue_config_read_next;
+    assign fill_now = fill_request & data_free & ~readout_request & tag_free & ~parity_pending;
+    assign tag_left = tag_free & ~parity_pending & ~(fill_now & fill_tag_write);
+
+    assign decision[c] = {read_next, write_next, lookup_next, read_data_next, readout_request & data_free,
+                          fill_now, parity_pending & tag_free, walk_request & tag_left};
+  end
+
+  assign {issue_read_next, issue_write_next, issue_lookup_next, issue_read_data_next, readout_grant, fill_grant,
+          parity_grant, walk_grant} = decision[{compare_miss, compare_parity_error}];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -209,14 +237,5 @@ module llc_slice_issue
 
   assign dequeue = issue_read | issue_write | issue_config_read | issue_config_write;
 
-  // Free tag and data cycles of the next cycle
-  assign tag_free = ~init_active & ~issue_lookup_next;
-  assign data_free = ~replay_start & ~issue_read_data_next & ~issue_config_read_next;
-
-  assign readout_grant = readout_request & data_free;
-  assign parity_grant = parity_pending & tag_free;
-  assign fill_grant = fill_request & data_free & ~readout_request & tag_free & ~parity_pending;
-  assign tag_left = tag_free & ~parity_pending & ~(fill_grant & fill_tag_write);
-  assign walk_grant = walk_request & tag_left;
 
 endmodule

@@ -38,6 +38,8 @@ module llc_slice_request_queue
   localparam int DEPTH = 6;
   localparam int POINTER_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
+  localparam int DATA_GROUPS = 8;
+  localparam int GROUP_W = DATA_W / DATA_GROUPS;
 
   logic [DEPTH-1:0][1:0] entry_opcode;
   logic [DEPTH-1:0][SLICE_LINE_W-1:0] entry_line;
@@ -48,7 +50,6 @@ module llc_slice_request_queue
 
   logic arrived;
   logic [POINTER_W-1:0] head_pointer;
-  logic [POINTER_W-1:0] second_pointer;
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] free_pointer;
   logic [COUNT_W-1:0] count;
@@ -56,6 +57,8 @@ module llc_slice_request_queue
   logic [1:0] freed;
   logic [COUNT_W-1:0] credit_pending;
   logic credit_pulse;
+  logic [POINTER_W-1:0] next_head;
+  logic [DEPTH-1:0] field_select;
 
   // Beat taken at the last edge
   always_ff @(posedge clk) begin
@@ -92,13 +95,57 @@ module llc_slice_request_queue
   end
 
   // Head packet, and the probe of a read's next set (none at the last set)
-  assign second_pointer = advance(head_pointer, 2'd1);
+  // The head's fields and beats are read through registered one-hot selects, which follow the head pointer: one set
+  // for the fields, and for each group of 32 data bits its own pair for the head's beat and the next one, so that
+  // each output bit is an AND-OR of the entries under selects beside it. Read through the head pointer, the select
+  // tree of 1,536 loads put 170 ps between the pointer and the fill buffer's data, and its field reads led the
+  // slice's worst path at global route, into a clock gate's enable (-158.5 ps, runs r31). The keep stops synthesis
+  // from merging the copies.
+  function automatic logic [DEPTH-1:0] one_hot(input logic [POINTER_W-1:0] pointer);
+    for (int i = 0; i < DEPTH; i++) begin
+      one_hot[i] = pointer == POINTER_W'(i);
+    end
+  endfunction
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    field_select <= one_hot(rst_n ? next_head : '0);
+  end
+
+  always_comb begin
+    head_opcode = '0;
+    head_line = '0;
+    head_src = '0;
+    head_id = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_opcode |= field_select[i] ? entry_opcode[i] : '0;
+      head_line |= field_select[i] ? entry_line[i] : '0;
+      head_src |= field_select[i] ? entry_src[i] : '0;
+      head_id |= field_select[i] ? entry_id[i] : '0;
+    end
+  end
+
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_head_group
+    logic [DEPTH-1:0] first_select;
+    logic [DEPTH-1:0] second_select;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      first_select <= one_hot(rst_n ? next_head : '0);
+      second_select <= one_hot(rst_n ? advance(next_head, 2'd1) : POINTER_W'(1));
+    end
+
+    always_comb begin
+      head_data[GROUP_W*g +: GROUP_W] = '0;
+      head_data[DATA_W + GROUP_W*g +: GROUP_W] = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        head_data[GROUP_W*g +: GROUP_W] |= first_select[i] ? entry_data[i][GROUP_W*g +: GROUP_W] : '0;
+        head_data[DATA_W + GROUP_W*g +: GROUP_W] |= second_select[i] ? entry_data[i][GROUP_W*g +: GROUP_W] : '0;
+      end
+    end
+  end
+
   assign head_ready = (filled >= COUNT_W'(2)) | (filled == COUNT_W'(1) & entry_last[head_pointer]);
-  assign head_opcode = entry_opcode[head_pointer];
-  assign head_line = entry_line[head_pointer];
-  assign head_src = entry_src[head_pointer];
-  assign head_id = entry_id[head_pointer];
-  assign head_data = {entry_data[second_pointer], entry_data[head_pointer]};
   assign head_probe = (head_opcode == CL_READ) & ~(&head_line[SET_W-1:0]);
   assign head_next_set = head_line[SET_W-1:0] + 1'b1;
 
@@ -110,13 +157,15 @@ module llc_slice_request_queue
     end
   end
 
+  assign next_head = advance(head_pointer, freed);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_pointer <= '0;
       write_pointer <= '0;
       count <= '0;
     end else begin
-      head_pointer <= advance(head_pointer, freed);
+      head_pointer <= next_head;
       write_pointer <= free_pointer;
       count <= filled - COUNT_W'(freed);
     end
