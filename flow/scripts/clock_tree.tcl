@@ -119,6 +119,76 @@ if {$::env(DESIGN) eq "llc_slice"} {
   }
   puts "Clock gates copied for their regions: $copies"
 
+  # Gates of nearby registers
+  # A gate's clock pin stands at the root of the subtree that the tree
+  # builder hangs below it, up to 143 registers deep in three levels, so the
+  # gates were clocked about 160 ps ahead of their registers: the enables of
+  # the request queue's and the tag compare's gates gave the worst setup
+  # paths at global route (-158.5 ps at SS, runs r31). Each gate with more
+  # registers than the limit is copied for groups of nearby registers, cut
+  # in halves across the longer side of their box, so that each copy stands
+  # among its registers with at most one level of buffers below it.
+  set gate_limit 24
+  proc nearby_groups {iterms limit} {
+    if {[llength $iterms] <= $limit} {
+      return [list $iterms]
+    }
+    set points {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list $x $y $iterm]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lmap point [lsort -integer -index [expr {$wide ? 0 : 1}] $points] {lindex $point 2}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [nearby_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+      [nearby_groups [lrange $sorted $half end] $limit]]
+  }
+  set gate_copies 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    set iterms {}
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      lappend iterms $iterm
+    }
+    if {[llength $iterms] <= $gate_limit} continue
+    set index 0
+    foreach group [nearby_groups $iterms $gate_limit] {
+      if {$index == 0} {
+        set copy $gate
+        set net $gated
+      } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_near_$index"]
+        foreach pin {CLK ENA SE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_near_$index"]
+        [$copy findITerm GCLK] connect $net
+        incr gate_copies
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        if {$net ne $gated} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $copy setPlacementStatus PLACED
+      incr index
+    }
+  }
+  puts "Clock gates copied for groups of at most $gate_limit nearby registers: $gate_copies"
+
   # Ungated registers by region
   # Sink clustering put registers on both sides of a tag stack under one
   # leaf, whose wire went round the stack: the leaf came 110 ps late at SS
