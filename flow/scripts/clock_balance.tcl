@@ -117,11 +117,36 @@ foreach inst [$block getInsts] {
 set balance_buffer BUFx4_ASAP7_75t_L
 set buffer_step 24.0
 set inserted 0
+
+# Gates of the request queue's entries
+# The entries are written straight from the request pins, whose budgets
+# leave about 175 ps at SS from the port reference to the register, with a
+# minimum input delay of 0 at FF. Brought to the median, the entries'
+# clocks spread from 62 ps before the port reference at SS to 29 ps after it
+# at FF (probe P1 of runs r32), so each pin's net took two hold buffers and
+# still missed setup at some of its six entries. Their gates are left as the
+# tree builder clocked them, ahead of the median, which also gives the head's
+# reads from the entries more time.
+proc entry_gate {gate} {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [clock_sinks [[$gate findITerm GCLK] getNet]] {
+    if {![string match u_request_queue.entry_* [[$iterm getInst] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+set entry_gates [lmap gate $gates {expr {[entry_gate $gate] ? $gate : [continue]}}]
+puts "Request queue entry gates left unbalanced: [llength $entry_gates]"
+
 foreach pass {1 2 3} {
   estimate_parasitics -placement
   set target [median_arrival $ungated]
   set before $inserted
   foreach gate [concat $gates $region_roots] {
+    if {$gate in $entry_gates} continue
     set output [expr {[string match ICG* [[$gate getMaster] getName]] ? "GCLK" : "Y"}]
     set input [expr {$output eq "GCLK" ? "CLK" : "A"}]
     set lag [expr {$target - [median_arrival [clock_sinks [[$gate findITerm $output] getNet]]]}]
@@ -152,7 +177,14 @@ foreach gate $gates {
   lappend gate_arrivals [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
 }
 set gate_arrivals [lsort -real $gate_arrivals]
-set gate_target [lindex $gate_arrivals [expr {[llength $gate_arrivals] / 2}]]
+# With a gate for each group of nearby registers, the gates' median came 38
+# ps later (255 ps at SS), the tag SRAM clocks followed it to 224 to 280 ps
+# against 200 to 214, and the tag reads into the MRU table lost 32 ps after
+# the tree (probe P1 of runs r32). The SRAM clocks are therefore brought 40
+# ps ahead of the gates' median, which keeps the tag-to-enable paths about
+# 40 ps longer than before the split.
+set gate_lead 40.0
+set gate_target [expr {[lindex $gate_arrivals [expr {[llength $gate_arrivals] / 2}]] - $gate_lead}]
 set moved 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x28"} continue
