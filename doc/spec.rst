@@ -714,10 +714,20 @@ than one region is copied once for each region, beside that region's registers.
 The regions are the columns between data SRAMs, the strip above each SRAM pair
 and the tag channel. A subtree that crossed from one lane channel to another
 went round the SRAMs, since M4 is blocked over them, and came over 100 ps late
-(runs r18, r19). The tree builder balances the register clock gates only
-coarsely, so a chain of buffers ahead of each gate whose registers arrive early
-brings them to the median arrival of the ungated registers, and a gate whose
-registers arrive late is left alone. The tree builder also balanced the SRAM
+(runs r18, r19). The tree builder balances the
+register clock gates only coarsely, so a chain of buffers ahead of each gate
+whose registers arrive early brings them to the median arrival of the ungated
+registers, and a gate whose registers arrive late is left alone. The gates of
+the request queue's entries are not balanced: the entries are written
+straight from the request pins, whose budgets leave about 175 ps at SS from
+the port reference, with a minimum input delay of 0 at FF, and an entry
+clocked near the median needed hold buffers on its pin's net that then cost
+setup (runs r32). The registers that drive only the data macros' enable, row
+and write pins are clocked 100 ps after the balance target, through a chain of
+``BUFx4`` ahead of their clock pins: their inputs come from the tag compare and
+the head's read through the issue decision, the slice's longest paths, while
+their outputs have 250 to 330 ps to spare at the macros' pins and lacked hold
+there (runs r32). The tree builder also balanced the SRAM
 gates with chains of up to twelve buffers, which made the SRAM clocks up to 280
 ps later than the registers, so after the tree each SRAM gate takes the input
 net of the nearest ungated leaf buffer instead. On estimated parasitics that
@@ -727,8 +737,10 @@ registers.
 A tag read runs through the compare into the enables of the register clock
 gates, whose clock pins come ahead of their own subtrees (about 260 ps at SS
 against 355 ps at the registers). The tag SRAM gates therefore move up the
-register tree, one buffer level at a time, until the tag SRAM clock is due no
-later than the median clock pin of those gates. The tag clocks then arrive at
+register tree, one buffer level at a time, until the tag SRAM clock is due 40
+ps ahead of the median clock pin of those gates (no later than the median until
+runs r32), which gives the tag reads into the tables and the issue decision
+that much more time. The tag clocks then arrive at
 290 to 296 ps, and setup after the tree went from -84.9 ps to -24.6 ps
 (runs r18). The tag macros' inputs come from the request register over short
 paths, and their hold gains what their setup loses. The data SRAMs stay on

@@ -177,12 +177,10 @@ foreach gate $gates {
   lappend gate_arrivals [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
 }
 set gate_arrivals [lsort -real $gate_arrivals]
-# With a gate for each group of nearby registers, the gates' median came 38
-# ps later (255 ps at SS), the tag SRAM clocks followed it to 224 to 280 ps
-# against 200 to 214, and the tag reads into the MRU table lost 32 ps after
-# the tree (probe P1 of runs r32). The SRAM clocks are therefore brought 40
-# ps ahead of the gates' median, which keeps the tag-to-enable paths about
-# 40 ps longer than before the split.
+# The tag reads run through the compare into the tables, the issue decision
+# and the data macros' pins as well as into the gates' enables, and those
+# paths led at global route (runs r31, r32), so the SRAM clocks come 40 ps
+# ahead of the gates' median (201 to 223 ps at SS on probe Y of runs r32).
 set gate_lead 40.0
 set gate_target [expr {[lindex $gate_arrivals [expr {[llength $gate_arrivals] / 2}]] - $gate_lead}]
 set moved 0
@@ -214,6 +212,60 @@ foreach pin [get_pins -hierarchical u_tag_w*/clk] {
 }
 puts [format "Tag SRAM gates moved up the register tree: %d, target %.1f ps, SRAM clocks %s ps" \
   $moved $gate_target [lmap arrival [lsort -real $tag_arrivals] {format %.0f $arrival}]]
+
+# Data macro pin registers
+# The data macros' enable, row and write registers take their next values
+# from the tag compare and the head's read, through the issue decision: at
+# global route those were the slice's worst paths (-267.2 ps into
+# data_enable from a tag macro, -197.4 ps into data_row from the head's
+# field select, rel32 of runs r32). Their outputs drive only the data
+# macros' pins and clock gates, with 250 to 330 ps of setup to spare there
+# and -13 to 16 ps of hold. A chain of BUFx4 ahead of their clock pins
+# brings them to 100 ps after the balance target at SS, which moves about as
+# much time from the macro pins to their inputs, and gives the macro pins as
+# much more hold.
+if {$::env(DESIGN) eq "llc_slice"} {
+  set skew_lead 100.0
+  set skew_pins [dict create]
+  set skew_places [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach prefix {u_data_pipe.data_enable u_data_pipe.data_row u_data_pipe.data_write} {
+      if {[string range $name 0 [expr {[string length $prefix] - 1}]] eq $prefix} {
+        set clock_pin [$inst findITerm CLK]
+        set net_name [[$clock_pin getNet] getName]
+        dict lappend skew_pins $net_name [get_pins $name/CLK]
+        dict set skew_places $net_name [$inst getLocation]
+      }
+    }
+  }
+  set skew_target [expr {$target + $skew_lead}]
+  set skew_buffers 0
+  foreach pass {1 2} {
+    estimate_parasitics -placement
+    dict for {net pins} $skew_pins {
+      set arrival [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+      set count [expr {max(0, int(round(($skew_target - $arrival) / $buffer_step)))}]
+      set first [dict get $skew_places $net]
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell $balance_buffer -load_pins $pins \
+          -location [list [expr {double([lindex $first 0]) / $dbu}] [expr {double([lindex $first 1]) / $dbu}]] \
+          -buffer_name clock_skew_$skew_buffers -net_name clock_skew_$skew_buffers
+        incr skew_buffers
+      }
+    }
+  }
+  estimate_parasitics -placement
+  set skew_arrivals {}
+  dict for {net pins} $skew_pins {
+    foreach pin $pins {
+      lappend skew_arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  puts [format "Data macro pin registers: %d on %d clock nets, %d skew buffers, target %.0f ps, clocked at %.0f to %.0f ps" \
+    [llength $skew_arrivals] [dict size $skew_pins] $skew_buffers $skew_target \
+    [tcl::mathfunc::min {*}$skew_arrivals] [tcl::mathfunc::max {*}$skew_arrivals]]
+}
 
 # Top registers and slice clock pins
 # The top's own registers are brought together first, then each slice's
