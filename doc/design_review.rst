@@ -287,3 +287,8 @@ bench showed it on the RTL before the repair.
      - The tables' registers, clock gates and the logic that serves them alone are fenced at the top of the middle gap, right under the tag channel, at half of the fence's area, and the gap is 20 um wide (each lane channel 2 um narrower). Placement density is 0.68. The outline and pins stay as at RTL freeze.
      - runs r31 (first global route without overflow)
 
+   * - R6-7
+     - serious
+     - Sign-off's ``rtl`` check failed on the routed slice of runs r31: 606 registers' next states and the output ``fb_req_opcode`` differed from the RTL. The same check on the synthesised netlist alone failed the same way, so synthesis made the difference: Yosys merged registers without a reset whose next states agree (``u_fabric_request.second_pending`` and ``writeback_sent``, the write entry's ``data_valid`` and ``is_write``), dropped registers loaded with a constant, and recoded the walk's step and the predictor's pending way as state machines. From arbitrary start states the merged and dropped registers have no partner in the RTL.
+     - Synthesis runs the steps of ``synth -flatten -noabc`` written out, with ``-keepdc`` on every ``opt`` step and no ``fsm`` step, so that registers keep their names and are neither merged nor dropped for their unknown start values.
+     - sign-off ``rtl`` on the synthesised netlist (runs r32: 7 of 7 items; 1 of 24,512 points on random cycles)
