@@ -292,3 +292,13 @@ bench showed it on the RTL before the repair.
      - Sign-off's ``rtl`` check failed on the routed slice of runs r31: 606 registers' next states and the output ``fb_req_opcode`` differed from the RTL. The same check on the synthesised netlist alone failed the same way, so synthesis made the difference: Yosys merged registers without a reset whose next states agree (``u_fabric_request.second_pending`` and ``writeback_sent``, the write entry's ``data_valid`` and ``is_write``), dropped registers loaded with a constant, and recoded the walk's step and the predictor's pending way as state machines. From arbitrary start states the merged and dropped registers have no partner in the RTL.
      - Synthesis runs the steps of ``synth -flatten -noabc`` written out, with ``-keepdc`` on every ``opt`` step and no ``fsm`` step, so that registers keep their names and are neither merged nor dropped for their unknown start values.
      - sign-off ``rtl`` on the synthesised netlist (runs r32: 7 of 7 items; 1 of 24,512 points on random cycles)
+   * - R6-8
+     - serious
+     - The repaired RTL's slice missed setup by 158.5 ps at global route (runs r31): the request queue's head pointer selected each of the head's 536 bits through a six-way multiplexer tree of 1,536 loads, into the fill buffer's data and, through the head's set, into clock gate enables; and the compare's miss and parity error, the latest signals of the slice, ran through the issue stage's holds, grants and free cycles into the data macros' enables.
+     - The head is read through registered one-hot selects that follow the head pointer, one set for the fields and a pair for each group of 32 data bits. The issue stage makes its decision and its free-cycle grants for each of the four values of the miss and the parity error, and those two choose among the four last. Both changes keep the function (proved equal by Yosys's equivalence passes).
+     - runs r32 (global route after repair -78.1 ps on probe Y, -41.5 ps on ``rel32`` before hold repair)
+   * - R6-9
+     - moderate
+     - The request queue's entries take the request pins straight. Balanced to the median, their clocks spread from 62 ps before the port reference at SS to 29 ps after it at FF, so each pin's net took two hold buffers and still missed setup at some of its six entries. The registers that drive only the data macros' pins took their inputs from the slice's longest paths while their outputs had 250 to 330 ps to spare.
+     - The entries' gates are left out of the balance. The data macros' enable, row and write registers are clocked 100 ps after the balance target through chains of ``BUFx4``. The tag macros' clocks come 40 ps ahead of the register gates' median. Copying each gate for groups of 24 nearby registers was tried and taken back: it overflowed the first global route (291 times on r31's placement).
+     - runs r32

@@ -672,3 +672,43 @@ run before routing. Each run has a record of its own beside this table.
      - not read
      - not routed
      - 42,129, 83.8% with the slices
+   * - r32 P1
+     - slice
+     - 7457a70 (RTL), placement of r31 a2, gate split of e758da9
+     - global route
+     - -5.8 (after the tree), -361.8 (start of repair), -272.9 (after repair)
+     - -0.07, -100.0
+     - -51.5 FF
+     - 291 (first route)
+     - not routed
+     - 44,637
+   * - r32 rel32 (split)
+     - slice
+     - a5b8e3a, flow of 9154687
+     - global route (detailed route stopped)
+     - -19.5 (after the tree), -340.0 (start of repair), -200.6 (setup repair), -267.2 (after hold repair)
+     - -0.11, -62.6
+     - -51.5 FF
+     - 24
+     - not routed
+     - 40,220
+   * - r32 Y
+     - slice
+     - a5b8e3a, placement of rel32, no split
+     - global route
+     - -12.3 (after the tree), -218.3 (start of repair), -78.1 (setup repair), -112.9 (after hold repair)
+     - -0.21, -28.8
+     - -66.3 FF
+     - 0 (second route 8)
+     - not routed
+     - 38,494
+   * - r32 rel32 (release)
+     - slice
+     - fbc4e0c, release run (``make signoff``)
+     - global route; detailed route running
+     - -12.1 (after the tree), -197.5 (start of repair), -41.5 (setup repair), -89.5 (after hold repair)
+     - -0.12, -13.4
+     - -68.2 FF
+     - 0 (second route 0)
+     - pending
+     - 38,532

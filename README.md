@@ -28,34 +28,35 @@ the write and mixed rates at 500 requests per 1,000 cycles.
 
 **The repaired RTL is laid out at the slice only, and not closed.** Its
 first release run (runs r30) stopped at the slice's global route with 1,337
-overflows, because the added cells pushed the MRU and pseudo-LRU tables
-into the gap between the middle data SRAMs and into lane 2's channel,
-behind an SRAM from the tag compare. Since 994543a the tables, their clock
-gates and the logic that serves them alone are fenced at the top of a
-20 um middle gap under the tag channel (design review R6-6), and the slice's
-first global route has no overflow (runs r31). Setup at global route is
-still -158.5 ps at SS after repair, against -7.0 ps for the RTL of run r29: the tag compare into the tables and clock gate enables, the six-beat
-request queue's head into clock gate enables, and the data inputs of the
-request queue and refill buffer behind their ports' hold buffers.
-The fenced slice was routed once (probe a2 of runs r31, the flow of
-994543a): the router left 119 violations after its 17 rounds, and on the
-extracted routing setup was -216.2 ps at SS (1,918 endpoints). The ECO's
-repair estimated -83.2 ps, but after its route of the changed nets (461
-router violations) and its threshold voltage pass setup read -229.7 ps
-(931 endpoints) and hold -4.0 ps at FF (71). Sign-off of that slice
-(`build/so_r31`, runs r31) ended SIGNOFF FAIL: setup -229.7 ps at SS, hold
--3.7 ps at FF, 16 LVS shorts, 17 DRC markers, and the check `rtl` found 606
-registers' next states and one output of the routed netlist different from
-the RTL (not yet read). Neither level is signed off on the repaired RTL.
-The top has not been laid out on the repaired RTL beyond a placement on
-early slice views (setup -51.4 ps placed, runs r31). So every top row below,
-and every slice row that names r29, comes from the release run r29, on the
-RTL of 233fc2c and the flow of d81a373, and describes a design that the
-present RTL no longer is. In that run the slice's sign-off ended SIGNOFF
-OPEN (routing, DRC, LVS and hold open), and the top routed clean and passed
-LVS, routing, grid and its die goal, and missed setup, slew, port-register
-skew and its IR share. Every miss stands in `signoff/pending` with its
-figure and its run.
+overflows; since 994543a the MRU and pseudo-LRU tables are fenced under the
+tag channel (design review R6-6), and the first global route has no
+overflow (runs r31). That slice (probe a2) routed, but its sign-off failed
+`rtl`: synthesis had merged and dropped registers without a reset and
+recoded two state machines, so 606 registers had no proved partner (design
+review R6-7). Since a5b8e3a synthesis keeps every register (`-keepdc`, no
+`fsm` step), and `rtl` passes on the synthesised netlist. The same commit
+reworked, without changing the function, the two structures that led the
+slice's setup misses: the request queue's head is read through registered
+one-hot selects, and the issue decision is made for each value of the
+compare's miss and parity error and chosen last (design review R6-8). With
+the clock changes of fbc4e0c (R6-9) the release clone `rel32` reached global
+route at -41.5 ps at SS after setup repair and -89.5 ps after hold repair
+(TNS -13.4 ns), against -158.5 ps (-40.5 ns) for r31; hold at global route
+is -68.2 ps at FF on scan inputs behind a clock leaf that the router took
+the long way. Its detailed route, ECO and sign-off are the release run of
+fbc4e0c (runs r32), and their figures are not in yet.
+
+The top has not been laid out on the repaired RTL's slice. A top probe on
+the views of r31's slice (whose netlist fails `rtl`) reached global route at
+-161.7 ps at SS (163 overflows), with the cluster port's `cl_req_valid` and
+`cl_req_addr` into the request queue as its worst paths, as at r29 (R5-5).
+So every top row below, and every slice row that names r29, comes from the
+release run r29, on the RTL of 233fc2c and the flow of d81a373, and
+describes a design that the present RTL no longer is. In that run the
+slice's sign-off ended SIGNOFF OPEN (routing, DRC, LVS and hold open), and
+the top routed clean and passed LVS, routing, grid and its die goal, and
+missed setup, slew, port-register skew and its IR share. Every miss stands
+in `signoff/pending` with its figure and its run.
 
 ## Targets and measured figures
 
@@ -73,8 +74,8 @@ figure and its run.
 | slice die | about twice as wide as high, at most 30,200 um2 | 231.228 by 127.980 um, aspect 1.81, 29,593 um2 | r29 (sign-off) |
 | slice utilisation | 56% | 57.7% routed | r29 (sign-off) |
 | slice utilisation, repaired RTL | 56% | 58.4% placed in the same outline (59.6% planned); cell area 3,877 um2 synthesised against 3,041 | r30 (placement), ac116cf |
-| slice global route, repaired RTL | no overflow, setup near 0 | first route 0 overflows (second 32), setup -158.5 ps at SS after repair (TNS -40.5 ns); before the tables' fence 1,337 overflows and -626.7 ps | r31 probe a2, 994543a (r30 before) |
-| slice routing and setup, repaired RTL | no violation, 0 | router 119 violations after 17 rounds, 461 after the ECO's route; extracted setup -216.2 ps at SS (1,918 endpoints) after routing, -229.7 ps (931) after the ECO; hold -4.0 ps at FF (71) | r31 probe a2, 994543a (no sign-off run) |
+| slice global route, repaired RTL | no overflow, setup near 0 | first and second route 0 overflows; setup -41.5 ps at SS after setup repair, -89.5 ps (TNS -13.4 ns) after hold repair; hold -68.2 ps at FF (r31: -158.5 ps, TNS -40.5 ns; before the tables' fence 1,337 overflows and -626.7 ps) | r32 `rel32`, fbc4e0c (r31 probe a2, r30 before) |
+| slice routing and setup, repaired RTL | no violation, 0 | r31's slice (netlist failing `rtl`): router 119 violations after 17 rounds, 461 after the ECO's route; extracted setup -216.2 ps at SS (1,918 endpoints) after routing, -229.7 ps (931) after the ECO; hold -4.0 ps at FF (71); fbc4e0c: routing in progress | r31 probe a2, 994543a; r32 `rel32` |
 | slice cells | about 23,000 | 22,862 synthesised, 29,447 placed | r29 (sign-off) |
 | slice routing | no violation | 153 in sign-off's list (56 shorts); the router left 178 after its 17 rounds and 153 after the ECO's 8 | r29 |
 | slice DRC and LVS | no class beyond a stock block's, no short | 4 DRC markers, 22 shorts | r29 (sign-off) |
@@ -106,21 +107,15 @@ flow's own, before extraction. The history of the runs is in `runs/`.
 
 ## Open items
 
-- The repaired RTL's layout (runs r30 and r31). With the tables' fence the
-  slice routes (119 router violations, 461 after the ECO's route), but
-  setup misses by 230 ps once extracted after the ECO, which its estimate
-  before the route put at 83 ps. The causes read
-  at global route: the tag compare into the fenced tables and into clock
-  gate enables; the six-beat request queue's head into clock gate enables,
-  whose clocks arrive about 160 ps before the strip's registers; and the
-  data inputs `cl_req_data` and `fb_rsp_data`, now with six loads a bit,
-  behind their ports' hold buffers (440 endpoints down to -65 ps and 108
-  down to -35 ps at global route).
-  Sign-off of that slice also failed `rtl` (606 registers' next states and
-  `fb_req_opcode` differ from the RTL in the routed netlist; the 16 LVS
-  shorts or the ECO are the first suspects, not yet read). The top, a
-  release run, both levels' sign-off and every r29 layout row above are
-  open for the repaired RTL; the rows of `signoff/pending` still describe
+- The repaired RTL's layout (runs r30 to r32). At global route the slice
+  of fbc4e0c misses setup by 89.5 ps at SS after hold repair (41.5 ps
+  before it), on the head's field select through the prediction into the
+  data macros' row register, the head's field select into the tag write
+  data, and the request pins into the request queue's entries; hold misses
+  by 68.2 ps at FF on scan inputs of the tag pipe behind one clock leaf.
+  Its routing, ECO and sign-off are the release run of fbc4e0c (runs r32).
+  The top, both levels' sign-off and every r29 layout row above are open
+  for the repaired RTL; the slice rows of `signoff/pending` still describe
   run r29.
 - Slice routing, DRC and LVS (design review R4-3): 153 violations in
   sign-off's list, 4 DRC markers and 22 shorts, all at the corners of the
@@ -189,10 +184,10 @@ with mutants at `llc_top`, the reference model's tests, the slice flow
 through placement with its abstract, the top's synthesis, `signoff run
 --early` on the placed slice and the synthesised top, the floorplan and
 scan check on the placed slice and on the top's synthesised netlist, and
-the clock sink check with its bad case. It took 1,543 s (over its 20-minute
-aim) in a fresh clone of 994543a with an empty HOME on this 15-core machine,
-beside a slice's detailed route on ten threads; the mutants of the top took
-431 s of it.
+the clock sink check with its bad case. It took 1,290 s (over its 20-minute
+aim) in a fresh clone of afcced5 with an empty HOME on this 15-core machine,
+beside a slice's global route and a top's detailed route on four threads;
+the mutants of the top took 414 s of it.
 Every stage is redone when the content of its inputs or its command changes.
 `build/` may be a link to a folder elsewhere. `make model` needs the Debian
 package `rumur`. The integration notes (`doc/integration.rst`) list every
