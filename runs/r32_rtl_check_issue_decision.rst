@@ -135,3 +135,26 @@ chain of ``BUFx4`` ahead of the clock pins of the 11 registers (two enables,
 eight row bits, the write) now brings them to 100 ps after the balance
 target (fbc4e0c; on ``rel32``'s tree 24 buffers, 428 to 434 ps against a
 target of 427 ps).
+
+The release run
+---------------
+
+``rel32`` ran ``make signoff`` from e758da9; its synthesis and placement
+inputs are the same at fbc4e0c, which it took from the tree stage on
+(every stage's stamp holds the content of its inputs). Placed, the slice
+had 26,399 cells (7,496 flops, 120 clock gates, 4,363 taps), 57.9% of the
+core and 5.6% SLVT, with setup +1.4 ps and hold -6.5 ps on ideal clocks
+(``3_place.summary.txt``). After the tree the 11 data macro pin registers
+were clocked at 416 to 433 ps (target 418 ps), the tag macros at 201 to 223
+ps, and setup was -12.1 ps (TNS -0.12 ns). Global route had no overflow in
+either route; setup repair ended at -41.5 ps (1,109 endpoints), and the
+hold repair, which stalled at -68.2 ps at FF on the tag pipe's scan inputs
+(``parity_ways``) behind one clock leaf, left setup at -89.5 ps (TNS -13.4
+ns). The worst setup paths then run from the head's field select through
+the prediction into ``data_row`` and into the tag write data, and from the
+request pins into the request queue's entries.
+
+.. image:: ../doc/pictures/llc_slice_place_r32.png
+
+The placed slice of ``rel32``: tag macros (orange) over the middle gap with
+the tables' fence below them, data macros (brown), cells (blue).
