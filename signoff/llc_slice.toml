@@ -40,11 +40,6 @@ what = "unread_input"
 names = ["cl_req_addr[6]", "cl_req_addr[7]", "cl_req_addr[8]"]
 reason = "line address bits 8:6 follow from the slice index and the tag, since the top's hash of the page number selects the slice, so the tag leaves them out"
 
-[[allow]]
-what = "constant_output"
-names = ["fb_req_id[0]", "fb_req_id[1]"]
-reason = "with FB_LINES = 1 the fill and eviction buffers have one entry each, so the entry bits of a fabric request's id are always zero"
-
 # Slice port budgets, the same for all eight placements and both orientations,
 # as frozen in the slice's functional constraints after the first flat timing
 # (written by scripts/rebudget.tcl). The "*" entry holds the smallest budget
