@@ -158,3 +158,18 @@ request pins into the request queue's entries.
 
 The placed slice of ``rel32``: tag macros (orange) over the middle gap with
 the tables' fence below them, data macros (brown), cells (blue).
+
+Logic checks on the release run's netlist
+-----------------------------------------
+
+Sign-off's logic checks ran on ``rel32``'s global-route database as the
+final database: ``rtl`` passed (449 s), and ``equiv``, ``gatesim`` (24 of 24
+runs on the synthesised and routed netlists) and ``size`` passed.
+``structure`` failed on the allowance of the constant outputs
+``fb_req_id[0]`` and ``[1]``, which matched nothing: with ``-keepdc`` their
+registers, loaded with zero at ``FB_LINES`` = 1 but without a reset, are
+kept. The allowance was taken out (8e6e7b8). On the top's synthesised
+netlist of the CI clone ``rtl`` passed as well.
+
+.. literalinclude:: excerpts/r32_logic_checks_global_route.txt
+   :language: text
