@@ -173,3 +173,38 @@ netlist of the CI clone ``rtl`` passed as well.
 
 .. literalinclude:: excerpts/r32_logic_checks_global_route.txt
    :language: text
+
+The release run's detailed route
+--------------------------------
+
+The detailed route of ``rel32`` began at 07:03 on ten threads. Its rounds
+took about twice as long as those of r31's probe a2 (25 against 14 to 18
+minutes), and after three rounds it had 13,172 violations where a2 had
+6,972. Of them, 5,385 lie in two bins of 20 by 10 um at the top of the
+tables' fence and just above it (x 100 to 120 um, y 70 to 90 um), where a2
+had few. The fence is the same in both runs (64% of its 838 um2 filled,
+3,257 members), but the placer put more of the tables' registers at its top,
+beside the tag channel: between y 70 and 90 um (x 100 to 125 um) stand 196
+pseudo-LRU and 76 MRU registers against 135 and 54 in a2, and the cell area
+there is 370 um2 of 500 against 311.
+
+.. literalinclude:: excerpts/r32_slice_detail_route.txt
+   :language: text
+
+The top on r31's slice
+----------------------
+
+While the slice routed, the top was built in r31's clone A on the views of
+that run's routed slice (probe a2, whose netlist fails ``rtl``), on four
+threads, to see the top's own state on the repaired RTL. After the tree
+setup was -174.3 ps at SS (TNS -4.73 ns), and hold met. The first global
+route overflowed 163 times (82 at r29), mostly on M4 and M2 in the spine;
+repair ended at -161.5 ps (221 endpoints), and hold repair at SS stopped at
+-27.1 ps on a request queue entry. The worst paths are the cluster port's
+``cl_req_valid`` into the request queue's entry gates and ``cl_req_addr``
+into its head, as at r29 (design review R5-5), against -121.8 ps there at
+global route. Its detailed route was still in its second round when this
+record was written.
+
+.. literalinclude:: excerpts/r32_top_probe_global_route.txt
+   :language: text
