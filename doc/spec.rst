@@ -131,9 +131,9 @@ Each slice contains the following units.
    * - unit
      - content
    * - request queue
-     - six beats, registered at the pins, enough for the credit loop with the top at one beat per cycle
+     - six beats, registered at the pins, enough for the credit loop with the top at one beat per cycle; the head is read through registered one-hot selects that follow the head pointer
    * - issue
-     - one request per two cycles, and fills, writebacks, probes and walk steps in the free slots
+     - one request per two cycles, and fills, writebacks, probes and walk steps in the free slots; the decision is made for each value of the compare's miss and parity error and chosen last
    * - predictor
      - one look-ahead entry (line address and way) per core, and the MRU way of each set (64 x 3 bits)
    * - tag pipe
