@@ -705,10 +705,20 @@ run before routing. Each run has a record of its own beside this table.
    * - r32 rel32 (release)
      - slice
      - fbc4e0c, release run (``make signoff``)
-     - global route; detailed route running
+     - detailed route, not ended (six rounds)
      - -12.1 (after the tree), -197.5 (start of repair), -41.5 (setup repair), -89.5 (after hold repair)
      - -0.12, -13.4
      - -68.2 FF
      - 0 (second route 0)
-     - pending
+     - router 6,706 after six rounds
      - 38,532
+   * - r32 top
+     - top
+     - 7457a70, flow of 994543a, on the views of r31 a2's routed slice, probe
+     - detailed route (ECO running)
+     - -174.3 (after the tree), -184.8 (start of repair), -161.5 (after repair)
+     - -4.73, -5.87
+     - -27.1 SS (global route)
+     - 163 (first route)
+     - router 0 after eight rounds
+     - 50,843

@@ -178,11 +178,14 @@ The release run's detailed route
 --------------------------------
 
 The detailed route of ``rel32`` began at 07:03 on ten threads. Its rounds
-took about twice as long as those of r31's probe a2 (25 against 14 to 18
-minutes), and after three rounds it had 13,172 violations where a2 had
-6,972. Of them, 5,385 lie in two bins of 20 by 10 um at the top of the
+took about twice as long as those of r31's probe a2 (25 to 50 against 14 to
+18 minutes), and after three rounds it had 13,172 violations where a2 had
+6,972. Of them, 5,385 lay in two bins of 20 by 10 um at the top of the
 tables' fence and just above it (x 100 to 120 um, y 70 to 90 um), where a2
-had few. The fence is the same in both runs (64% of its 838 um2 filled,
+had few. After six rounds (09:55) 6,706 were left, 4,195 of them in the bin
+at the fence's top, which the rounds no longer reduced; the route was still
+running when this record was written, and the present RTL has no routed
+slice. The fence is the same in both runs (64% of its 838 um2 filled,
 3,257 members), but the placer put more of the tables' registers at its top,
 beside the tag channel: between y 70 and 90 um (x 100 to 125 um) stand 196
 pseudo-LRU and 76 MRU registers against 135 and 54 in a2, and the cell area
@@ -203,8 +206,24 @@ repair ended at -161.5 ps (221 endpoints), and hold repair at SS stopped at
 -27.1 ps on a request queue entry. The worst paths are the cluster port's
 ``cl_req_valid`` into the request queue's entry gates and ``cl_req_addr``
 into its head, as at r29 (design review R5-5), against -121.8 ps there at
-global route. Its detailed route was still in its second round when this
-record was written.
+global route. Its detailed route ended clean after eight rounds on four
+threads (19,871 violations after the first, none after the last); its ECO
+was running when this record was written.
 
 .. literalinclude:: excerpts/r32_top_probe_global_route.txt
    :language: text
+
+What is left
+------------
+
+- The tables' fence: the top of the fence and the strip above it must hold
+  fewer of the tables' registers, or more room (a lower local density, a
+  taller fence, or padding on its members), before the slice can route;
+  judged only by a detailed route, which takes two hours or more.
+- After hold repair at global route the head's field select still misses
+  into ``data_row`` (-89.5 ps); its registers hang on the tag channel's
+  region root, clocked about 75 ps after the median at global route, and the
+  balance delays only early subtrees.
+- Hold at global route stalls on scan inputs of the tag pipe behind one clock
+  leaf that the router took the long way (-68.2 ps at FF in ``rel32``, -66.3
+  ps in Y).

@@ -43,13 +43,19 @@ the clock changes of fbc4e0c (R6-9) the release clone `rel32` reached global
 route at -41.5 ps at SS after setup repair and -89.5 ps after hold repair
 (TNS -13.4 ns), against -158.5 ps (-40.5 ns) for r31; hold at global route
 is -68.2 ps at FF on scan inputs behind a clock leaf that the router took
-the long way. Its detailed route, ECO and sign-off are the release run of
-fbc4e0c (runs r32), and their figures are not in yet.
+the long way. Its detailed route converged slowly: 6,706 violations after six
+rounds (13,172 after three), 4,195 of them at the top of the tables' fence, where the placer put more of the
+tables' registers beside the tag channel than in r31 (runs r32). It had not
+ended when this README was written, so the present RTL has no routed slice,
+no ECO and no sign-off figures; `rtl`, `equiv`, `gatesim` and `size` pass on
+its global-route netlist.
 
 The top has not been laid out on the repaired RTL's slice. A top probe on
 the views of r31's slice (whose netlist fails `rtl`) reached global route at
 -161.7 ps at SS (163 overflows), with the cluster port's `cl_req_valid` and
-`cl_req_addr` into the request queue as its worst paths, as at r29 (R5-5).
+`cl_req_addr` into the request queue as its worst paths, as at r29 (R5-5);
+its detailed route ended clean after eight rounds, and its ECO, GDS and
+sign-off had not run.
 So every top row below, and every slice row that names r29, comes from the
 release run r29, on the RTL of 233fc2c and the flow of d81a373, and
 describes a design that the present RTL no longer is. In that run the
@@ -75,7 +81,7 @@ in `signoff/pending` with its figure and its run.
 | slice utilisation | 56% | 57.7% routed | r29 (sign-off) |
 | slice utilisation, repaired RTL | 56% | 58.4% placed in the same outline (59.6% planned); cell area 3,877 um2 synthesised against 3,041 | r30 (placement), ac116cf |
 | slice global route, repaired RTL | no overflow, setup near 0 | first and second route 0 overflows; setup -41.5 ps at SS after setup repair, -89.5 ps (TNS -13.4 ns) after hold repair; hold -68.2 ps at FF (r31: -158.5 ps, TNS -40.5 ns; before the tables' fence 1,337 overflows and -626.7 ps) | r32 `rel32`, fbc4e0c (r31 probe a2, r30 before) |
-| slice routing and setup, repaired RTL | no violation, 0 | r31's slice (netlist failing `rtl`): router 119 violations after 17 rounds, 461 after the ECO's route; extracted setup -216.2 ps at SS (1,918 endpoints) after routing, -229.7 ps (931) after the ECO; hold -4.0 ps at FF (71); fbc4e0c: routing in progress | r31 probe a2, 994543a; r32 `rel32` |
+| slice routing and setup, repaired RTL | no violation, 0 | r31's slice (netlist failing `rtl`): router 119 violations after 17 rounds, 461 after the ECO's route; extracted setup -216.2 ps at SS (1,918 endpoints) after routing, -229.7 ps (931) after the ECO; hold -4.0 ps at FF (71); fbc4e0c: 6,706 router violations after six rounds, route not ended | r31 probe a2, 994543a; r32 `rel32` |
 | slice cells | about 23,000 | 22,862 synthesised, 29,447 placed | r29 (sign-off) |
 | slice routing | no violation | 153 in sign-off's list (56 shorts); the router left 178 after its 17 rounds and 153 after the ECO's 8 | r29 |
 | slice DRC and LVS | no class beyond a stock block's, no short | 4 DRC markers, 22 shorts | r29 (sign-off) |
@@ -113,10 +119,12 @@ flow's own, before extraction. The history of the runs is in `runs/`.
   data macros' row register, the head's field select into the tag write
   data, and the request pins into the request queue's entries; hold misses
   by 68.2 ps at FF on scan inputs of the tag pipe behind one clock leaf.
-  Its routing, ECO and sign-off are the release run of fbc4e0c (runs r32).
-  The top, both levels' sign-off and every r29 layout row above are open
-  for the repaired RTL; the slice rows of `signoff/pending` still describe
-  run r29.
+  Its detailed route (release run of fbc4e0c, runs r32) converged slowly,
+  with most violations at the top of the tables' fence, and had not ended.
+  The routing, the ECO, the top, both levels' sign-off and every r29 layout
+  row above are open for the repaired RTL; the slice rows of
+  `signoff/pending` still describe run r29, and its row
+  `layout-repaired-rtl` gives the present state.
 - Slice routing, DRC and LVS (design review R4-3): 153 violations in
   sign-off's list, 4 DRC markers and 22 shorts, all at the corners of the
   mouths of lane channels 0, 2 and 3. Cell padding, fences for the lane
