@@ -192,10 +192,10 @@ with mutants at `llc_top`, the reference model's tests, the slice flow
 through placement with its abstract, the top's synthesis, `signoff run
 --early` on the placed slice and the synthesised top, the floorplan and
 scan check on the placed slice and on the top's synthesised netlist, and
-the clock sink check with its bad case. It took 1,290 s (over its 20-minute
-aim) in a fresh clone of afcced5 with an empty HOME on this 15-core machine,
-beside a slice's global route and a top's detailed route on four threads;
-the mutants of the top took 414 s of it.
+the clock sink check with its bad case. It took 1,322 s (over its 20-minute
+aim) in a fresh clone of 674c67f with an empty HOME on this 15-core machine,
+beside a slice's detailed route on ten threads and a top's ECO on four; the
+mutants of the top took 408 s of it.
 Every stage is redone when the content of its inputs or its command changes.
 `build/` may be a link to a folder elsewhere. `make model` needs the Debian
 package `rumur`. The integration notes (`doc/integration.rst`) list every
