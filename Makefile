@@ -184,4 +184,25 @@ bench-fb-lines-bad:
 	  tclsh tb/bench_fb_lines.tcl -rtl $(BENCH_FB)/cases/rtl_hold_by_line $(BENCH_FB)/cases/hold_by_line 2,\
 	  test=collide *FAIL)
 
+# Two one-line faults of the top's RTL that the bench must catch at the ports:
+# the response and fabric schedulers holding a one-beat packet back with one
+# partner credit left (caught by the starve run), and a ninth slice whose bits
+# nothing drives (caught by the reset run, which starts from all ones). Each is
+# run through the whole bench at the default FB_LINES of 1.
+BENCH_BAD := build/bench_bad
+.PHONY: bench-bad
+
+bench-bad:
+	@rm -rf $(BENCH_BAD); mkdir -p $(BENCH_BAD)/rtl_credit_one $(BENCH_BAD)/rtl_slices_nine
+	@cp -r rtl $(BENCH_BAD)/rtl_credit_one/
+	@cp -r rtl $(BENCH_BAD)/rtl_slices_nine/
+	patch -d $(BENCH_BAD)/rtl_credit_one -p1 < tests/cases/bench_credit_one.patch
+	patch -d $(BENCH_BAD)/rtl_slices_nine -p1 < tests/cases/bench_slices_nine.patch
+	$(call expect_failure,bench_credit_one,\
+	  tclsh tb/bench_fb_lines.tcl -rtl $(BENCH_BAD)/rtl_credit_one $(BENCH_BAD)/credit_one 1,\
+	  test=starve *FAIL.*a write acknowledge waited with one response credit)
+	$(call expect_failure,bench_slices_nine,\
+	  tclsh tb/bench_fb_lines.tcl -rtl $(BENCH_BAD)/rtl_slices_nine $(BENCH_BAD)/slices_nine 1,\
+	  test=reset.verilatorrandreset1 *FAIL)
+
 -include model/model.mk

@@ -66,7 +66,7 @@
       "+test=starve",
       "+test=config",
       "+test=parity",
-      "+test=reset",
+      "+test=reset +verilator+rand+reset+1",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

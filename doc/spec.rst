@@ -904,8 +904,8 @@ against it. The bench runs are these:
      - requests meeting on one line, one set or one buffer
      - the outcomes of the interface specification, section Same-line and same-resource cases
    * - starve
-     - no credit toward the cluster or the fabric, buffers full
-     - traffic waits and resumes with no loss
+     - no credit toward the cluster or the fabric, buffers full; then one credit left on each channel
+     - traffic waits and resumes with no loss; with one credit left, a write acknowledge of one slice goes while a read answer of another waits, and a refill read goes
    * - config
      - configuration writes and reads to each slice in mid-traffic, way disable with dirty lines and outstanding misses, a second mask change during a walk, pass-through, predictor off
      - one answer each, no line lost, counters as expected
@@ -913,7 +913,7 @@ against it. The bench runs are these:
      - parity injection on clean and dirty lines, and a bad entry of a way that a configuration write disables
      - error answer, counter 7, no writeback
    * - reset
-     - reset in mid-traffic, credit start-up, an access in the first cycle a credit allows
+     - from a power-up state of all ones (``+verilator+rand+reset+1``: every register, memory bit and net that nothing drives starts at 1), reset in mid-traffic, credit start-up, an access in the first cycle a credit allows
      - first credit pulse at edge 8, no answer from before the reset
    * - random
      - random mix of every packet and fabric answer order, seeds 1 and 2

@@ -83,6 +83,7 @@ module llc_tb_cluster
     second_beat_pending = 1'b0;
     response_credits = 0;
     response_returnable = cluster_credit_depth;
+    cl_rsp_credits_at_cache = 0;
     release_due.delete();
     response_open = 1'b0;
     cache_request_credits = 0;
@@ -401,6 +402,7 @@ module llc_tb_cluster
       return_response_credit();
       drive_request();
       held_request_credits = request_credits;
+      cl_rsp_credits_at_cache = response_credits;
     end
   end
 

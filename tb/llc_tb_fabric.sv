@@ -74,6 +74,7 @@ module llc_tb_fabric
     fabric_pending = 0;
     request_credits = 0;
     request_returnable = fabric_credit_depth;
+    fb_req_credits_at_cache = 0;
     release_due.delete();
     writeback_started = 1'b0;
     response_credits = 0;
@@ -327,6 +328,7 @@ module llc_tb_fabric
       return_request_credit();
       drive_answer();
       held_response_credits = response_credits;
+      fb_req_credits_at_cache = request_credits;
     end
   end
 

@@ -110,6 +110,9 @@ package llc_tb_pkg;
   int held_response_credits = 0;
   int idle_request_credits = -1;
   int idle_response_credits = -1;
+  // Credits that the cache holds on cl_rsp and on fb_req, as its partners count them
+  int cl_rsp_credits_at_cache = 0;
+  int fb_req_credits_at_cache = 0;
   longint first_request_credit_edge = -1;
   int largest [2] = '{0, 0};
 

@@ -1034,7 +1034,22 @@ package llc_tb_runs_pkg;
 
     // Starve run
 
+    localparam int CREDIT_WAIT_EDGES = 200;
+
+    // Waits at most a given number of edges for an answer, and fails with the text given if none comes
+    static task automatic answer_within(input int unsigned tag, input int limit, input string what);
+      int waited;
+      waited = 0;
+      while (!answered.exists(tag) && waited < limit) begin
+        bench::edges(1);
+        waited++;
+      end
+      bench::expect_true(answered.exists(tag), what);
+    endtask
+
     static task automatic run_starve();
+      int unsigned tag;
+      int credits;
       fabric_delay_min = 60;
       fabric_delay_max = 120;
       fabric_any_order = 1'b1;
@@ -1120,6 +1135,51 @@ package llc_tb_runs_pkg;
       fabric_credit_hold = 1'b0;
       bench::edges(300);
       cluster_credit_hold = 1'b0;
+      bench::wait_idle();
+
+      // One credit left. A partner may hold back every credit but one, and the cache must still send each packet
+      // of one beat that the credit covers, while a packet of two beats waits for a second credit (a beat sent
+      // without a credit fails in the port models). Toward the cluster, write acknowledges take the credits down to
+      // one, a read hit of slice 1 waits with its two beats, and a write acknowledge of slice 2 takes the last one.
+      bench::edges(8);
+      bench::expect_true(cl_rsp_credits_at_cache == cluster_credit_depth,
+                         $sformatf("the cache holds %0d response credits when idle, not %0d", cl_rsp_credits_at_cache,
+                                   cluster_credit_depth));
+      cluster_credit_hold = 1'b1;
+      while (cl_rsp_credits_at_cache > 1) begin
+        credits = cl_rsp_credits_at_cache;
+        tag = bench::write_fresh(0, bench::line_at(0, 32'h7300, 7));
+        answer_within(tag, CREDIT_WAIT_EDGES,
+                      $sformatf("a write acknowledge waited with %0d response credit%s at the cache", credits,
+                                credits == 1 ? "" : "s"));
+        bench::edges(4);
+      end
+      void'(bench::read_line(1, bench::line_at(1, 32'h7300, 7)));
+      bench::edges(CREDIT_WAIT_EDGES);
+      tag = bench::write_fresh(2, bench::line_at(2, 32'h7300, 7));
+      answer_within(tag, CREDIT_WAIT_EDGES,
+                    "a write acknowledge waited with one response credit at the cache and a read's answer waiting");
+      bench::expect_true(cl_rsp_credits_at_cache == 0, "the cache kept a response credit with a write acknowledge sent");
+      cluster_credit_hold = 1'b0;
+      bench::wait_idle();
+
+      // Toward the fabric, read misses into an empty set, each with one refill read, take the credits one by one,
+      // and the last refill read goes with one credit left
+      bench::edges(8);
+      bench::expect_true(fb_req_credits_at_cache == fabric_credit_depth,
+                         $sformatf("the cache holds %0d fabric request credits when idle, not %0d",
+                                   fb_req_credits_at_cache, fabric_credit_depth));
+      fabric_credit_hold = 1'b1;
+      for (int miss = 0; miss < 16 && fb_req_credits_at_cache > 0; miss++) begin
+        credits = fb_req_credits_at_cache;
+        tag = bench::read_line(miss % 4, bench::line_at(miss % 8, 32'h7600 + miss, 20));
+        answer_within(tag, CREDIT_WAIT_EDGES,
+                      $sformatf("a read miss waited with %0d fabric request credit%s at the cache", credits,
+                                credits == 1 ? "" : "s"));
+        bench::edges(4);
+      end
+      bench::expect_true(fb_req_credits_at_cache == 0, "the cache kept a fabric request credit after its misses");
+      fabric_credit_hold = 1'b0;
       bench::wait_idle();
     endtask
 
