@@ -6,6 +6,7 @@ flow's own estimates (SS, 5% OCV, 10% on the SRAMs, 30 ps setup uncertainty,
 ideal clocks, parasitics estimated from placement), so hold is a first look
 only. Overflow is the global router's total at the end of placement. DRC is not
 run before routing. Each run has a record of its own beside this table.
+Runs of the bench alone (r33) have a record and no row.
 
 .. list-table::
    :header-rows: 1

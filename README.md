@@ -64,19 +64,28 @@ the top routed clean and passed LVS, routing, grid and its die goal, and
 missed setup, slew, port-register skew and its IR share. Every miss stands
 in `signoff/pending` with its figure and its run.
 
+Two of the bench's checks at the ports (commit 7531b1d): in the starve
+run, with one partner credit left, the top sends a one-beat packet (a write
+acknowledge of one slice while a read answer of another waits, and a refill
+read), and the reset run starts from all ones, so that a bit that nothing
+drives shows at the ports. `make bench-bad` runs the whole bench on
+two faulty copies of the top's RTL, a scheduler that holds a one-beat packet
+back with one credit left and a ninth slice that nothing drives, and each
+fails in that run (runs r33).
+
 ## Targets and measured figures
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| cluster port throughput | 1000 beats per kcycle each way | 1000 request, 1000 response | bench `workload`, 13aa237 |
-| slice request rate | 500 per kcycle | 500 | bench `stream`, 13aa237 |
-| slice write request rate (write hits to one slice) | 500 per kcycle | 500 (200 before the repair) | bench `rate`, 13aa237 |
-| slice mixed request rate (reads and writes alternating, one slice) | 500 per kcycle | 500 (286 before the repair) | bench `rate`, 13aa237 |
-| predicted hit latency | 9 cycles at most | 8 | bench `latency`, 13aa237 |
-| replayed hit latency | 11 cycles at most | 10 | bench `latency`, 13aa237 |
-| bench at `FB_LINES` 2 and 3 | every run passes | 12 of 12 runs at each size | `make bench-fb-lines`, 13aa237 |
-| coverage | 90% of lines and branches | top 99.8% lines, 99.0% branches; slice 100%, 99.1% | signoff `coverage`, ac116cf (the tests of 13aa237 only add checks) |
-| mutants | 85% of 30 over all modules, 70% of 20 in control logic | top 25 of 30 (open: the five survivors are unreachable at `FB_LINES` 1, equivalent or SRAM activity only), 19 of 20; slice not drawn since the repair (29 of 30, 20 of 20 at r29) | signoff `mutants`, 13aa237 |
+| cluster port throughput | 1000 beats per kcycle each way | 1000 request, 1000 response | bench `workload`, CI of 7531b1d |
+| slice request rate | 500 per kcycle | 500 | bench `stream`, CI of 7531b1d |
+| slice write request rate (write hits to one slice) | 500 per kcycle | 500 (200 before the repair) | bench `rate`, CI of 7531b1d |
+| slice mixed request rate (reads and writes alternating, one slice) | 500 per kcycle | 500 (286 before the repair) | bench `rate`, CI of 7531b1d |
+| predicted hit latency | 9 cycles at most | 8 | bench `latency`, CI of 7531b1d |
+| replayed hit latency | 11 cycles at most | 10 | bench `latency`, CI of 7531b1d |
+| bench at `FB_LINES` 2 and 3 | every run passes | 12 of 12 runs at each size | `make bench-fb-lines`, 7531b1d |
+| coverage | 90% of lines and branches | top 99.8% lines, 99.3% branches; slice 100%, 99.4% | signoff `coverage`, CI of 7531b1d |
+| mutants | 85% of 30 over all modules, 70% of 20 in control logic | top 25 of 30 (open: the five survivors are unreachable at `FB_LINES` 1, equivalent or SRAM activity only), 19 of 20; slice not drawn since the repair (29 of 30, 20 of 20 at r29) | signoff `mutants`, CI of 7531b1d |
 | slice die | about twice as wide as high, at most 30,200 um2 | 231.228 by 127.980 um, aspect 1.81, 29,593 um2 | r29 (sign-off) |
 | slice utilisation | 56% | 57.7% routed | r29 (sign-off) |
 | slice utilisation, repaired RTL | 56% | 58.4% placed in the same outline (59.6% planned); cell area 3,877 um2 synthesised against 3,041 | r30 (placement), ac116cf |
@@ -168,7 +177,17 @@ flow's own, before extraction. The history of the runs is in `runs/`.
   cycles, an SRAM clock that runs while its chip enable stays off), and top
   92 turns the response round robin into a fixed priority after an idle
   cycle, which changes only the order of answers across slices, an order the
-  specification leaves free and does not bound.
+  specification leaves free and does not bound. A ninth slice in the
+  package (`SLICES` = 9) adds one bit that nothing drives to every slice
+  vector of the top; from a start of zeros that bit stays 0 and no port
+  changes, so only the reset run's all-ones start shows it. Gate-level
+  simulation at sign-off names its own starts after that one, and the last
+  start named applies (runs r33).
+- The four-state reset check (`make check-reset-x`) cannot run on the
+  present RTL: Icarus Verilog 13 stops with 288 elaboration errors in the
+  data selects of the slice request queue's head groups, where it asks for
+  a constant in place of the loop index (RTL of a5b8e3a). It passed on the
+  RTL of 13aa237 and is not in CI.
 
 ## Use
 
@@ -185,6 +204,7 @@ counts as signed off.
     make checks          # the project's own checks on the routed databases
     make checks-bad      # each of those checks on a bad input, which must fail
     make bench-fb-lines  # the bench at FB_LINES 2 and 3
+    make bench-bad       # the bench on two faulty copies of the top's RTL, each of which must fail
     make model           # the two Murphi models (outside CI, about 5 minutes)
 
 `make ci` runs `signoff run --only lock,design,bench,coverage` at both levels
@@ -192,10 +212,9 @@ with mutants at `llc_top`, the reference model's tests, the slice flow
 through placement with its abstract, the top's synthesis, `signoff run
 --early` on the placed slice and the synthesised top, the floorplan and
 scan check on the placed slice and on the top's synthesised netlist, and
-the clock sink check with its bad case. It took 1,322 s (over its 20-minute
-aim) in a fresh clone of 674c67f with an empty HOME on this 15-core machine,
-beside a slice's detailed route on ten threads and a top's ECO on four; the
-mutants of the top took 408 s of it.
+the clock sink check with its bad case. It took 836 s in a fresh clone of
+7531b1d with an empty HOME on this 15-core machine with nothing else
+running; the mutants of the top took 333 s of it.
 Every stage is redone when the content of its inputs or its command changes.
 `build/` may be a link to a folder elsewhere. `make model` needs the Debian
 package `rumur`. The integration notes (`doc/integration.rst`) list every
@@ -206,17 +225,19 @@ The project's own checks cover what sign-off does not measure:
 | check | target | state |
 |---|---|---|
 | scan shift through every chain (Verilator, both levels' netlists) | `make check-scan` | passes on the release pair (52,508 scan flops in 18 chains, runs r29) |
-| no control output unknown after reset (Icarus, four-state, RTL) | `make check-reset-x` | passes on the RTL of 13aa237 |
+| no control output unknown after reset (Icarus, four-state, RTL) | `make check-reset-x` | cannot run on the present RTL (Icarus stops at the slice request queue's head groups, a5b8e3a); passed on the RTL of 13aa237 |
 | flat timing of both levels, both modes, SS and FF | `make check-flat-timing` | fails on the release pair: setup -157.8 ps at SS, 8 slice ports; hold and shift met (runs r29) |
 | clock skew and insertion across the levels | `make check-clock-skew` | fails on the release pair: one register pair 66.9 ps apart at SS against 60 ps; slice means within 17.2 ps of the top's (runs r29) |
 | slice utilisation and SLVT share | `make check-cells` | passes on the release pair: slice 57.7%, SLVT 9.1% of the cache's 281,525 cells (runs r29) |
 | IR drop split, 2.0% top and 0.5% slice | `make check-ir-split` | fails on the release pair: top 2.312%, slice 0.308%, 2.620% together (runs r29) |
 | floorplan, scan and aspect | `make check-floorplan` | passes in CI on the placed slice, and on the synthesised top with the 9 items that need a placement skipped (CI of 40af71f) |
-| bench at other buffer sizes | `make bench-fb-lines` | passes at 2 and 3, 12 runs each (13aa237) |
+| bench at other buffer sizes | `make bench-fb-lines` | passes at 2 and 3, 12 runs each (7531b1d) |
 | every clock pin on a driven net | `make check-clock-sinks` (also run by each level's ECO stage) | passes in CI on the placed slice and in the ECO stages of the release run; fails on probe r26's tree database (runs r28) |
 
 Each one was seen to fail on its bad input in `tests/cases/` (`make
-checks-bad`, `make bench-fb-lines-bad`).
+checks-bad`, `make bench-fb-lines-bad`). `make bench-bad` runs the bench on
+the two faulty copies of the RTL in `tests/cases/` and passes only when each
+fails in the run that is there for it.
 
 ## What is here
 
