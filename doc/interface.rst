@@ -229,9 +229,9 @@ the top start after their tag initialisation (64 cycles) and are internal.
 For full rate the cluster must give at least 8 response credits and the
 fabric at least 8 request credits. Fewer only slow the cache down. A sender
 that schedules whole packets (the top toward the cluster and the fabric)
-starts a packet only when its credits cover every beat of it, and holds back
-none that they cover: with one credit left, a one-beat packet goes while a
-two-beat packet waits for a second credit. A slice's request queue holds at
+starts a packet only when its credits cover every beat of it, and waits for
+no more credits than the packet has beats: with one credit left, a one-beat
+packet goes while a two-beat packet waits for a second credit. A slice's request queue holds at
 least one whole write (it holds six beats).
 
 Configuration
